@@ -1,0 +1,430 @@
+Plan of the beam predistortion tile
+===================================
+
+The tile linearizes the main beam of one 16-element subarray of a massive-array
+radio unit. Four tiles serve the 64 transmitters of the radio ASIC. In real time
+the tile predistorts the transmit stream with four 64-entry complex gain tables
+(the actuator). Off line it gathers training statistics: it captures the PA
+coupler outputs one chain at a time, weights each chain by its steering
+coefficient into a beam observation, builds a 16-term memory-polynomial basis
+from the transmit reference, and accumulates the Hermitian Gram matrix and the
+basis-to-observation correlation. The radio's processor solves the fit and
+writes new tables over APB.
+
+The tile is hardened flat in ASAP7 as one level, ``dpd_tile``, for the slow
+corner (SS, 0.63 V, 100 C) at 1.40 GHz, with about 84,000 placed cells and 36
+SRAM macros. One layout serves the wideband, narrowband and scan shift modes.
+What is seen at the ports and registers is specified in `Interface of the beam
+predistortion tile`; this document explains how the tile does it and derives
+its sizes and margins.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - APB slave
+     - ``apb_regs``
+     - APB4 decode on ``pclk``, request/acknowledge crossing to the core
+   * - core registers
+     - ``core_regs``
+     - control and status registers, refusal rules, memory windows
+   * - actuator
+     - ``actuator``
+     - bypass or predistortion with the four gain tables
+   * - capture
+     - ``capture_ctrl``
+     - reference and observation capture, four samples a word
+   * - basis generator
+     - ``basis_gen``
+     - orders 1, 3, 5 and 7 of the reference into four memories
+   * - MAC array
+     - ``mac_array``, ``mac_lane``
+     - ``MAC_LANES`` complex MACs with 48-bit accumulators
+   * - sequencer
+     - ``train_seq``
+     - job schedule, memory addressing, training cycle count
+   * - Gram store
+     - ``gram_store``
+     - accumulating write-back into two banks, clear, APB readout
+
+The transmit stream enters on the west edge and leaves on the east edge after
+nine cycles. The observation stream enters on the south edge. Training reads
+the 24 wide memories, which stand in a north and a south row, and the MAC array
+sits between them at the centre of the die.
+
+Actuator
+~~~~~~~~
+
+All four tables are read for every valid sample with the index of the current
+sample, the four products ``z_m[n] = x[n] G_m`` are formed, and ``z_m`` is
+delayed by ``m`` valid samples before the sum. That equals indexing each table
+by the delayed sample, and it needs only one read per table and cycle. The
+index is bits 29 to 24 of the squared magnitude, saturated to 63 when bit 30 or
+31 is set, so that a full-scale envelope reaches the last entry. Indexing by
+the top six bits would reach only entries 0 to 15 for samples inside full
+scale.
+
+.. list-table:: Actuator pipeline
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input register at the west edge, transport to the centre
+     - 1
+   * - squared magnitude and index
+     - 2
+   * - table read and read register
+     - 2
+   * - complex gain multiply
+     - 2
+   * - four-term sum, rounding, mute
+     - 1
+   * - output register at the east edge
+     - 1
+
+The total is 9 cycles from the edge that samples ``tx_*`` to the edge that
+launches ``pd_*``, against the specification's 11. Bypass has the same
+latency, so a change of setting does not move the stream.
+
+Each table has two banks. A swap armed by the processor is taken at the next
+frame: table 3 switches at the boundary sample and table 0 three valid samples
+later, so that each output uses only old or only new tables.
+
+Capture and basis
+~~~~~~~~~~~~~~~~~
+
+The reference (the actuator output by default) is captured from the first
+valid transmit sample of a frame. The observation capture of one chain starts a
+programmable loop delay (0 to 4,095 valid samples) after the same kind of
+frame, so that it lines up with the reference across the DAC, PA, coupler and
+ADC. Without that delay a PA loop of 60 samples would make every correlation
+measure lag 57 to 60. Each capture takes 1,024 samples, four to a 128-bit word.
+The radio repeats the training frame for all 16 chains. When the reference is
+complete the basis generator writes ``x |x|^(2k)`` for k = 0 to 3.
+
+Training
+~~~~~~~~
+
+A start runs combining and then accumulation on the MAC array. Combining uses
+C = 4 lanes (C = 2 below four lanes). Each cycle it takes C chains of one
+sample, sums the C weighted products in an adder tree and accumulates over
+16 / C cycles, so no partial sum goes to memory. Lanes beyond C run whole
+Gram jobs meanwhile. Accumulation gives each lane one job (one of the 136
+upper-triangle Gram entries or one of the 16 correlation entries) for a pass
+of 1,024 samples. The 16-term basis window (four orders by four taps, zero
+before the first sample) and the beam observation are fanned out to every lane,
+which picks its two operands with a 17-to-1 select. Correlation jobs run last,
+after the beam observation is complete.
+
+With one operand window shared by all lanes, the jobs of a pass start and end
+together, so a training set takes ``ceil(jobs / L)`` passes of 1,024 cycles
+after combining. That meets the specification's ``168 x 1024 / L + 100`` only
+where L divides 168, so the RTL accepts 2, 3, 4 and 6 and stops at elaboration
+on any other value. With 5 lanes the last 3 of 148 jobs would take a whole
+pass, 34,816 cycles against 34,506.
+
+.. list-table:: Training cycles
+   :header-rows: 1
+
+   * - ``MAC_LANES``
+     - combining
+     - Gram jobs during combining
+     - accumulation
+     - total
+     - limit
+   * - 2
+     - 8,192
+     - 0
+     - 77,824
+     - 86,016
+     - 86,116
+   * - 3
+     - 8,192
+     - 8
+     - 49,152
+     - 57,344
+     - 57,444
+   * - 4
+     - 4,096
+     - 0
+     - 38,912
+     - 43,008
+     - 43,108
+   * - 6
+     - 4,096
+     - 8
+     - 24,576
+     - 28,672
+     - 28,772
+
+Pipeline fill, drain and the last write-back must therefore fit in 100 cycles.
+Each accumulator is one 48-bit add in one cycle for I and for Q, which is
+enough for 1,024 products of 32 bits with margin for accumulation over many
+sets. At the end of a pass the accumulator value moves to a holding register
+while the accumulator reloads, so passes run back to back, and the write-back
+of one pass overlaps the next. Write-back adds each result into the active Gram
+bank (read, add, write).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instances
+     - macro
+     - count
+   * - chain captures
+     - ``g_cap[0..15].u_cap_mem``
+     - ``fakeram_256x128``
+     - 16
+   * - transmit reference
+     - ``u_ref_mem``
+     - ``fakeram_256x128``
+     - 1
+   * - beam observation
+     - ``u_obs_mem``
+     - ``fakeram_256x128``
+     - 1
+   * - basis orders
+     - ``g_basis[0..3].u_basis_mem``
+     - ``fakeram_256x128``
+     - 4
+   * - Gram banks
+     - ``g_gram[0..1].u_gram_mem``
+     - ``fakeram_256x128``
+     - 2
+   * - steering weights
+     - ``g_weight[0..3].u_weight_mem``
+     - ``fakeram7_256x32``
+     - 4
+   * - gain tables
+     - ``u_actuator.g_gain[0..7].u_gain_mem``
+     - ``fakeram7_64x28``
+     - 8
+
+Every memory sits behind a wrapper (``sram_256x128``, ``sram_256x32``,
+``sram_64x28``). The kit's behavioural models OR new data into the old word,
+which would leave a cleared Gram bank unchanged and store 3 for a write-back of
+1 + 1, and the kit has no model for the 64x28. The project therefore has its
+own overwrite models for all three macros and never compiles the kit's. The
+macros have typical timing views only, so they are derated by 10% and every
+figure that rests on them is an estimate.
+
+A wide memory's read data is registered beside its pins, and the register
+holds zero unless the memory was read in the cycle before. The words of a group
+are then joined by a plain OR tree, so the MAC array takes in the four capture
+groups and five dedicated 128-bit words (four basis orders and the beam
+observation), not 24 buses. Capture group g holds chains g, g + 4, g + 8 and
+g + 12, so that the four chains read together in one combining cycle come from
+four different groups.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+   * - ``clk_w``
+     - port, 1.40 GHz
+     - 714 ps
+     - 21 / 8 ps
+   * - ``clk_n``
+     - port, 983.04 MHz
+     - 1017 ps
+     - 31 / 8 ps
+   * - ``pclk``
+     - port, 100 MHz
+     - 10 ns
+     - 300 / 8 ps
+   * - ``scan_clk``
+     - port, 100 MHz
+     - 10 ns
+     - 300 / 8 ps
+
+The core clock is the output of an on-block glitch-free mux with three legs:
+``clk_w``, ``clk_n`` and ``scan_clk``. Each leg is an integrated clock gate
+(test enable tied low) whose enable flop runs on that leg's own clock. The
+``clk_w`` and ``clk_n`` legs are cross-coupled: each leg's enable is
+synchronized into the other leg, and a leg opens only after it has seen the
+other one closed. The ``scan_clk`` leg opens only with ``test_mode``, which
+also holds the other two shut. One OR3 cell joins the legs, so there is no
+separate test mux in the path. ``pclk`` has a two-leg mux of the same kind with
+``scan_clk``.
+
+The rate select comes from the core register ``CTRL.rate``, which runs on the
+core clock itself. A switch takes about two edges of the old clock to close the
+old leg and two or three edges of the new clock to open the new one, so it is
+done in about five ``clk_n`` cycles, within the specification's eight. Every
+phase of the core clock is a whole phase of one source clock, so none is
+shorter than the 357 ps half period of ``clk_w``.
+
+The enable flops of the mux have no reset. ``rst_n`` is synchronized into each
+leg and only forces that leg's select towards ``clk_w``. A reset taken while
+the core runs on ``clk_n`` is therefore an ordinary break-before-make switch:
+the ``clk_n`` leg closes, and the ``clk_w`` leg opens once it has seen that.
+Resetting the enable flops instead would either open ``clk_w`` at once, with a
+low phase as short as the skew between the two legs, or close both legs and
+leave the core without a clock. An ICG cannot be cleared while its clock
+stands high, so no asynchronous override is attempted, and the tile assumes
+that both source clocks run while ``rst_n`` is released (the specification
+asks for at least 16 ``clk_n`` cycles of reset with both running).
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - what a reset of this domain alone does
+   * - ``rst_n``
+     - core
+     - resets the core registers, pipelines, captures and the core half of
+       the crossing; returns the clock to ``clk_w``. The APB slave goes on
+       and ends core transfers with ``apb_pslverr``.
+   * - ``presetn``
+     - APB
+     - resets the APB slave and its half of the crossing; the core goes on,
+       and a core access under way finishes on its own.
+
+Both resets assert asynchronously and release through a two-stage
+synchronizer in their domain. Scan flops have no asynchronous reset, so all
+logic resets are synchronous and taken from those synchronizers. The crossing
+is a four-phase handshake, so after a reset of either side alone both halves
+return to idle. The APB slave ends a core transfer that is not acknowledged
+within 64 ``pclk`` cycles with ``apb_pslverr``, so a stopped core clock never
+hangs the bus, and after such a timeout it starts no new request until the old
+handshake is idle. Otherwise an acknowledge that arrives just after the timeout
+would complete the next transfer with the data of the old one.
+
+Modes and constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - live clocks
+     - case analysis
+   * - ``wideband`` (main)
+     - ``constraints/wideband.sdc``
+     - ``clk_w`` through the mux, ``pclk``
+     - ``test_mode`` 0, ``scan_en`` 0, ``clk_n`` and ``scan_clk`` legs off
+   * - ``narrowband``
+     - ``constraints/narrowband.sdc``
+     - ``clk_n`` through the mux, ``pclk``
+     - ``test_mode`` 0, ``scan_en`` 0, ``clk_w`` and ``scan_clk`` legs off
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - ``scan_clk`` at both roots
+     - ``test_mode`` 1, ``scan_en`` 1, functional legs off
+
+No clock is created at the mux. All four source clocks are created on their
+ports in every mode, so the legs' own flops are always clocked. Case analysis
+at the unused legs' gate outputs blocks them from the OR3, so the core
+registers are timed by one clock under its own name. Without it the timer would
+propagate both sources through the mux and report ``clk_w`` to ``clk_n`` paths
+that cannot occur, and repair would buffer them. The crossings that remain
+carry ``set_max_delay -ignore_clock_latency`` of one period of the faster clock
+at either end, with ``set_false_path -hold`` and a written reason. Clock groups
+are not used between clocks that cross, because they would remove that bound.
+
+Derived sizes and margins
+-------------------------
+
+Logic per stage
+~~~~~~~~~~~~~~~
+
+At 714 ps the wideband stage loses 21 ps of setup uncertainty, about 70 ps of
+clock-to-output and 30 ps of setup of an LVT scan flop at SS, 20 ps of local
+skew and 5% of on-chip variation on the data path (about 25 ps). That leaves
+about 545 ps, and we design every stage for about 500 ps of logic so that
+placement and wire delay have some room. A scan flop of the RVT flavour has
+about 106 ps of clock-to-output, which would take another 36 ps from every
+stage, so the flops are LVT. A 16 by 16 multiplier therefore takes two stages,
+and a 17-to-1 select of 32-bit operands has a stage of its own.
+
+The macros' clock-to-output is 218 ps in their typical view, 240 ps with the
+10% derate, which is why the read data is registered beside the macro pins.
+
+Latency
+~~~~~~~
+
+The actuator takes 9 cycles (see `Actuator`_) against the specification's 11.
+The two spare cycles are kept for the placement: if the transport from the
+west edge to the centre or from the centre to the east edge does not fit one
+cycle, one more register stage can be added there.
+
+Training count
+~~~~~~~~~~~~~~
+
+See `Training`_. For the planned four lanes the count is 43,008 cycles against
+43,108.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification asks for at most 380 ps of insertion from either clock port
+at SS and 60 ps of core skew. With the root at the south edge behind a buffer,
+clock gate, OR and test mux, about 170 to 200 ps are spent before the root, and
+the farthest sink is about 410 um away, which gives 470 to 525 ps. The tree
+root is therefore the mux output at the die centre, reached from the mid-south
+ports by the two clock legs, which run as matched, hand-placed SLVT buffers on
+M7 in a channel on the vertical centre line of the south row. The farthest sink
+is then about 273 um from the root. The mux cells and the tree are SLVT.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows 2.5% static drop per rail, 15.8 mV at 0.63 V. The
+grid is sized for 1.5 mW for each active 256x128 memory and 0.5 mW for each
+smaller one, 42 mW for the 36 macros, plus the power of the standard cells from
+the sign-off workload. The grid has M1 and M2 rails, M5 and M6 straps over the
+cells and macros, and M8 straps that carry the block's supply pins. When the
+tile is placed in the radio top, the top's own drop adds to the tile's, so the
+top must keep its share below the difference to its own limit.
+
+Floorplan
+---------
+
+Utilization is standard cells, taps and macros over the core area, as
+sign-off counts it. The macros take 35,814 um2. The outline is set from the
+standard-cell area of the first synthesis at 62% starting utilization, with
+the long edges north and south at 1.6 to 1.
+
+* The 24 wide macros stand in a north row and a south row of 12, each 84 um
+  tall, in mirrored pairs (MY beside R0), so that both pin edges of a pair face
+  one shared vertical channel. The channels hold the read registers and the OR
+  trees.
+* The basis, beam observation, Gram and reference memories take the centre
+  columns, next to the MAC array. The captures take the outer columns, four at
+  each end of each row. The weight memories stand at the row ends.
+* The middle band holds the MAC array at its centre, the sequencer and basis
+  generator beside it, and the actuator as a west-to-east strip with the gain
+  tables along it.
+* The clock ports are at the middle of the south edge, and a channel on the
+  vertical centre line of the south row carries the two clock legs to the mux
+  at the centre of the die.
+* M7 is vertical. A third of its tracks is reserved for the top's subarray
+  sample bus as vertical routing blockages in bands over the macro columns,
+  and no tile shape of any net is drawn there. Signals use M1 to M7.
+
+Verification
+------------
+
+The reference model (``model/dpd_model.py``) is written from the interface
+document and generates the vectors of the top-level testbench
+(``tb/dpd_tile_tb.sv``). The testbench is self-checking and bit-exact against
+the model. One of its runs is a sustained workload, a full 16-chain training
+set with the actuator streaming, which measures the training count and the
+latency and gives the activity for power.
