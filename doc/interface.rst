@@ -225,8 +225,8 @@ The output is
 * ``pd[n] = sat16((s[n] + 2048) >> 12)`` for I and for Q.
 
 The delays count valid samples, so a gap in ``tx_valid`` does not enter the
-sum. In bypass ``pd[n] = x[n]``, and with ``CTRL.mute`` set ``pd[n] = 0``;
-``pd_valid`` follows ``tx_valid`` in both. The ``z`` history runs in every
+sum. In bypass ``pd[n] = x[n]``, and with ``CTRL.mute`` set ``pd[n] = 0``,
+whatever ``CTRL.bypass`` is; ``pd_valid`` follows ``tx_valid`` in both. The ``z`` history runs in every
 case, so leaving bypass in mid-stream gives the sum above at once.
 
 A change of ``CTRL.bypass`` or ``CTRL.mute`` is applied to the output stage.
@@ -367,10 +367,13 @@ APB transfers
 ~~~~~~~~~~~~~
 
 The port is APB4 with 16 address bits; ``apb_paddr[1:0]`` is ignored.
-Registers are written byte by byte as ``apb_pstrb`` gives. A memory window
-takes whole words only: a write to a window with any ``apb_pstrb`` bit low
-is ignored and ends with ``apb_pslverr``. An address that names no register
-or memory reads 0 and ignores writes.
+Registers are written byte by byte as ``apb_pstrb`` gives, so a field is
+written only when the byte that holds its bits is strobed (``STATUS.refused``
+is cleared through byte 3). A memory window takes whole words only: a write to
+a window with any ``apb_pstrb`` bit low is ignored and ends with
+``apb_pslverr``. An address that names no register or memory reads 0 and
+ignores writes. The APB domain answers it without wait states, also while the
+core is in reset.
 
 ``ID`` and ``BUS_STATUS`` belong to the APB domain and complete without wait
 states. All other registers and the memory windows belong to the core; a
@@ -381,7 +384,9 @@ read data 0 in these cases:
 * the APB slave sees the core in reset when the transfer starts, or while it
   waits;
 * the core gives no acknowledge within 64 ``pclk`` cycles of the start of
-  the access phase (a stopped core clock). ``BUS_STATUS.timeout`` is then set.
+  the access phase (a stopped core clock). ``apb_pready`` rises with
+  ``apb_pslverr`` in the 65th cycle of the access phase, and
+  ``BUS_STATUS.timeout`` is set.
 
 A write that timed out may still take effect in the core. After a timeout or
 an error in reset the slave starts no new core request until the old
