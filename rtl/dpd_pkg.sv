@@ -3,7 +3,7 @@
 package dpd_pkg;
 
   // Sizing
-  parameter int MAC_LANES = 4;
+  parameter int MAC_LANES = 6;
   parameter int COMB_LANES = (MAC_LANES >= 4) ? 4 : 2;
 
   // Training geometry
