@@ -371,9 +371,9 @@ module dpd_tile (
   logic                            obs_read;
   logic [7:0]                      obs_read_addr;
   logic [CHAINS-1:0]               cap_read;
-  logic [7:0]                      cap_read_addr;
+  logic [3:0][7:0]                 cap_read_addr;
   logic [3:0]                      weight_read;
-  logic [7:0]                      weight_read_addr;
+  logic [3:0][7:0]                 weight_read_addr;
   logic                            window_load;
   logic                            window_first;
   logic [1:0]                      capture_slot;
@@ -499,8 +499,8 @@ module dpd_tile (
   // Steering weight window
   logic [3:0] weight_window_ce;
   logic [3:0] weight_window_we;
-  logic [7:0] weight_window_addr;
-  logic [31:0] weight_window_wdata;
+  logic [3:0][7:0] weight_window_addr;
+  logic [3:0][31:0] weight_window_wdata;
 
   weight_window u_weight_window (
     .clk          (clk_core),
@@ -523,13 +523,46 @@ module dpd_tile (
   // the ports are joined by OR.
   logic [CHAINS-1:0][127:0] cap_rdata;
 
+  // Capture write stage
+  // Each capture group stands at its own corner of the die, so the write
+  // word, address and enables take one more register in each group. A
+  // capture write lands one cycle later than capture_ctrl issues it, which
+  // no reader sees, because training never runs during a capture.
+  logic [3:0][127:0] cap_group_wdata;
+  logic [3:0][7:0]   cap_group_waddr;
+  logic [CHAINS-1:0] cap_group_write;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      cap_group_write <= '0;
+    end else begin
+      cap_group_write <= cap_write;
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_cap_write
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_n) begin
+        cap_group_waddr[g] <= '0;
+      end else begin
+        cap_group_waddr[g] <= (cap_write[g] | cap_write[g+4] | cap_write[g+8] | cap_write[g+12]) ? cap_write_addr : 8'd0;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (cap_write[g] | cap_write[g+4] | cap_write[g+8] | cap_write[g+12]) begin
+        cap_group_wdata[g] <= cap_wdata;
+      end
+    end
+  end
+
   for (genvar c = 0; c < CHAINS; c++) begin : g_cap
     sram_256x128 u_cap_mem (
       .clk   (clk_core),
-      .ce    (cap_write[c] | cap_read[c]),
-      .we    (cap_write[c]),
-      .addr  (cap_write_addr | cap_read_addr),
-      .wdata (cap_wdata),
+      .ce    (cap_group_write[c] | cap_read[c]),
+      .we    (cap_group_write[c]),
+      .addr  (cap_group_waddr[c % 4] | cap_read_addr[c % 4]),
+      .wdata (cap_group_wdata[c % 4]),
       .rdata (cap_rdata[c])
     );
   end
@@ -584,8 +617,8 @@ module dpd_tile (
       .clk   (clk_core),
       .ce    (weight_window_ce[m] | weight_read[m]),
       .we    (weight_window_we[m]),
-      .addr  (weight_window_addr | weight_read_addr),
-      .wdata (weight_window_wdata),
+      .addr  (weight_window_addr[m] | weight_read_addr[m]),
+      .wdata (weight_window_wdata[m]),
       .rdata (weight_rdata[m])
     );
   end

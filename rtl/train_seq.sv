@@ -22,9 +22,9 @@ module train_seq
   output logic                               obs_read,
   output logic [7:0]                         obs_addr,
   output logic [CHAINS-1:0]                  cap_read,
-  output logic [7:0]                         cap_addr,
+  output logic [3:0][7:0]                    cap_addr,
   output logic [3:0]                         weight_read,
-  output logic [7:0]                         weight_addr,
+  output logic [3:0][7:0]                    weight_addr,
 
   // array control
   output logic                               window_load,
@@ -215,7 +215,9 @@ module train_seq
       for (int c = 0; c < CHAINS; c++) begin
         cap_read[c] <= comb_running && ((c / COMB_LANES) == int'(slot));
       end
-      cap_addr <= comb_running ? comb_sample[9:2] : 8'd0;
+      for (int g = 0; g < 4; g++) begin
+        cap_addr[g] <= comb_running ? comb_sample[9:2] : 8'd0;
+      end
 
       // Weights are read two cycles after the captures. They come straight
       // from the macro, and the capture words pass a read register and a
@@ -223,7 +225,9 @@ module train_seq
       weight_read_delay <= {weight_read_delay[0], weight_read_next};
       weight_addr_delay <= {weight_addr_delay[0], weight_addr_next};
       weight_read <= weight_read_delay[1];
-      weight_addr <= weight_addr_delay[1];
+      for (int m = 0; m < 4; m++) begin
+        weight_addr[m] <= weight_read_delay[1][m] ? weight_addr_delay[1] : 8'd0;
+      end
     end
   end
 

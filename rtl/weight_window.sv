@@ -13,12 +13,15 @@ module weight_window (
 
   output logic [3:0]      weight_ce,
   output logic [3:0]      weight_we,
-  output logic [7:0]      weight_addr,
-  output logic [31:0]     weight_wdata,
+  output logic [3:0][7:0]  weight_addr,
+  output logic [3:0][31:0] weight_wdata,
   input  logic [3:0][31:0] weight_rdata
 );
 
   // Request flops beside the macros
+  // Each memory has its own address and data flops, because the four
+  // memories stand at the four corners of the die and one flop could not
+  // reach them all in a cycle.
   logic [1:0] read_pipe;
 
   always_ff @(posedge clk) begin
@@ -35,16 +38,18 @@ module weight_window (
       if (wt_req) begin
         weight_ce[wt_addr[1:0]] <= 1'b1;
         weight_we[wt_addr[1:0]] <= wt_write;
-        weight_addr <= {wt_addr[9:4], wt_addr[3:2]};
+        weight_addr[wt_addr[1:0]] <= {wt_addr[9:4], wt_addr[3:2]};
       end
       read_pipe <= {read_pipe[0], wt_req};
       wt_ack <= read_pipe[1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wt_req) begin
-      weight_wdata <= wt_wdata;
+  for (genvar m = 0; m < 4; m++) begin : g_data
+    always_ff @(posedge clk) begin
+      if (wt_req && wt_write && wt_addr[1:0] == m) begin
+        weight_wdata[m] <= wt_wdata;
+      end
     end
   end
 
