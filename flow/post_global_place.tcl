@@ -1,0 +1,3 @@
+# After the first global placement
+
+source [file dirname [info script]]/scan_stitch.tcl
