@@ -10,13 +10,13 @@ FLOORPLAN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # core width is then rounded to 1.728 um (whole sites and whole M5 and M7
 # tracks) and the core height to 0.54 um (pairs of rows).
 #
-# STD_CELL_AREA is the cell and tap area at the first placement. The first
-# integrated run placed 11,086 um2 (9,373 um2 from synthesis, then scan
-# flops, taps and repair), so 11,100 um2 gives A = 75,668 um2, a core of
-# 349.056 x 217.080 um and a die of 351.216 x 219.240 um. Below about
-# 10,100 um2 the two macro rows no longer fit across the core with 14 um of
-# row in every channel, and macro placement stops with an error.
-STD_CELL_AREA ?= 11100
+# STD_CELL_AREA is the cell and tap area at the first placement. With six
+# MAC lanes the placement holds 12,487 um2 of cells after its timing repair
+# (11,100 um2 from synthesis, then scan flops, which are larger, and repair) and 328 um2 of
+# taps, so 12,800 um2 gives A = 78,410 um2. Below about 10,100 um2 the two
+# macro rows no longer fit across the core with 14 um of row in every
+# channel, and macro placement stops with an error.
+STD_CELL_AREA ?= 12800
 MACRO_AREA = 35814
 TARGET_UTILIZATION = 0.62
 DIE_ASPECT = 1.6
