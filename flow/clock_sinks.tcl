@@ -1,0 +1,211 @@
+# Memory clock pins back onto the register tree after the clock tree
+
+set block [ord::get_db_block]
+
+# Pins taken off before the tree
+if {![info exists ::clock_macro_pins]} {
+  set pin_list [file join $::env(RESULTS_DIR) 4_macro_clock_pins.txt]
+  if {![file readable $pin_list]} {
+    error "clock_sinks: no list of macro clock pins ($pin_list)"
+  }
+  set ::clock_macro_pins {}
+  set stream [open $pin_list]
+  foreach line [split [read $stream] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 3} {
+      lappend ::clock_macro_pins $fields
+    }
+  }
+  close $stream
+}
+if {[llength $::clock_macro_pins] == 0} {
+  error "clock_sinks: the list of macro clock pins is empty"
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "clock_sinks: [$inst getName] has no input net"
+}
+
+proc arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Leaf nets of the ungated core tree
+#
+# The walk starts at the mux output and follows buffers and inverters only.
+# A leaf is a net that drives register clock pins with the polarity of the
+# root and whose driver is a buffer, so its input net has that polarity too.
+set join [$block findInst u_core_clk_mux.u_join]
+if {$join eq "NULL"} {
+  error "clock_sinks: no core clock mux (u_core_clk_mux.u_join)"
+}
+set root [[$join findITerm Y] getNet]
+set leaves {}
+set pending [list [list $root 0]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending entry]
+  lassign $entry net inverted
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        lappend pending [list $next [expr {$inverted ^ [is_inverter $inst]}]]
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$registers > 0 && !$inverted && $driver ne "NULL" && [is_clock_buffer [$driver getInst]]
+      && ![is_inverter [$driver getInst]]} {
+    lappend leaves $driver
+  }
+}
+if {[llength $leaves] == 0} {
+  error "clock_sinks: no leaf of the tree below [$root getName]"
+}
+
+# Leaves at the common level
+#
+# The tree builder balances some near registers with a shallow leaf behind
+# a long wire. Its input net is far too early for a memory, so only leaves
+# whose input arrives within 15 ps of the median leaf input are used.
+set inputs {}
+foreach driver $leaves {
+  lappend inputs [arrival [[$driver getInst] findITerm A]]
+}
+set sorted_inputs [lsort -real $inputs]
+set median_input [lindex $sorted_inputs [expr {[llength $sorted_inputs] / 2}]]
+set level_leaves {}
+foreach driver $leaves input $inputs {
+  if {abs($input - $median_input) <= 15.0} {
+    lappend level_leaves $driver
+  }
+}
+if {[llength $level_leaves] == 0} {
+  error "clock_sinks: no leaf near the median input arrival of [format %.1f $median_input] ps"
+}
+
+# One buffer for each memory beside the nearest leaf buffer
+#
+# The new buffer hangs on the parent net of the nearest leaf buffer, so the
+# memory is clocked at the level of the registers around it. A memory clock
+# pin loads about 25 fF, as much as a full leaf, so the buffer must drive
+# like a leaf buffer. BUFx12 does with half the input load of BUFx12f,
+# which keeps the parent nets, and the registers below them, on time. It
+# stands beside the clock pin, outside the halo.
+set macro_cell BUFx12_ASAP7_75t_SL
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers {}
+foreach entry $::clock_macro_pins {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "clock_sinks: instance $inst_name not found"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+    error "clock_sinks: $inst_name/$pin_name is missing or already connected"
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "clock_sinks: $inst_name/$pin_name has no shape"
+  }
+
+  set nearest {}
+  set best_distance 0
+  foreach driver $level_leaves {
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best_distance} {
+      set nearest $driver
+      set best_distance $distance
+    }
+  }
+  set parent [input_net [$nearest getInst]]
+
+  set box [$inst getBBox]
+  set offset [expr {2 * $dbu}]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $offset}]
+  } else {
+    set x [expr {[$box xMax] + $offset}]
+  }
+  $iterm connect $parent
+  set buffer [insert_buffer -load_pins [get_pins $inst_name/$pin_name] \
+    -buffer_cell $macro_cell \
+    -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clk_macro -net_name clk_macro]
+  lappend macro_buffers [list [$block findInst [get_full_name $buffer]] $inst_name/$pin_name]
+}
+detailed_placement
+
+# Late memories one level up
+#
+# Where a memory still arrives more than 10 ps after the median leaf, its
+# buffer moves to the net above its parent, which is one tree level
+# earlier. The move stays only if it brings the memory nearer the median.
+estimate_parasitics -placement
+set leaf_arrivals {}
+foreach driver $leaves {
+  lappend leaf_arrivals [arrival $driver]
+}
+set leaf_arrivals [lsort -real $leaf_arrivals]
+set median [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}]]
+set raised 0
+foreach entry $macro_buffers {
+  lassign $entry buffer pin_name
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {$arrival <= $median + 10.0} {
+    continue
+  }
+  set input [$buffer findITerm A]
+  set parent [$input getNet]
+  set parent_driver [$parent getFirstOutput]
+  if {$parent_driver eq "NULL" || ![is_clock_buffer [$parent_driver getInst]]
+      || [is_inverter [$parent_driver getInst]]} {
+    continue
+  }
+  set grandparent [input_net [$parent_driver getInst]]
+  $input disconnect
+  $input connect $grandparent
+  estimate_parasitics -placement
+  set raised_arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {abs($raised_arrival - $median) < abs($arrival - $median)} {
+    incr raised
+  } else {
+    $input disconnect
+    $input connect $parent
+  }
+}
+estimate_parasitics -placement
+puts [format "clock_sinks: %d macro clock pins on %d of %d leaf nets, %d raised a level, median leaf %.1f ps" \
+  [llength $macro_buffers] [llength $level_leaves] [llength $leaves] $raised $median]
