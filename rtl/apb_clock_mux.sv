@@ -21,7 +21,9 @@ module apb_clock_mux (
     enable_p_q <= ~test_at_p;
   end
 
-  clock_gate u_leg_p (.clk(pclk), .enable(enable_p_q), .test_enable(1'b0), .gated_clk(gated_p));
+  // The static test_mode also gates each enable directly, because the
+  // enable flops power up unknown and the other clock may run meanwhile
+  clock_gate u_leg_p (.clk(pclk), .enable(enable_p_q & ~test_mode), .test_enable(1'b0), .gated_clk(gated_p));
 
   // scan_clk leg
   sync_2ff u_sync_test_s (.clk(scan_clk), .d(test_mode), .q(test_at_s));
@@ -30,7 +32,7 @@ module apb_clock_mux (
     enable_s_q <= test_at_s;
   end
 
-  clock_gate u_leg_s (.clk(scan_clk), .enable(enable_s_q), .test_enable(1'b0), .gated_clk(gated_s));
+  clock_gate u_leg_s (.clk(scan_clk), .enable(enable_s_q & test_mode), .test_enable(1'b0), .gated_clk(gated_s));
 
   OR2x2_ASAP7_75t_R u_join (.A(gated_p), .B(gated_s), .Y(clk_apb));
 

@@ -21,8 +21,10 @@ module core_clock_mux (
   logic open_n_at_w;
   logic open_w_at_n;
   logic test_at_s;
+  logic closed_n_at_w;
   logic enable_w_q;
   logic enable_n_q;
+  logic closed_n_q;
   logic enable_s_q;
   logic gated_w;
   logic gated_n;
@@ -32,13 +34,24 @@ module core_clock_mux (
   // through a synchronizer in each leg, so a reset taken while the core
   // runs on clk_n is an ordinary break-before-make switch back to clk_w.
 
+  // A reset can arrive while a switch to clk_n is under way, when the clk_w
+  // leg has closed and the clk_n leg is about to open. The copy of the clk_n
+  // enable that the clk_w leg holds is then two cycles old, so under reset
+  // the clk_w leg waits for the clk_n leg to report that it has seen the
+  // reset and closed, unless it is still open itself.
+
   // clk_w leg
-  sync_2ff u_sync_reset_w  (.clk(clk_w), .d(~rst_n),    .q(reset_w));
-  sync_2ff u_sync_select_w (.clk(clk_w), .d(select_n),  .q(select_w_sync));
+  sync_2ff u_sync_reset_w  (.clk(clk_w), .d(~rst_n),     .q(reset_w));
+  sync_2ff u_sync_select_w (.clk(clk_w), .d(select_n),   .q(select_w_sync));
   sync_2ff u_sync_open_n   (.clk(clk_w), .d(enable_n_q), .q(open_n_at_w));
+  sync_2ff u_sync_closed_n (.clk(clk_w), .d(closed_n_q), .q(closed_n_at_w));
 
   always_ff @(posedge clk_w) begin
-    enable_w_q <= ~test_mode & (reset_w | ~select_w_sync) & ~open_n_at_w;
+    if (reset_w) begin
+      enable_w_q <= ~test_mode & (enable_w_q | closed_n_at_w);
+    end else begin
+      enable_w_q <= ~test_mode & ~select_w_sync & ~open_n_at_w;
+    end
   end
 
   clock_gate u_leg_w (.clk(clk_w), .enable(enable_w_q), .test_enable(1'b0), .gated_clk(gated_w));
@@ -50,6 +63,7 @@ module core_clock_mux (
 
   always_ff @(posedge clk_n) begin
     enable_n_q <= ~test_mode & ~reset_n & select_n_sync & ~open_w_at_n;
+    closed_n_q <= reset_n & ~enable_n_q;
   end
 
   clock_gate u_leg_n (.clk(clk_n), .enable(enable_n_q), .test_enable(1'b0), .gated_clk(gated_n));
@@ -61,7 +75,9 @@ module core_clock_mux (
     enable_s_q <= test_at_s;
   end
 
-  clock_gate u_leg_s (.clk(scan_clk), .enable(enable_s_q), .test_enable(1'b0), .gated_clk(gated_s));
+  // test_mode also gates the enable directly, because the enable flop powers
+  // up unknown and scan_clk may run in function
+  clock_gate u_leg_s (.clk(scan_clk), .enable(enable_s_q & test_mode), .test_enable(1'b0), .gated_clk(gated_s));
 
   // One OR3 joins the legs, so no test mux follows in the path
   OR3x1_ASAP7_75t_R u_join (.A(gated_w), .B(gated_n), .C(gated_s), .Y(clk_core));
