@@ -1,0 +1,96 @@
+# Synthesis and simulation commands of the clock switch and reset checks
+
+CHECKS_DIR ?= build/checks
+CHECK_SEED ?= 1
+CHECK_THREADS ?= 4
+CHECK_SIM_ARGS ?=
+
+ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+CHECK_SS_LIBS = \
+  $(ASAP7_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(ASAP7_NLDM)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(ASAP7_NLDM)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_NLDM)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
+
+CHECK_CELL_MODELS = \
+  $(ASAP7_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(ASAP7_CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  $(ASAP7_CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  $(ASAP7_CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+  $(ASAP7_CELL_MODELS)/asap7sc7p5t_OA_RVT_TT_201020.v
+
+CLOCK_MUX_SUPPORT = rtl/clock_gate.sv rtl/sync_2ff.sv
+
+# Mux netlists
+# The instantiated clock gates and the OR3 are kept as written, and every
+# register is kept so that the netlist has the flops of the RTL.
+CLOCK_SWITCH_NETLIST = $(CHECKS_DIR)/clock_switch/core_clock_mux.v
+CLOCK_SWITCH_BAD_NETLIST = $(CHECKS_DIR)/clock_switch_bad/core_clock_mux.v
+
+CHECK_SYNTH = mkdir -p $(@D) && \
+  gatesyn --top core_clock_mux $(addprefix --lib ,$(CHECK_SS_LIBS)) \
+  --keep-cells --same-polarity --registers keep --threads $(CHECK_THREADS) \
+  --stat $(@D)/cells.txt -o $@ $^ > $(@D)/synthesis.log 2>&1 \
+  || { tail -20 $(@D)/synthesis.log; rm -f $@; exit 1; }
+
+$(CLOCK_SWITCH_NETLIST): rtl/core_clock_mux.sv $(CLOCK_MUX_SUPPORT)
+	$(CHECK_SYNTH)
+
+$(CLOCK_SWITCH_BAD_NETLIST): tests/cases/core_clock_mux_no_feedback.sv $(CLOCK_MUX_SUPPORT)
+	$(CHECK_SYNTH)
+
+# Netlist simulation of the switch
+# The kit has cell models at TT only. With timing off they are purely
+# functional, so they serve the SS netlist as well.
+CLOCK_SWITCH_SIM = poppy sim tb/clock_switch_tb.sv $(CHECK_CELL_MODELS) \
+  -nospecify --top clock_switch_tb --threads 1 --build-threads $(CHECK_THREADS) \
+  --seed $(CHECK_SEED) +seed=$(CHECK_SEED) $(CHECK_SIM_ARGS)
+
+# RTL simulation of the tile from X
+XCHECK_RTL = rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.sv))
+XCHECK_BAD_RTL = $(filter-out rtl/reset_sync.sv,$(XCHECK_RTL)) tests/cases/reset_sync_no_reset.sv
+
+XCHECK_SIM = poppy sim tb/xcheck_tb.sv \
+  $(ASAP7_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(ASAP7_CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  -nospecify --top xcheck_tb --threads 1 --build-threads $(CHECK_THREADS) \
+  --seed $(CHECK_SEED) +seed=$(CHECK_SEED) $(CHECK_SIM_ARGS)
+
+# Targets
+
+.PHONY: checks clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk xcheck xcheck-bad
+
+checks: clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk xcheck xcheck-bad
+
+# Clock switch at random phase, netlist of the core clock mux
+clock-switch: $(CLOCK_SWITCH_NETLIST)
+	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch/simulation.log -- $(CLOCK_SWITCH_SIM) $<
+
+# Must fail: the mux without its cross-coupled feedback
+clock-switch-bad: $(CLOCK_SWITCH_BAD_NETLIST)
+	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_bad/simulation.log -- $(CLOCK_SWITCH_SIM) $<; \
+	  test $$? -eq 1
+	@echo "clock switch: the mux without feedback failed as it must"
+
+# Resets that land inside a switch to clk_n
+clock-switch-reset-race: $(CLOCK_SWITCH_NETLIST)
+	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_race/simulation.log \
+	  --min-switches 0 --min-resets 0 --min-aborted 150 -- $(CLOCK_SWITCH_SIM) +switches=0 +aborted=250 $<
+
+# scan_clk running from power-up with test_mode low
+clock-switch-scan-clk: $(CLOCK_SWITCH_NETLIST)
+	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_scan_clk/simulation.log \
+	  -- $(CLOCK_SWITCH_SIM) +scan_clk_running $<
+
+# Four-state reset of the whole tile
+xcheck:
+	python3 scripts/xcheck.py --log $(CHECKS_DIR)/xcheck/simulation.log -- $(XCHECK_SIM) $(XCHECK_RTL)
+
+# Must fail: reset synchronizer without its asynchronous clear
+xcheck-bad:
+	python3 scripts/xcheck.py --log $(CHECKS_DIR)/xcheck_bad/simulation.log -- $(XCHECK_SIM) $(XCHECK_BAD_RTL); \
+	  test $$? -eq 1
+	@echo "four-state reset check: the broken reset synchronizer failed as it must"
