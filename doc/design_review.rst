@@ -101,9 +101,13 @@ its severity, the fix now in the design and what covers it.
        closed leaves the core without a clock.
      - major
      - The enable flops have no reset; ``rst_n`` only forces each leg's
-       select towards ``clk_w`` through its own synchronizer.
-     - Clock switch simulation with resets from narrowband; bench run
-       ``test=resets``.
+       select towards ``clk_w`` through its own synchronizer. The clock
+       switch simulation then showed that a reset landing inside a switch to
+       ``clk_n`` still opened both legs (38 of 179 cases), so under reset the
+       ``clk_w`` leg now waits until the ``clk_n`` leg reports that it has
+       seen the reset and closed.
+     - Clock switch simulation (``make checks``): 75 resets from narrowband
+       and 179 resets inside a switch; bench run ``test=resets``.
    * - After an APB timeout a late acknowledge completes the next transfer
        with the old transfer's data, or reports an error for a write that
        took effect.
