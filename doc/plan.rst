@@ -162,7 +162,17 @@ pass, 34,816 cycles against 34,506.
      - 28,672
      - 28,772
 
-Pipeline fill, drain and the last write-back must therefore fit in 100 cycles.
+Pipeline fill, drain and the last write-back must therefore fit in 100
+cycles. The RTL takes 28,711 cycles at six lanes (61 to spare), and 43,039,
+57,371 and 86,039 at four, three and two.
+
+The lane count sets the size of the tile. The plan's unit sizes add up to
+about 34,000 + 4,500 L synthesized cells, well short of the 84,000 placed
+cells that the specification plans, so the first synthesis decided it. Four
+lanes gave 64,120 synthesized and 70,152 placed cells, and each lane adds
+about 5,200 synthesized cells. Six lanes gave 80,688 placed cells in the
+same outline and 84,430 once the far memories had their own input flops and
+the outline was sized for six lanes, so ``MAC_LANES`` is 6.
 Each accumulator is one 48-bit add in one cycle for I and for Q, which is
 enough for 1,024 products of 32 bits with margin for accumulation over many
 sets. At the end of a pass the accumulator value moves to a holding register
@@ -275,7 +285,12 @@ the core runs on ``clk_n`` is therefore an ordinary break-before-make switch:
 the ``clk_n`` leg closes, and the ``clk_w`` leg opens once it has seen that.
 Resetting the enable flops instead would either open ``clk_w`` at once, with a
 low phase as short as the skew between the two legs, or close both legs and
-leave the core without a clock. An ICG cannot be cleared while its clock
+leave the core without a clock. A reset can also arrive inside a switch to
+``clk_n``, when the ``clk_w`` leg has closed and its copy of the ``clk_n``
+enable is two cycles old. Under reset the ``clk_w`` leg therefore opens only
+once the ``clk_n`` leg reports that it has seen the reset and closed, unless
+it is still open itself. The netlist simulation of the mux found that case:
+without the report, 38 of 179 resets inside a switch opened both legs. An ICG cannot be cleared while its clock
 stands high, so no asynchronous override is attempted, and the tile assumes
 that both source clocks run while ``rst_n`` is released (the specification
 asks for at least 16 ``clk_n`` cycles of reset with both running).
@@ -399,8 +414,16 @@ Floorplan
 
 Utilization is standard cells, taps and macros over the core area, as
 sign-off counts it. The macros take 35,814 um2. The outline is set from the
-standard-cell area of the first synthesis at 62% starting utilization, with
-the long edges north and south at 1.6 to 1.
+standard-cell area of the first placement at 62% starting utilization, with
+the long edges north and south at 1.6 to 1. With six lanes the placement
+holds 12,477 um2 of cells after its timing repair and 328 um2 of taps, so we
+size the core for 12,800 um2 of cells and taps:
+(12,800 + 35,814) / 0.62 = 78,410 um2. With a margin of 1.08 um the die is
+356.400 by 223.020 um (79,484 um2, aspect 1.598), and the core is 354.240 by
+220.860 um after rounding to whole sites and row pairs. The plan's first
+estimate of 8,000 um2 of cells (336 by 210 um) was too small: below about
+10,100 um2 the two rows of twelve macros no longer leave 14 um of row in
+every channel.
 
 * The 24 wide macros stand in a north row and a south row of 12, each 84 um
   tall, in mirrored pairs (MY beside R0), so that both pin edges of a pair face
