@@ -383,8 +383,8 @@ cycle, one more register stage can be added there.
 Training count
 ~~~~~~~~~~~~~~
 
-See `Training`_. For the planned four lanes the count is 43,008 cycles against
-43,108.
+See `Training`_. For six lanes the count is 28,672 cycles by the table and
+28,711 in the RTL, against 28,772.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
