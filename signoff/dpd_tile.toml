@@ -1,0 +1,100 @@
+include = "signoff/dpd_tile.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dpd_tile/synth.v"
+def = "build/dpd_tile/final.def"
+gds = "build/dpd_tile/final.gds"
+
+# Modes, main first
+
+[[mode]]
+name = "wideband"
+sdc = ["constraints/wideband.sdc"]
+
+[[mode]]
+name = "narrowband"
+sdc = ["constraints/narrowband.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memories, with the project's overwrite models
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# Crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.rate_n"]
+reason = "the rate select is a core register, taken by a two-stage synchronizer in each leg of the core clock mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_clk_mux.enable_w_q", "u_core_clk_mux.enable_n_q", "u_core_clk_mux.closed_n_q"]
+reason = "each functional leg opens only after it has synchronized the other leg's enable low, and under reset the clk_w leg also waits for the synchronized closed flag of the clk_n leg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_q", "u_apb.ack_q", "u_apb.busy_q"]
+reason = "four-phase request and acknowledge between pclk and the core clock, and the core half's busy flag that keeps a new request back until the old one has run out"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.write_q", "u_apb.addr_q", "u_apb.wdata_q", "u_apb.strb_q"]
+reason = "the APB access is held from before the request rises until the acknowledge is seen, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_rdata_q"]
+reason = "the core holds the read data while the acknowledge stands, and the APB side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["wideband", "narrowband"]
+reason = "both resets assert asynchronously and release through a two-stage reset synchronizer in each domain, and rst_n reaches the clock mux and the APB status only through synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers run on scan_clk and are left out of the chains, so the resets reach the same synchronizers as in function"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is set before either reset is released and never changes while a clock is in use"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped after the floorplan and the chains are stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the shift data for half a cycle where a chain passes from the core clock tree to the APB clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the interface specification ignores the APB protection bits and the two low address bits"
+
+[power]
+workload = "test=workload"
