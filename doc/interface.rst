@@ -140,7 +140,9 @@ Clocks and modes
 
 Both ``clk_w`` and ``clk_n`` must run whenever ``rst_n`` is released and
 during the last 16 ``clk_n`` cycles of every reset. ``rst_n`` must be held low
-for at least 16 ``clk_n`` cycles. ``test_mode`` is static: it is set before
+for at least 16 ``clk_n`` cycles, and with ``test_mode`` set for at least 6
+``scan_clk`` cycles as well, because the core clock then comes from
+``scan_clk`` and its leg opens only after three of its edges. ``test_mode`` is static: it is set before
 ``rst_n`` and ``presetn`` are released and is never changed while either
 clock is in use. With ``test_mode`` low, ``scan_clk`` must either run or be
 held low, and ``scan_en`` must be low.
