@@ -98,9 +98,12 @@ place_on_grid $gate_s [expr {$line_x - [width_of $gate_s] / 2}] [expr {$centre_y
 #
 # The flops on each leg's own clock stand in the rows below the mux, each
 # clk_w flop west of the line and its clk_n twin east of it as its mirror
-# image, so that both legs carry the same load. Sorted by name, the two
-# lists pair up, because the names differ only in the leg letter. They are
-# kept as placed and sized.
+# image, so that both legs carry nearly the same load. Sorted by name, the
+# two lists pair up, because the names differ only in the leg letter. The
+# clk_w leg has one flop more (the second stage of the synchronizer that
+# brings the clk_n leg's reset report), which adds about one flop's clock
+# pin to that leg and stands alone in the last row. They are kept as placed
+# and sized.
 proc leg_loads {port gate} {
   set names {}
   set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -114,16 +117,20 @@ proc leg_loads {port gate} {
 }
 set loads_w [leg_loads clk_w u_core_clk_mux.u_leg_w.u_icg]
 set loads_n [leg_loads clk_n u_core_clk_mux.u_leg_n.u_icg]
-if {[llength $loads_w] != [llength $loads_n]} {
+if {abs([llength $loads_w] - [llength $loads_n]) > 1} {
   error "clock_legs: clk_w clocks [llength $loads_w] cells and clk_n [llength $loads_n] beside the gates"
 }
 set pair_row 1
 foreach name_w $loads_w name_n $loads_n {
-  set flop_w [find_instance $name_w]
-  set flop_n [find_instance $name_n]
   set y [expr {$centre_y - $pair_row * $row_height}]
-  place_on_grid $flop_w [expr {$line_x - $gap / 2 - [width_of $flop_w]}] $y 0
-  place_on_grid $flop_n [expr {$line_x + $gap / 2}] $y 1
+  if {$name_w ne ""} {
+    set flop_w [find_instance $name_w]
+    place_on_grid $flop_w [expr {$line_x - $gap / 2 - [width_of $flop_w]}] $y 0
+  }
+  if {$name_n ne ""} {
+    set flop_n [find_instance $name_n]
+    place_on_grid $flop_n [expr {$line_x + $gap / 2}] $y 1
+  }
   incr pair_row
 }
 set leg_flops [concat $loads_w $loads_n]
