@@ -7,6 +7,12 @@ export FLOW_HOME
 BUILD := $(CURDIR)/build/dpd_tile
 FLOW_WORK := $(CURDIR)/build/orfs
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dpd_tile/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/dpd_tile/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/dpd_tile/base
+
+# The flow configuration and the scan stitch write into this build folder
+export TILE_BUILD = $(BUILD)
+export SCAN_CHAIN_FILE = $(BUILD)/scan_chains.txt
 
 # The platform sets its own list over the configuration, so the list goes
 # on the flow's command line. DFFHQx4 and DFFLQx4 have no scan twin, and
@@ -16,14 +22,17 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
+# Settings of routing and the final steps, which the ECO shares
+include flow/route.mk
+
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route final layout-picture early ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final layout-picture early ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: place cts route final
 
 # Input checksums
 # A stage runs again when the sums of its inputs change, not their dates.
@@ -37,6 +46,28 @@ endef
 # Stage time
 # $(1) stage, $(2) commands
 timed = start=$$(date +%s) && $(2) && echo "$(1) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1).time
+
+# Stage timing by mode and corner
+# Each report comes from a session of its own with one corner loaded, as in
+# sign-off, because several corners in one session mix their clock latencies.
+MODES := wideband narrowband shift
+TIMING_CORNERS := slow fast
+stage_reports = $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(BUILD)/$(1)_$(mode)_$(corner).rpt))
+
+# $(1) stage, $(2) database, $(3) parasitics of a routed stage
+define stage_timing
+$(BUILD)/.$(1)_timing.sum: FORCE $(2) $(3)
+	$$(call checksum,$$@,$(2) $(3) $(wildcard constraints/*.sdc) flow/stage_timing.tcl flow/libraries.tcl tools/tools.mk,$(THREADS))
+
+$(BUILD)/$(1)_%.rpt: $(BUILD)/.$(1)_timing.sum
+	STAGE=$(1) ODB_FILE=$(2) SPEF_FILE=$(3) MODE=$$(word 1,$$(subst _, ,$$*)) \
+	  MODE_SDC=$(CURDIR)/constraints/$$(word 1,$$(subst _, ,$$*)).sdc TIMING_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  $$(call router_run,flow/stage_timing.tcl) > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	sed -n '/^timing $(1) /,$$$$p' $$@.log > $$@.new
+	grep -q '^worst slack max -*[0-9]' $$@.new || { echo "no timed path in $$@.log" >&2; exit 1; }
+	mv $$@.new $$@
+	head -5 $$@
+endef
 
 # Synthesis
 RTL := rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -98,27 +129,111 @@ $(BUILD)/placed.odb: $(BUILD)/.place.sum
 	$(call timed,place,$(call flow_run,place))
 	$(call timed,place_repair,$(call flow_run,do-3_6_place_repair_timing))
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	cp $(FLOW_RESULTS)/3_place.sdc $(BUILD)/placed.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $@
 	$(call def_run,$@,$(BUILD)/placed.def)
 
-place: $(BUILD)/placed.odb $(BUILD)/placed_wideband.rpt $(BUILD)/placed_narrowband.rpt
+place: $(BUILD)/placed.odb $(call stage_reports,placed)
 
-# Placed timing by mode
-$(BUILD)/.placed_timing.sum: FORCE $(BUILD)/placed.odb
-	$(call checksum,$@,$(BUILD)/placed.odb $(wildcard constraints/*.sdc) flow/stage_timing.tcl tools/tools.mk,$(THREADS))
+$(eval $(call stage_timing,placed,$(BUILD)/placed.odb,))
+$(eval $(call stage_timing,cts,$(BUILD)/cts.odb,))
+$(eval $(call stage_timing,routed,$(BUILD)/routed.odb,$(BUILD)/routed.spef))
+$(eval $(call stage_timing,final,$(BUILD)/final.odb,$(BUILD)/final.spef))
 
-$(BUILD)/placed_%.rpt: $(BUILD)/.placed_timing.sum
-	ODB_FILE=$(BUILD)/placed.odb MODE_SDC=$(CURDIR)/constraints/$*.sdc \
-	  $(call router_run,flow/stage_timing.tcl) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	sed -n '/^worst slack/,$$p' $@.log > $@.new
-	grep -q '^worst slack max -*[0-9]' $@.new || { echo "no timed path in $@.log" >&2; exit 1; }
-	mv $@.new $@
-	head -14 $@
+# Clock tree
+# STOCK_TREE=1 builds the stock tree without the clock structure hooks, for
+# a run while those do not match the netlist.
+STOCK_TREE ?= 0
+CTS_HOOKS := $(if $(filter 1,$(STOCK_TREE)),PRE_CTS_TCL= POST_CTS_TCL=$(CURDIR)/flow/post_cts_stock.tcl)
+CTS_INPUTS := flow/config.mk $(wildcard flow/route.mk flow/clock_legs.tcl flow/clock_sinks.tcl \
+  flow/post_cts.tcl flow/post_cts_stock.tcl tools/clock.mk)
 
-# Later stages
-cts route final:
-	@echo "$@ is not in the flow yet" >&2
-	@exit 1
+$(BUILD)/.cts.sum: FORCE $(BUILD)/placed.odb
+	$(call checksum,$@,$(BUILD)/placed.odb $(BUILD)/placed.sdc $(CTS_INPUTS) tools/tools.mk,$(DONT_USE_CELLS) $(THREADS) $(STOCK_TREE))
+
+$(BUILD)/cts.odb: $(BUILD)/.cts.sum
+	rm -f $(FLOW_RESULTS)/[4-6]_*
+	cp $(BUILD)/placed.odb $(FLOW_RESULTS)/3_place.odb
+	cp $(BUILD)/placed.sdc $(FLOW_RESULTS)/3_place.sdc
+	$(call timed,cts,$(call flow_run,do-cts $(CTS_HOOKS)))
+	cp $(FLOW_RESULTS)/4_cts.sdc $(BUILD)/cts.sdc
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+	$(call def_run,$@,$(BUILD)/cts.def)
+
+cts: $(BUILD)/cts.odb $(call stage_reports,cts)
+
+# Routing
+# Detailed routing starts only from a global route without overflow, which
+# the stock step makes sure of, and with setup at the slow corner no worse
+# than GRT_SETUP_FLOOR ps (5% of the clk_w period), because a larger miss
+# would be left to an ECO round on the routed database.
+GRT_SETUP_FLOOR ?= -36
+ROUTE_INPUTS := flow/config.mk flow/extract.tcl $(wildcard flow/route.mk flow/pre_global_route.tcl \
+  flow/post_global_route.tcl flow/post_fillcell.tcl)
+
+$(BUILD)/.route.sum: FORCE $(BUILD)/cts.odb
+	$(call checksum,$@,$(BUILD)/cts.odb $(BUILD)/cts.sdc $(ROUTE_INPUTS) tools/tools.mk,$(DONT_USE_CELLS) $(THREADS) $(GRT_SETUP_FLOOR))
+
+$(BUILD)/routed.odb: $(BUILD)/.route.sum
+	rm -f $(FLOW_RESULTS)/[5-6]_*
+	cp $(BUILD)/cts.odb $(FLOW_RESULTS)/4_cts.odb
+	cp $(BUILD)/cts.sdc $(FLOW_RESULTS)/4_cts.sdc
+	$(call timed,global_route,$(call flow_run,do-5_1_grt))
+	STAGE=grt ODB_FILE=$(FLOW_RESULTS)/5_1_grt.odb MODE=wideband MODE_SDC=$(CURDIR)/constraints/wideband.sdc \
+	  TIMING_CORNER=slow $(call router_run,flow/stage_timing.tcl) > $(BUILD)/grt_wideband_slow.rpt 2>&1 \
+	  || { tail -20 $(BUILD)/grt_wideband_slow.rpt; exit 1; }
+	awk -v floor=$(GRT_SETUP_FLOOR) '/^worst slack max/ { found = 1; print; if ($$4 < floor) bad = 1 } \
+	  END { if (!found) print "no setup slack in the report"; exit !found || bad }' $(BUILD)/grt_wideband_slow.rpt \
+	  || { echo "setup after global routing is below $(GRT_SETUP_FLOOR) ps, detailed routing not started" >&2; exit 1; }
+	$(call timed,detail_route,$(call flow_run,do-5_2_route))
+	cp $(FLOW_LOGS)/5_2_route.log $(BUILD)/detail_route.log
+	cp $(FLOW_REPORTS)/5_route_drc.rpt $(BUILD)/route_drc.rpt
+	$(call timed,fill,$(call flow_run,do-5_3_fillcell do-5_route do-5_route.sdc))
+	cp $(FLOW_RESULTS)/5_route.sdc $(BUILD)/routed.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+	$(call def_run,$@,$(BUILD)/routed.def)
+	$(call extract_run,$@,$(BUILD)/routed.spef)
+
+$(BUILD)/routed.spef $(BUILD)/routed.def: $(BUILD)/routed.odb
+
+route: $(BUILD)/routed.odb $(call stage_reports,routed)
+
+# Timing ECO
+ECO_INPUTS := flow/eco.tcl flow/libraries.tcl flow/post_fillcell.tcl flow/config.mk $(wildcard flow/route.mk constraints/*.sdc)
+
+$(BUILD)/.eco.sum: FORCE $(BUILD)/routed.odb
+	$(call checksum,$@,$(BUILD)/routed.odb $(BUILD)/routed.spef $(ECO_INPUTS) tools/tools.mk,$(THREADS))
+
+$(BUILD)/eco.odb: $(BUILD)/.eco.sum
+	$(call timed,eco,$(call eco_run,$(BUILD)/routed.odb,$(BUILD)/routed.spef,$@) > $(BUILD)/eco.log 2>&1) \
+	  || { tail -20 $(BUILD)/eco.log; exit 1; }
+	grep '^eco:' $(BUILD)/eco.log
+
+eco: $(BUILD)/eco.odb
+
+# Final report and GDS
+# The ECO database stands in for the stock flow's routed one, so that its
+# final steps read it.
+FINAL_INPUTS := flow/config.mk $(wildcard flow/route.mk flow/pre_final_report.tcl)
+
+$(BUILD)/.final.sum: FORCE $(BUILD)/eco.odb
+	$(call checksum,$@,$(BUILD)/eco.odb $(BUILD)/routed.sdc $(FINAL_INPUTS) tools/tools.mk,$(THREADS))
+
+$(BUILD)/final.odb: $(BUILD)/.final.sum
+	rm -f $(FLOW_RESULTS)/6_*
+	cp $(BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(BUILD)/routed.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(call timed,final_report,$(call flow_run,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+	$(call timed,gds,$(call flow_run,do-gds))
+	cp $(FLOW_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(FLOW_RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(FLOW_RESULTS)/6_final.spef $(BUILD)/final.spef
+	cp $(FLOW_RESULTS)/6_final.odb $@
+
+$(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
+
+final: $(BUILD)/final.odb $(call stage_reports,final)
 
 # Layout picture
 layout-picture: $(BUILD)/placed.odb
@@ -129,8 +244,18 @@ layout-picture: $(BUILD)/placed.odb
 early: $(BUILD)/placed.odb
 	signoff run signoff/dpd_tile.toml --early $(BUILD)/placed.def
 
-ci: place early
+# Continuous integration
+# The flow runs at full size through detailed routing. The placed design is
+# held to the floorplan targets and the routed one to the conditions that
+# no landing may break.
+ci: place early ci-flow
 	signoff run signoff/dpd_tile.toml --only lock,design,bench
+
+ci-flow: route
+	python3 scripts/check_floorplan.py $(BUILD)/placed.def
+	python3 scripts/check_flow.py --def $(BUILD)/routed.def --drc $(BUILD)/route_drc.rpt \
+	  --route-log $(BUILD)/detail_route.log --timing $(call stage_reports,routed) \
+	  --pending signoff/pending --config signoff/dpd_tile.toml
 
 clean:
 	rm -rf $(BUILD) $(FLOW_WORK)

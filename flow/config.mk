@@ -1,7 +1,7 @@
 # Stock flow settings for dpd_tile
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-TILE_BUILD := $(abspath $(FLOW_DIR)/../build/dpd_tile)
+TILE_BUILD ?= $(abspath $(FLOW_DIR)/../build/dpd_tile)
 
 # Design
 export PLATFORM = asap7
@@ -54,6 +54,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_legs.tcl
 # built, because the port budgets follow the tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Routing and the final steps
+include $(FLOW_DIR)/route.mk
 
 # Every stage
 export NUM_CORES ?= 8

@@ -1,0 +1,13 @@
+# Parasitics of a routed database
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_db $::env(ODB_FILE)
+
+# The flow's own extraction runs with the platform's layer values loaded,
+# and they change the result, so they are loaded here too.
+source $platform/setRC.tcl
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(SPEF_FILE)
