@@ -29,3 +29,14 @@ router_run = $(ROUTER_EXE) -no_init -no_splash -threads $(THREADS) -exit $(1)
 # also handed on as DEF.
 # $(1) database, $(2) DEF
 def_run = ODB_FILE=$(1) DEF_FILE=$(2) $(call router_run,$(FLOW_HOME)/scripts/write_def.tcl)
+
+# Parasitics of a routed database
+# $(1) database, $(2) SPEF
+extract_run = ODB_FILE=$(1) SPEF_FILE=$(2) $(call router_run,$(CURDIR)/flow/extract.tcl) \
+  > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# Timing ECO on a routed database
+# $(1) database, $(2) its parasitics, $(3) new database
+eco_run = ODB_FILE=$(1) SPEF_FILE=$(2) ECO_ODB_FILE=$(3) ECO_DRC_FILE=$(BUILD)/eco_drc.rpt \
+  CONSTRAINTS_DIR=$(CURDIR)/constraints DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) $(call router_run,$(CURDIR)/flow/eco.tcl)
