@@ -376,8 +376,10 @@ def accumulate():
     case.poll(m.STATUS, 0, 0x20)
     case.train()
 
-    # Second set on a new reference and chain 2, another beam
+    # Second set on a new reference and chain 2, another beam. With no loop
+    # delay the valid sample in the frame cycle is the first one captured.
     case.write(m.BEAM, 7)
+    case.write(m.LOOP_DELAY, 0)
     case.write(m.CAPTURE, 0x10004)
     frame = case.near_basis_steps(1100, 9000)
     frame[::4] = case.near_steps(len(frame[::4]), 1 << 15, 64, 9000)
@@ -541,9 +543,11 @@ def resets():
     case.write(m.CTRL, 0)
     small = 11000
 
-    # Core reset in mid-traffic with a capture under way
-    case.write(m.LOOP_DELAY, 5)
+    # Core reset in mid-traffic with a capture under way. LOOP_DELAY is written
+    # last, so that the reset ends with that write still held in the crossing,
+    # and the register must still read 0 afterwards.
     case.write(m.CAPTURE, 0x10)
+    case.write(m.LOOP_DELAY, 5)
     tx = [(1, s) for s in case.gaussian(500, 4000, small)]
     case.stream(case.with_pa(tx, {100: 4}, 12), background=True)
     case.sync(len(case.entries))
@@ -724,6 +728,13 @@ def scan_mode():
     case.write(m.CTRL, 2)
     case.stream(case.plain(case.gaussian(50, 4000, 11000)))
     case.read(m.STATUS, 0, 0x7F)
+
+    # APB resets across a core read. The core half runs on scan_clk here, so
+    # the request can drop while it still waits for the acknowledge.
+    case.write(m.LOOP_DELAY, 0x2A5)
+    case.write(m.BEAM, 0x15)
+    case.command(OP_APB_SWEEP, m.LOOP_DELAY, 0x2A5, m.BEAM, 0x15)
+    case.read(m.LOOP_DELAY)
     case.save()
 
 
