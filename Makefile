@@ -117,7 +117,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/.floorplan.sum
 floorplan: $(BUILD)/floorplan.odb
 
 # Placement
-PLACE_INPUTS := flow/config.mk $(wildcard flow/post_global_place.tcl flow/scan_stitch.tcl)
+PLACE_INPUTS := flow/config.mk $(wildcard flow/post_global_place.tcl flow/scan_stitch.tcl flow/pre_resize.tcl)
 
 $(BUILD)/.place.sum: FORCE $(BUILD)/floorplan.odb
 	$(call checksum,$@,$(BUILD)/floorplan.odb $(PLACE_INPUTS) tools/tools.mk,$(DONT_USE_CELLS) $(THREADS))
@@ -242,14 +242,14 @@ layout-picture: $(BUILD)/placed.odb
 
 # Sign-off checks before routing
 early: $(BUILD)/placed.odb
-	signoff run signoff/dpd_tile.toml --early $(BUILD)/placed.def
+	signoff run signoff/dpd_tile.toml --early $(BUILD)/placed.def --out build/signoff/early
 
 # Continuous integration
 # The flow runs at full size through detailed routing. The placed design is
 # held to the floorplan targets and the routed one to the conditions that
 # no landing may break.
-ci: place early ci-flow
-	signoff run signoff/dpd_tile.toml --only lock,design,bench
+ci:
+	bash scripts/ci.sh
 
 ci-flow: route
 	python3 scripts/check_floorplan.py $(BUILD)/placed.def

@@ -51,8 +51,11 @@ proc report_scenes {label} {
 lassign [report_scenes before] setup_before hold_before
 
 # Nothing to mend
-# The database is written as read, wires and fill included.
-if {$setup_before >= 0 && $hold_before >= 0} {
+# Sign-off extracts its own parasitics, which put some hold paths a few ps
+# lower than the flow's extraction does, so the ECO also runs while any
+# hold slack is under the margin. The database is otherwise written as
+# read, wires and fill included.
+if {$setup_before >= 0 && $hold_before >= $hold_margin} {
   puts "eco: no violation, database unchanged"
   write_db $::env(ECO_ODB_FILE)
   exit

@@ -1,10 +1,14 @@
 include = "signoff/dpd_tile.limits.toml"
 design = "design.json"
 
+# A trial layout in another build folder is judged with -D layout=FOLDER
+[vars]
+layout = "build/dpd_tile"
+
 [files]
-synth = "build/dpd_tile/synth.v"
-def = "build/dpd_tile/final.def"
-gds = "build/dpd_tile/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes, main first
 

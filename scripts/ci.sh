@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Steps of continuous integration, each a make target or a sign-off run
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "== $name: FAILED"
+  fi
+}
+
+# Function: lock, design, bench, coverage and mutants on the RTL
+step function signoff run signoff/dpd_tile.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-function
+
+# Flow at full size through detailed routing, then its own checks
+step flow make route
+step routed make ci-flow
+
+# Constraints and taps on the placed design, in every mode and corner
+step early signoff run signoff/dpd_tile.toml --early build/dpd_tile/placed.def \
+  --out build/signoff/ci-early
+
+# Last netlist of the flow against the RTL, and a changed gate that must fail
+step equivalence make equiv-layout EQUIV_LAYOUT_DB="$PWD/build/dpd_tile/routed.odb"
+
+# Own checks of the targets that sign-off does not measure
+step clock-switch make checks
+step scan-shift make scan_shift scan_shift_broken SCAN_DB="$PWD/build/dpd_tile/routed.odb"
+step clock-tree make clock-report CLOCK_DESIGN="$PWD/build/dpd_tile/routed.odb" \
+  CLOCK_SPEF="$PWD/build/dpd_tile/routed.spef"
+step slvt-share make vt-share CLOCK_DEF="$PWD/build/dpd_tile/routed.def"
+step clock-bad-inputs make clock-bad-inputs
+step floorplan-bad-input make -C tests/cases/floorplan
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
