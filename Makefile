@@ -251,10 +251,10 @@ early: $(BUILD)/placed.odb
 ci:
 	bash scripts/ci.sh
 
-ci-flow: route
+ci-flow: final
 	python3 scripts/check_floorplan.py $(BUILD)/placed.def
-	python3 scripts/check_flow.py --def $(BUILD)/routed.def --drc $(BUILD)/route_drc.rpt \
-	  --route-log $(BUILD)/detail_route.log --timing $(call stage_reports,routed) \
+	python3 scripts/check_flow.py --def $(BUILD)/final.def --drc $(BUILD)/route_drc.rpt \
+	  --route-log $(BUILD)/detail_route.log --timing $(call stage_reports,final) \
 	  --pending signoff/pending --config signoff/dpd_tile.toml
 
 clean:

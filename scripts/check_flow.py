@@ -57,6 +57,26 @@ def read_unread_inputs(path):
     return names
 
 
+def read_bounded(sdc_paths):
+    """Ports and pins that a set_max_delay names: asynchronous inputs and
+    crossings are bounded so, without a port budget."""
+    patterns = set()
+    for path in sdc_paths:
+        for line in read_text(path).splitlines():
+            if not line.strip().startswith("set_max_delay"):
+                continue
+            for match in re.finditer(r"-(?:from|to)\s+\[get_(?:ports|pins)\s+(\{[^}]*\}|[^\]\s]+)\]", line):
+                patterns.update(name.replace("[", "[[]") for name in match.group(1).strip("{}").split())
+    return patterns
+
+
+def is_bounded(item, patterns):
+    """A port or pin of a gap report that a set_max_delay names."""
+    name = item.split()[0]
+    return any(fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(name.replace("$", ""), pattern)
+               for pattern in patterns)
+
+
 def is_unread(port, names):
     """A port that the configuration allows to stay unread, by name, pattern or whole bus."""
     return any(port == name or port.startswith(name + "[") or fnmatch.fnmatchcase(port, name) for name in names)
@@ -311,6 +331,7 @@ def main():
     try:
         pending = read_pending(args.pending)
         unread = read_unread_inputs(args.config)
+        bounded = read_bounded(sorted(glob.glob(os.path.join(os.path.dirname(os.path.abspath(args.config)), "..", "constraints", "*.sdc"))))
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         lefs = args.lef or sorted(glob.glob(os.path.join(platform, "asap7_tech_*.lef"))) + [
             os.path.join(platform, f"{name}.lef") for name in
@@ -409,7 +430,7 @@ def main():
                    "listed in signoff/pending" if worst < 0 and slack_listed else "")
             left = []
             for kind_name, items in gaps.items():
-                kept = [item for item in items if not is_unread(item, unread)]
+                kept = [item for item in items if not is_unread(item, unread) and not is_bounded(item, bounded)]
                 if kept or not items:
                     left.append(f"{len(kept) or '?'} {kind_name}")
                     for item in kept[:3]:

@@ -26,23 +26,23 @@ step() {
 step function signoff run signoff/dpd_tile.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-function
 
-# Flow at full size through detailed routing, then its own checks
-step flow make route
-step routed make ci-flow
+# Flow at full size through detailed routing and the ECO, then its own checks
+step flow make final
+step layout make ci-flow
 
 # Constraints and taps on the placed design, in every mode and corner
 step early signoff run signoff/dpd_tile.toml --early build/dpd_tile/placed.def \
   --out build/signoff/ci-early
 
 # Last netlist of the flow against the RTL, and a changed gate that must fail
-step equivalence make equiv-layout EQUIV_LAYOUT_DB="$PWD/build/dpd_tile/routed.odb"
+step equivalence make equiv-layout EQUIV_LAYOUT_DB="$PWD/build/dpd_tile/final.odb"
 
 # Own checks of the targets that sign-off does not measure
 step clock-switch make checks
-step scan-shift make scan_shift scan_shift_broken SCAN_DB="$PWD/build/dpd_tile/routed.odb"
-step clock-tree make clock-report CLOCK_DESIGN="$PWD/build/dpd_tile/routed.odb" \
-  CLOCK_SPEF="$PWD/build/dpd_tile/routed.spef"
-step slvt-share make vt-share CLOCK_DEF="$PWD/build/dpd_tile/routed.def"
+step scan-shift make scan_shift scan_shift_broken SCAN_DB="$PWD/build/dpd_tile/final.odb"
+step clock-tree make clock-report CLOCK_DESIGN="$PWD/build/dpd_tile/final.odb" \
+  CLOCK_SPEF="$PWD/build/dpd_tile/final.spef"
+step slvt-share make vt-share CLOCK_DEF="$PWD/build/dpd_tile/final.def"
 step clock-bad-inputs make clock-bad-inputs
 step floorplan-bad-input make -C tests/cases/floorplan
 
