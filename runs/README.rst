@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is one run of the flow at full size. WNS and TNS are setup at the
+slow corner in the wideband mode, in ps; the narrowband figure follows in
+the notes. Hold, overflow and router DRC are given once the run reaches the
+stage that measures them (a dash means the run did not get there). Area is
+the standard-cell area placed, taps aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area um2
+     - record
+   * - r1
+     - RTL of 0fb200d (four lanes), flow of c308b67 at the first outline
+     - placement
+     - +47.7 (-42.0 before repair)
+     - 0
+     - -
+     - -
+     - -
+     - 70,152
+     - 10,440
+     - `r1-r3: lane count and placement <placement.rst>`_
+   * - r2
+     - RTL of 4e7dbcf (six lanes), flow of c308b67 at the first outline
+     - placement
+     - +43.1 (-64.6 before repair)
+     - 0
+     - -
+     - -
+     - -
+     - 80,688
+     - 11,970
+     - `r1-r3: lane count and placement <placement.rst>`_
+   * - r3
+     - c308b67
+     - placement
+     - +57.0 (-222.2 before repair)
+     - 0
+     - -
+     - -
+     - -
+     - 84,430
+     - 12,477
+     - `r1-r3: lane count and placement <placement.rst>`_
+   * - r4
+     - b0dd767
+     - GDS
+     - +7.7 (flow)
+     - 0
+     - +12.0 (FF)
+     - 0 edges short
+     - 0
+     - 90,873
+     - 13,144
+     - `r4: first full pass to GDS <routed.rst>`_
+   * - r5
+     - b0dd767, whole sign-off of r4
+     - sign-off
+     - +19.3
+     - 0
+     - -1.2 (shift, FF)
+     - -
+     - 0
+     - 90,873
+     - 13,144
+     - `r5: first whole sign-off <signoff.rst>`_
