@@ -253,7 +253,7 @@ ci:
 
 ci-flow: final
 	python3 scripts/check_floorplan.py $(BUILD)/placed.def
-	python3 scripts/check_flow.py --def $(BUILD)/final.def --drc $(BUILD)/route_drc.rpt \
+	python3 scripts/check_flow.py --def $(BUILD)/final.def --bands-def $(BUILD)/routed.def --chains $(BUILD)/scan_chains.txt --drc $(BUILD)/route_drc.rpt \
 	  --route-log $(BUILD)/detail_route.log --timing $(call stage_reports,final) \
 	  --pending signoff/pending --config signoff/dpd_tile.toml
 

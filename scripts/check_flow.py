@@ -315,6 +315,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--drc", required=True, help="the router's DRC report")
     parser.add_argument("--route-log", required=True, help="log of detailed routing")
+    parser.add_argument("--chains", help="scan chain list (chain, position, instance); the SI pin of each "
+                        "chain's first flop is fed by its scan_in port, which a set_max_delay bounds")
+    parser.add_argument("--bands-def", help="DEF that holds the reserved M7 bands (default --def); "
+                        "the final DEF of the flow no longer carries the routing blockages")
     parser.add_argument("--timing", nargs="+", required=True, help="routed timing reports")
     parser.add_argument("--pending", required=True, help="signoff/pending")
     parser.add_argument("--config", required=True, help="sign-off configuration of the block")
@@ -331,6 +335,14 @@ def main():
     try:
         pending = read_pending(args.pending)
         unread = read_unread_inputs(args.config)
+        chain_heads = set()
+        if args.chains:
+            for line in read_text(args.chains).splitlines():
+                fields = line.split()
+                if len(fields) == 3 and not line.startswith("#") and fields[1] == "0":
+                    chain_heads.add(fields[2] + "/SI")
+            if not chain_heads:
+                raise InputError(f"no chain in {args.chains}")
         bounded = read_bounded(sorted(glob.glob(os.path.join(os.path.dirname(os.path.abspath(args.config)), "..", "constraints", "*.sdc"))))
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         lefs = args.lef or sorted(glob.glob(os.path.join(platform, "asap7_tech_*.lef"))) + [
@@ -339,6 +351,8 @@ def main():
              "fakeram_256x128", "fakeram7_256x32", "fakeram7_64x28")]
         masters, vias, grid, widths = read_lef(lefs)
         design = read_def(args.def_file)
+        if args.bands_def:
+            design["bands"] = read_def(args.bands_def)["bands"]
         dbu = design["dbu"]
         die = design["die"]
 
@@ -405,7 +419,7 @@ def main():
 
         # Reserved bands
         if not design["bands"]:
-            raise InputError(f"no {BAND_LAYER} routing blockages in {args.def_file}")
+            raise InputError(f"no {BAND_LAYER} routing blockages in {args.bands_def or args.def_file}")
         default_width = round(widths[BAND_LAYER] * dbu)
         intruders = {}
         for net in design["nets"]:
@@ -430,7 +444,8 @@ def main():
                    "listed in signoff/pending" if worst < 0 and slack_listed else "")
             left = []
             for kind_name, items in gaps.items():
-                kept = [item for item in items if not is_unread(item, unread) and not is_bounded(item, bounded)]
+                kept = [item for item in items if not is_unread(item, unread) and not is_bounded(item, bounded)
+                        and item.split()[0] not in chain_heads]
                 if kept or not items:
                     left.append(f"{len(kept) or '?'} {kind_name}")
                     for item in kept[:3]:
