@@ -29,7 +29,7 @@ include tools/tools.mk
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route eco final layout-picture early ci ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route eco final layout-picture early ci ci-flow signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place cts route final
@@ -256,6 +256,17 @@ ci-flow: final
 	python3 scripts/check_flow.py --def $(BUILD)/final.def --bands-def $(BUILD)/routed.def --chains $(BUILD)/scan_chains.txt --drc $(BUILD)/route_drc.rpt \
 	  --route-log $(BUILD)/detail_route.log --timing $(call stage_reports,final) \
 	  --pending signoff/pending --config signoff/dpd_tile.toml
+
+# Whole sign-off
+# The command judges the final layout in every mode and corner; the own
+# checks then measure the targets that it does not.
+signoff: final
+	signoff run signoff/dpd_tile.toml
+	$(MAKE) checks
+	$(MAKE) scan_shift scan_shift_broken SCAN_DB=$(BUILD)/final.odb
+	$(MAKE) clock-report CLOCK_DESIGN=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef
+	$(MAKE) vt-share CLOCK_DEF=$(BUILD)/final.def
+	python3 scripts/check_floorplan.py $(BUILD)/placed.def
 
 clean:
 	rm -rf $(BUILD) $(FLOW_WORK)

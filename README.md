@@ -77,7 +77,11 @@ findings with the tests that cover them in
 `make` rebuilds every result from the committed files: synthesis,
 floorplan, placement, clock tree, routing, the ECO stage and the GDS, under
 `build/`. `make ci` is the test command; it is what continuous integration
-runs. The tools it needs are the sign-off command `signoff`, the
+runs, in about 30 minutes: the function checks of sign-off with mutants and
+coverage, the flow at full size through detailed routing and the ECO with
+its checks, the early sign-off, equivalence of the final netlist, and the
+own checks. `make signoff` builds the layout and runs the whole sign-off
+and the own checks; it takes about 20 minutes and 36 GB beyond the flow. The tools it needs are the sign-off command `signoff`, the
 OpenROAD-flow-scripts with the ASAP7 platform, KLayout, Verilator, and the
 team's synthesis, place-and-route, simulation and equivalence tools, which
 are named, with their versions and the step each one runs, in
