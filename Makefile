@@ -29,7 +29,7 @@ include tools/tools.mk
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route eco final layout-picture early ci ci-flow signoff clean FORCE
+.PHONY: all synth floorplan place cts route eco final layout-picture early ci ci-flow signoff lanes-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place cts route final
@@ -256,6 +256,31 @@ ci-flow: final
 	python3 scripts/check_flow.py --def $(BUILD)/final.def --bands-def $(BUILD)/routed.def --chains $(BUILD)/scan_chains.txt --drc $(BUILD)/route_drc.rpt \
 	  --route-log $(BUILD)/detail_route.log --timing $(call stage_reports,final) \
 	  --pending signoff/pending --config signoff/dpd_tile.toml
+
+# Lane count
+# The RTL accepts 2, 3, 4 and 6 lanes. Elaboration must stop on 5 and pass
+# on the others.
+LANES_BUILD := $(CURDIR)/build/lanes
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+lanes-check:
+	@for lanes in 2 3 4 5 6; do \
+	  mkdir -p $(LANES_BUILD)/$$lanes; \
+	  sed -E "s/(parameter int MAC_LANES = )[0-9]+;/\1$$lanes;/" rtl/dpd_pkg.sv > $(LANES_BUILD)/$$lanes/dpd_pkg.sv; \
+	  verilator --lint-only -Wno-fatal -Werror-USERFATAL -Werror-USERERROR --top-module dpd_tile \
+	    $(LANES_BUILD)/$$lanes/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(RTL)) models/*.sv \
+	    $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	    > $(LANES_BUILD)/$$lanes/lint.log 2>&1; \
+	  status=$$?; \
+	  if [ $$lanes -eq 5 ]; then \
+	    [ $$status -ne 0 ] && grep -q 'MAC_LANES must be' $(LANES_BUILD)/$$lanes/lint.log \
+	      || { echo "lanes 5: elaboration did not stop"; exit 1; }; \
+	    echo "lanes 5: elaboration stops as it must"; \
+	  else \
+	    [ $$status -eq 0 ] || { tail -5 $(LANES_BUILD)/$$lanes/lint.log; echo "lanes $$lanes: elaboration failed"; exit 1; }; \
+	    echo "lanes $$lanes: elaborates"; \
+	  fi; \
+	done
 
 # Whole sign-off
 # The command judges the final layout in every mode and corner; the own

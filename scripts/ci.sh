@@ -26,6 +26,9 @@ step() {
 step function signoff run signoff/dpd_tile.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-function
 
+# Lane counts that the RTL accepts, and 5, which must stop elaboration
+step lanes make lanes-check
+
 # Flow at full size through detailed routing and the ECO, then its own checks
 step flow make final
 step layout make ci-flow
