@@ -29,8 +29,8 @@ its severity, the fix now in the design and what covers it.
      - major
      - Programmable loop delay of 0 to 4,095 valid samples between the
        reference start and the observation start.
-     - Bench run ``test=workload`` with a modelled PA loop and a nonzero
-       ``LOOP_DELAY``, bit-exact Gram and correlation.
+     - Bench run ``test=workload`` with a modelled PA loop and a
+       ``LOOP_DELAY`` of 37, bit-exact Gram and correlation.
    * - The kit's memory models OR new data into the old word, so a cleared
        Gram bank keeps its contents and a write-back of 1 + 1 stores 3.
      - major
@@ -49,8 +49,9 @@ its severity, the fix now in the design and what covers it.
      - minor
      - Taps advance on valid samples. Table 3 switches first and table 0
        three samples later.
-     - Bench run ``test=swap``: valid gaps and a swap in mid-stream,
-       bit-exact.
+     - Bench runs ``test=workload`` (a swap in mid-stream) and
+       ``test=sweep`` (valid gaps, a swap on a frame without a valid sample,
+       table writes just after the boundary), bit-exact.
    * - ``clk_n`` stopped in its high phase holds the ICG output and the core
        clock at 1, ``rst_n`` cannot clear the latch, and every APB access
        hangs.
@@ -58,8 +59,9 @@ its severity, the fix now in the design and what covers it.
      - Both clocks must run out of reset (specified); the reset is an
        ordinary switch to ``clk_w``; unacknowledged core transfers end with
        ``apb_pslverr`` after 64 ``pclk`` cycles.
-     - Bench run ``test=resets``: stopped clock ending in ``apb_pslverr``,
-       reset recovery to ``clk_w``.
+     - Bench run ``test=timeout``: stopped clocks ending in ``apb_pslverr``
+       and recovery through ``rst_n`` to ``clk_w``; ``test=narrowband``: a
+       reset on ``clk_n``.
    * - Mode constraints that leave the legs' flops unclocked, or cut their
        crossings with clock groups, which removes the bound that sign-off
        keeps.
@@ -74,20 +76,22 @@ its severity, the fix now in the design and what covers it.
      - major
      - Root at the die centre, legs as matched SLVT buffers on M7, one
        three-leg mux with an OR3, SLVT tree.
-     - Own insertion and skew script on every routed run; a listed miss while
-       over.
+     - ``scripts/clock_report.tcl`` in CI on the final layout: 329.3 ps at
+       SS in run r4.
    * - The unit sizes add up to about 34,000 + 4,500 L synthesized cells, far
        from 84,000 placed cells.
      - major
      - The first synthesis counts cells and sets L; a design still far off
        keeps its function and corrects the planned size.
-     - Cell counts of the first synthesis and placement in the run table.
+     - Cell counts of the first synthesis and placement in the run table
+       (runs r1 to r3).
    * - A 560 ps logic budget per stage ignored the clock-to-output of an RVT
        scan flop, OCV and skew.
      - major
      - About 500 ps at SS with LVT scan flops, 5% OCV and 20 ps of local
        skew.
-     - Placed timing at SS within 5% of the period before RTL freeze.
+     - Placed timing at SS within 5% of the period before RTL freeze: +57.0
+       ps in run r3.
    * - A new reference capture, armed while training runs, rewrites the basis
        in mid-training, so later passes and the correlation use another basis
        and the processor gets an inconsistent system without an error.
@@ -95,7 +99,7 @@ its severity, the fix now in the design and what covers it.
      - Arming a capture is refused while training is busy, and a start is
        refused while a capture is armed or active or basis generation is
        busy, with ``STATUS.refused``.
-     - Bench run ``test=refuse``.
+     - Bench run ``test=refusals``: every row of the refusal table.
    * - Resetting the clock mux's enable flops defeats break-before-make: an
        enable that resets open gives a 50 ps low phase, and one that resets
        closed leaves the core without a clock.
@@ -107,7 +111,7 @@ its severity, the fix now in the design and what covers it.
        ``clk_w`` leg now waits until the ``clk_n`` leg reports that it has
        seen the reset and closed.
      - Clock switch simulation (``make checks``): 75 resets from narrowband
-       and 179 resets inside a switch; bench run ``test=resets``.
+       and 179 resets inside a switch; bench run ``test=narrowband``.
    * - After an APB timeout a late acknowledge completes the next transfer
        with the old transfer's data, or reports an error for a write that
        took effect.
@@ -115,4 +119,5 @@ its severity, the fix now in the design and what covers it.
      - After a timeout no new core request starts until the old handshake is
        idle, and the old acknowledge is discarded. A timed-out write may have
        taken effect (specified).
-     - Bench run ``test=timeout``: reset release swept across the timeout.
+     - Bench run ``test=late_ack``: clock restart and reset release swept
+       across the 64-cycle timeout of a read followed by another read.
