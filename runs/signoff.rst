@@ -33,11 +33,16 @@ adds nothing to it. Raising the ECO's hold margin to 20 ps (5,102 more
 cells) and a second ECO pass at the fast corner alone both left it at
 -2.7 ps, so neither was kept. It stands open.
 
-The grid was sized for about 60 mW of logic, and the workload draws
-215.6 mW in all (42 mW of it the macros), so the drop is about three times
-the design figure. The worst points are the gain-table macros at the foot
-of the middle band near the east and west edges, the farthest from the M7
-straps that feed the band.
+The grid had been sized for 42 mW of macros and about 60 mW of logic. The
+workload draws 215.6 mW, and 182.5 mW of it is in the memories, because each
+macro's Liberty power (3.9 mW) comes on top of the figure of the
+specification. The worst points are the gain tables at the foot of the
+middle band, 6.3 mA each, which stand under an M7 band and reach the M8
+pins over one M6 pair and a hop of 5 to 8 um to the nearest M7 pair. The
+grid was strengthened afterwards (commit dc850b2): M5 at 5.4 um, M6 at its
+widest, M8 every 10.8 um beside the M6 straps, a third M7 pair in each wide
+stretch and a denser macro grid on the small memories. On a trial layout
+that gave 1.57% on VDD and 1.63% on VSS.
 
 .. list-table::
    :header-rows: 1
