@@ -76,8 +76,8 @@ its severity, the fix now in the design and what covers it.
      - major
      - Root at the die centre, legs as matched SLVT buffers on M7, one
        three-leg mux with an OR3, SLVT tree.
-     - ``scripts/clock_report.tcl`` in CI on the final layout: 329.3 ps at
-       SS in run r4.
+     - ``scripts/clock_report.tcl`` in CI on the final layout: 349.4 ps at
+       SS in run r6 (skew there 77.1 ps, a listed miss).
    * - The unit sizes add up to about 34,000 + 4,500 L synthesized cells, far
        from 84,000 placed cells.
      - major

@@ -76,3 +76,14 @@ the standard-cell area placed, taps aside.
      - 90,873
      - 13,144
      - `r5: first whole sign-off <signoff.rst>`_
+   * - r6
+     - dc850b2 (layout), 742d56c (whole sign-off)
+     - sign-off
+     - +24.4
+     - 0
+     - +11.2
+     - 0 edges short
+     - 0
+     - 91,144
+     - 13,133
+     - `r6: the strengthened grid and its whole sign-off <signoff2.rst>`_

@@ -19,45 +19,50 @@ The tile is **not signed off**. See [Status](#status).
 
 ## Targets and results
 
-Figures come from commit b0dd767: the layout of run r4 and its whole
-sign-off, run r5 (see [runs/](runs/README.rst)). The macros have typical timing
-views only, so timing, power and drop through them are estimates.
+Figures come from the layout of commit dc850b2 and its whole sign-off at
+commit 742d56c, run r6, unless the table names another run (see
+[runs/](runs/README.rst)). The macros have typical timing views only, so
+timing, power and drop through them are estimates.
 
 | target | specification | measured | by | run |
 | --- | --- | --- | --- | --- |
-| setup at SS with 5% OCV, three modes | >= 0 | +19.3 ps | sign-off `slack` | r5 |
-| hold at SS and FF, three modes | >= 0 | **-1.2 ps**, one endpoint (shift, FF) | sign-off `slack` | r5 |
-| uncertainties, port budgets, derates | as specified | pass | sign-off `sdc`, `constrained` | r5 |
-| static drop per rail | 2.5% | **VDD 4.10%, VSS 3.48%** | sign-off `ir` | r5 |
-| core skew | 60 ps | 56.1 ps | `scripts/clock_report.tcl` | r4 |
-| insertion from `clk_w` / `clk_n` at SS | 380 ps | 329.3 / 328.0 ps | `scripts/clock_report.tcl` | r4 |
+| setup at SS with 5% OCV, three modes | >= 0 | +24.4 ps | sign-off `slack` | r6 |
+| hold at SS and FF, three modes | >= 0 | +11.2 ps | sign-off `slack` | r6 |
+| uncertainties, port budgets, derates | as specified | pass | sign-off `sdc`, `constrained` | r6 |
+| static drop per rail | 2.5% | 1.63% (11.4 mV) | sign-off `ir` | r6 |
+| slew, capacitance, fanout | Liberty and SDC limits | **19 scan enable pins over, worst 0.3365 ns against 0.32 ns at SS** | sign-off `electrical` | r6 |
+| core skew | 60 ps | **77.1 ps** | `scripts/clock_report.tcl` | r6 |
+| insertion from `clk_w` / `clk_n` at SS | 380 ps | 349.4 / 352.3 ps | `scripts/clock_report.tcl` | r6 |
 | clock switch: over 200 each way, phase, time | 357 ps, 8 `clk_n` cycles | 300 and 300 switches (75 of them by reset, and 179 resets inside a switch), 357.0 ps, 6.8 cycles | `make checks` (mux netlist) | commit 047830a |
-| latency | 11 cycles | 9 cycles | bench `FIGURE latency_cycles` | r5 |
-| training set, six lanes | 28,772 cycles | 28,711 cycles | bench `FIGURE training_cycles` | r5 |
-| SLVT share | 32% | 18.1% | `scripts/vt_share.py` | r4 |
-| starting utilization, aspect | 62%, 1.6 | 62.2%, 1.598 | `scripts/check_floorplan.py` | r3 |
-| M7 tracks reserved for the top | a third | 33.4%, no tile shape in them | `scripts/check_floorplan.py`, `scripts/check_flow.py` | r3, r4 |
-| placed cells | about 84,000 | 84,430 at placement, 90,873 routed | placed DEF | r3, r4 |
-| DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` | r5 |
-| bench, coverage, mutants, gate simulation, equivalence | pass | pass (100% lines and branches, mutants 27 of 30 and 19 of 20) | sign-off | r5 |
-
+| latency | 11 cycles | 9 cycles | bench `FIGURE latency_cycles` | r6 |
+| training set, six lanes | 28,772 cycles | 28,711 cycles | bench `FIGURE training_cycles` | r6 |
+| SLVT share | 32% | 16.2% | `scripts/vt_share.py` | r6 |
+| starting utilization, aspect | 62%, 1.6 | 62.0%, 1.598 | `scripts/check_floorplan.py` | r6 |
+| M7 tracks reserved for the top | a third | 33.4%, no tile shape in them | `scripts/check_floorplan.py`, `scripts/check_flow.py` | r6 |
+| placed cells | about 84,000 | 84,430 at placement (r3), 91,144 routed | sign-off `placement` | r6 |
+| scan chains | eight, balanced within one flop | 8 of 1,831 and 1,832 flops, shift simulation passes | `make scan_shift` | r6 |
+| DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` | r6 |
+| bench, coverage, mutants, gate simulation, equivalence, RTL match | pass | pass (100% of lines and branches, mutants 27 of 30 and 19 of 20) | sign-off | r6 |
 
 ## Status
 
-The tile is not signed off: the whole sign-off of r4 ended SIGNOFF FAIL
-with two items, the static drop and one hold endpoint. Both stand in
-`signoff/pending` or in the run record with their figures and causes, and
-[runs/signoff.rst](runs/signoff.rst) has the diagnosis.
+The tile is not signed off: the whole sign-off of r6 ended SIGNOFF FAIL on
+one check, `electrical`, and the own skew check misses. Both stand in
+`signoff/pending` with their figures and causes, and
+[runs/signoff2.rst](runs/signoff2.rst) has the diagnosis.
 
 * Closed: function (bench, coverage, mutants, gate simulation), equivalence
-  and the RTL match, crossings and structure, setup in all three modes at
-  both corners, clocks and electrical limits, placement, routing, DRC and
-  LVS, power, the latency and training goals, and the own checks for skew,
-  insertion, the clock switch, the SLVT share, the floorplan and the scan
-  chains.
-* Open: static drop (the grid was sized for 60 mW of logic, and the workload
-  draws about 170 mW), and a 1.2 ps hold miss on the first flop of scan chain
-  4 in shift mode at FF, which the ECO does not see with its own extraction.
+  and the RTL match, crossings and structure, setup and hold in all three
+  modes at SS, TT and FF, clocks, sdc and exceptions, placement, grid, static
+  drop, power, routing, DRC and LVS, the latency and training goals, and the
+  own checks for insertion, the clock switch, the four-state reset, the SLVT
+  share, the floorplan and the scan chains.
+* Open: slew on 19 leaves of the scan enable tree (0.3365 ns against
+  0.32 ns at SS), because only the placement's repair buffers that net; and
+  a core skew of 77.1 ps against 60 ps, between the weight memories' clock
+  pins and the latest registers.
+* The DRC deck of the platform ran on 166 of the die's 828 windows, and the
+  RTL match rests on random cycles for 2,594 of 47,937 compare points.
 * The tile is one level, so there is no flat timing across a hierarchy to
   run. Sign-off's `levels` check is not applicable.
 * RTL freeze is declared at commit 047830a (the RTL has not changed since).
@@ -70,7 +75,6 @@ The plan and its derivations are in [doc/plan.rst](doc/plan.rst), the ports
 and registers in [doc/interface.rst](doc/interface.rst), and the review
 findings with the tests that cover them in
 [doc/design_review.rst](doc/design_review.rst).
-
 
 ## Building
 
