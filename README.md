@@ -63,6 +63,14 @@ one check, `electrical`, and the own skew check misses. Both stand in
   pins and the latest registers.
 * The DRC deck of the platform ran on 166 of the die's 828 windows, and the
   RTL match rests on random cycles for 2,594 of 47,937 compare points.
+* Known weaknesses of the checks: the clock switch is simulated on the
+  mux's own synthesized netlist without delays, so duty-cycle distortion
+  through the gates is left to timing; the equivalence check runs with its
+  control rule off (four clocks), so it does not look for glitches; four
+  surviving mutants are argued, not proved, to change nothing at the ports;
+  the bench's sweep of APB resets across a core read in test mode has not
+  been seen to fail on a broken design; the reset check tests for unknown
+  values, not for reset values.
 * The tile is one level, so there is no flat timing across a hierarchy to
   run. Sign-off's `levels` check is not applicable.
 * RTL freeze is declared at commit 047830a (the RTL has not changed since).
