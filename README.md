@@ -89,7 +89,7 @@ findings with the tests that cover them in
 `make` rebuilds every result from the committed files: synthesis,
 floorplan, placement, clock tree, routing, the ECO stage and the GDS, under
 `build/`. `make ci` is the test command; it is what continuous integration
-runs, in about 30 minutes: the function checks of sign-off with mutants and
+runs, in about 20 minutes: the function checks of sign-off with mutants and
 coverage, the flow at full size through detailed routing and the ECO with
 its checks, the early sign-off, equivalence of the final netlist, and the
 own checks. `make signoff` builds the layout and runs the whole sign-off
