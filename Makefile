@@ -29,7 +29,7 @@ include tools/tools.mk
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route eco final layout-picture early ci ci-flow signoff lanes-check clean FORCE
+.PHONY: all synth floorplan place cts route eco final layout-picture early ci ci-flow flow-check signoff lanes-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place cts route final
@@ -251,7 +251,10 @@ early: $(BUILD)/placed.odb
 ci:
 	bash scripts/ci.sh
 
-ci-flow: final
+ci-flow: final flow-check
+
+# Floorplan and flow conditions on the built layout, without rebuilding it
+flow-check:
 	python3 scripts/check_floorplan.py $(BUILD)/placed.def
 	python3 scripts/check_flow.py --def $(BUILD)/final.def --bands-def $(BUILD)/routed.def --chains $(BUILD)/scan_chains.txt --drc $(BUILD)/route_drc.rpt \
 	  --route-log $(BUILD)/detail_route.log --timing $(call stage_reports,final) \

@@ -108,3 +108,9 @@ max = 6
 figure = "training_cycle_margin"
 value = "168 * 1024 / bench_mac_lanes + 100 - bench_max_training_cycles"
 min = 0
+
+# Outline at RTL freeze: the 62% starting utilization gives a die of
+# 356.400 x 223.020 um at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 79485
