@@ -1,11 +1,26 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and who read only the requirements and the plan. They worked concrete cases
-through it and reported the faults they could show. A second reading of the
-plan and the requirements found three more cases. The table keeps each fault,
-its severity, the fix now in the design and what covers it.
+Before any design work, the plan was read against the requirements alone for
+three kinds of failure: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, and the clock and power plans together
+with the design's own hazards. Each reading worked concrete cases through the
+plan step by step, recomputed its budgets and kept only the faults that a
+failing case shows. A second reading of the plan and the requirements found
+three more cases, the last three rows of the table. The plan was fixed before
+the RTL was written, and the table keeps each fault, its severity, the fix now
+in the design and the test or run that covers it.
+
+The readings found the following sound: the macro count and area
+(35,814 um2), the packing of four samples to a word, the access rates of the
+single-port memories, the training counts for 2, 3, 4 and 6 lanes, the 48-bit
+accumulator, the actuator latency within 11 cycles, the port budgets against
+the edge registers, the switch time of the clock mux, the macro read path in
+one cycle, the drop estimate for the memories, and the cell count against the
+one-level limit of sign-off on this machine. The drop estimate did not hold in
+the layout, because each memory's Liberty power comes on top of the
+specification's figure, and the first grid missed the drop until it was
+strengthened (see the run record `r5: first whole sign-off`).
 
 .. list-table::
    :header-rows: 1

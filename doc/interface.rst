@@ -575,7 +575,8 @@ Fields not listed read 0 and ignore writes.
      - 15:0
      - ``chains``
      - 0
-     - armed chains; a write replaces the whole mask
+     - armed chains; a write replaces the mask in the bytes that it
+       strobes, and leaves the other byte as it is
    * -
      - 16
      - ``ref``

@@ -235,6 +235,12 @@ observation), not 24 buses. Capture group g holds chains g, g + 4, g + 8 and
 g + 12, so that the four chains read together in one combining cycle come from
 four different groups.
 
+The capture groups stand at the four ends of the two rows, about 300 um apart,
+so each group and each weight memory has its own input flops for address,
+write data and enables. A capture write therefore lands one cycle after the
+capture unit issues it, which no reader sees, because training never runs
+during a capture.
+
 Clocks and resets
 -----------------
 
@@ -273,11 +279,14 @@ separate test mux in the path. ``pclk`` has a two-leg mux of the same kind with
 ``scan_clk``.
 
 The rate select comes from the core register ``CTRL.rate``, which runs on the
-core clock itself. A switch takes about two edges of the old clock to close the
-old leg and two or three edges of the new clock to open the new one, so it is
-done in about five ``clk_n`` cycles, within the specification's eight. Every
-phase of the core clock is a whole phase of one source clock, so none is
-shorter than the 357 ps half period of ``clk_w``.
+core clock itself. A switch takes three edges of the old clock to close the old
+leg (two in the select's synchronizer and one in the enable flop) and three
+edges of the new clock to open the new one, after its synchronizer has seen the
+old enable low. That is about five ``clk_n`` cycles, and up to about seven
+when the two clocks meet at the worst phase. The netlist simulation of the mux
+measured at most 6.8 cycles, within the specification's eight. Every phase of
+the core clock is a whole phase of one source clock, so none is shorter than
+the 357 ps half period of ``clk_w``.
 
 The enable flops of the mux have no reset. ``rst_n`` is synchronized into each
 leg and only forces that leg's select towards ``clk_w``. A reset taken while
@@ -320,6 +329,27 @@ within 64 ``pclk`` cycles with ``apb_pslverr``, so a stopped core clock never
 hangs the bus, and after such a timeout it starts no new request until the old
 handshake is idle. Otherwise an acknowledge that arrives just after the timeout
 would complete the next transfer with the data of the old one.
+
+Clock gates and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The capture unit, the basis generator, the MAC array, the sequencer and the
+Gram store each sit behind a clock gate of their own, which opens only while
+the unit works. A gate opens one cycle after its request, so each command
+pulse is held in a flop and reaches its unit one cycle late, when the unit's
+clock runs. Every gate is open under reset, so that the synchronous resets of
+the gated flops take effect. ``scan_en`` is the test enable of these gates.
+The actuator and the APB crossing run on the ungated core clock.
+
+Every flip-flop is a scan flop, except the clock muxes' own flops and the
+synchronizers, which run on their source clocks in every mode. The scan flops
+are swapped in after the floorplan and stitched by location after the first
+global placement into eight chains, balanced to within one flop. The flops
+are grouped by clock root first, so at most one chain changes from the core
+tree to the APB tree, and it holds its bit across the change in a lockup
+latch. ``scan_en`` is held by case analysis in every mode, so the timing
+repair passes over it. Its buffer tree is built in the placement's repair
+with the case analysis lifted for that one step.
 
 Modes and constraints
 ~~~~~~~~~~~~~~~~~~~~~
@@ -398,16 +428,40 @@ ports by the two clock legs, which run as matched, hand-placed SLVT buffers on
 M7 in a channel on the vertical centre line of the south row. The farthest sink
 is then about 273 um from the root. The mux cells and the tree are SLVT.
 
+The tree builder spends skew on data paths unless it is bounded, so it gets a
+bound of 20 ps. The 36 memory clock pins are taken off the net before the tree
+is built and hung back onto it afterwards, next to each memory, and the rest
+of the 60 ps is meant for them. In the layout of the strengthened grid the
+weight memories at the row ends are reached too early, so the skew is over
+the budget and stands as an open item. Insertion and skew of the current
+layout are in the integration notes.
+
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-The specification allows 2.5% static drop per rail, 15.8 mV at 0.63 V. The
-grid is sized for 1.5 mW for each active 256x128 memory and 0.5 mW for each
-smaller one, 42 mW for the 36 macros, plus the power of the standard cells from
-the sign-off workload. The grid has M1 and M2 rails, M5 and M6 straps over the
-cells and macros, and M8 straps that carry the block's supply pins. When the
-tile is placed in the radio top, the top's own drop adds to the tile's, so the
-top must keep its share below the difference to its own limit.
+The specification allows 2.5% static drop per rail. Sign-off feeds the power
+of the workload at TT from 0.70 V, so the bar is 17.5 mV, and we aim for 2%
+so that the top keeps part of the budget. The grid was first sized for the
+specification's 1.5 mW for each active 256x128 memory and 0.5 mW for each
+smaller one, 42 mW for the 36 macros, plus about 60 mW of logic. The first
+whole sign-off (run r5) found that each memory's Liberty power comes on top
+of that figure, so the memories draw most of the workload's power, and the
+gain tables at the foot of the middle band, which stand under an M7 band,
+dropped furthest. The grid now has:
+
+* M1 and M2 rails on every row;
+* M5 straps 0.12 um wide at a 5.4 um pitch, and M6 straps 0.544 um wide at
+  10.8 um, over the cells and the macros;
+* M7 pairs in the stretches between the reserved bands, against each band
+  edge, and a third pair in the middle of each wide stretch except the one
+  over the clock channel;
+* M8 straps 1.6 um wide at a 10.8 um pitch, 1.3 um from the M6 pairs, which
+  carry the block's supply pins.
+
+The grid script (``flow/pdn.tcl``) derives the drop of each level, and the
+drop of the current layout is in the integration notes. When the tile is
+placed in the radio top, the top's own drop adds to the tile's, so the top
+must keep its share below the difference to its own limit.
 
 Floorplan
 ---------
@@ -451,3 +505,11 @@ document and generates the vectors of the top-level testbench
 the model. One of its runs is a sustained workload, a full 16-chain training
 set with the actuator streaming, which measures the training count and the
 latency and gives the activity for power.
+
+Sign-off runs the testbench on the RTL and the netlists, with coverage and
+mutants, and proves the netlists equal to the RTL. The targets that it does
+not measure have checks of their own: the clock switch and the four-state
+reset in netlist simulation, the scan shift through every chain of the final
+netlist, the insertion and skew of the built tree, the SLVT share, and the
+floorplan and flow conditions on the placed and routed layouts. Each of them
+except the flow check is also run on a bad input that it must refuse.

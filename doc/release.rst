@@ -1,0 +1,130 @@
+Release 1.0 of the beam predistortion tile
+==========================================
+
+Release 1.0 is the first delivery of ``dpd_tile`` to the radio top: one flat
+ASAP7 block at 1.40 GHz with six MAC lanes and 36 memories, whose one layout
+serves the wideband, narrowband and scan shift modes. The release is one
+layout and the views built from it, judged by one whole sign-off run. How the
+top places, connects and drives the tile is in `Integration notes of the beam
+predistortion tile`.
+
+The tables of this document are generated from the release run's layout and
+reports by ``scripts/integration_tables.py``, the same generator as those of
+the integration notes. Until the release run has been made, they show the
+latest whole sign-off, which the line below names.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin source
+   :end-before: .. end source
+
+Judged commit
+-------------
+
+The release run builds the layout from a clean checkout of the release
+commit with ``make signoff``, which runs synthesis, the flow through the ECO
+stage and the GDS, the whole sign-off and the own checks. The release commit
+is the one named above, and sign-off records the checksum of every file that
+it judged in its ``report.json``. The RTL has not changed since the freeze
+at commit 047830a. A release that is judged at a commit other than the
+layout's names both.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - where
+   * - RTL, one module per file, and the memory models
+     - ``rtl/``, ``models/``
+   * - testbench, reference model and vectors
+     - ``tb/``, ``model/``, ``tests/cases/``
+   * - constraints for the wideband, narrowband and shift modes
+     - ``constraints/``
+   * - flow settings and hooks (floorplan, pins, grid, M7 bands, scan,
+       clock legs, ECO)
+     - ``flow/``
+   * - own checks and CI
+     - ``scripts/``, ``.ci/``
+   * - sign-off configuration, the specification's limits and the open
+       items
+     - ``signoff/``
+   * - plan, interface, integration notes, design review and these notes
+     - ``doc/``
+   * - run table and run records
+     - ``runs/``
+   * - commands of the team's tools
+     - ``tools/``
+   * - hand-off views, built by ``make handoff``
+     - ``build/handoff/``, small views in ``views/``
+
+No netlist, database, GDS, SPEF or log is committed. Every view is rebuilt
+from the release commit by ``make`` and ``make handoff``.
+
+Checks and verdicts
+-------------------
+
+Sign-off judges the tile in all three modes at SS, TT and FF, with its own
+extraction and 5% on-chip variation (10% on the memories). Its verdict and
+the verdict of each check are those of the run named above.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin checks
+   :end-before: .. end checks
+
+.. include:: integration_tables.rst
+   :start-after: .. begin figures
+   :end-before: .. end figures
+
+``make signoff`` then runs the own checks on the same layout. They measure
+the targets that sign-off does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - target
+   * - clock switch, random phase, resets inside a switch, ``scan_clk``
+       running in function
+     - ``make checks``
+     - over 200 switches each way, no core clock phase under 357 ps, each
+       switch within 8 ``clk_n`` cycles
+   * - four-state reset
+     - ``make checks``
+     - no control output unknown after reset
+   * - scan shift through every chain, and a broken chain that must fail
+     - ``make scan_shift scan_shift_broken``
+     - every chain shifts its pattern
+   * - core clock insertion and skew
+     - ``make clock-report``
+     - 380 ps from either port, 60 ps of skew
+   * - SLVT share
+     - ``make vt-share``
+     - at most 32% of the cells
+   * - floorplan targets on the placed design
+     - ``scripts/check_floorplan.py``
+     - utilization, aspect, macro rows and orientation, pin sides, routing
+       layers, M7 bands
+
+The insertion and skew of the release layout are in the insertion table of
+the integration notes.
+
+Open items
+----------
+
+The tile is released from its best routed layout even where a target is
+still missed, and each miss stands in ``signoff/pending`` with its figure
+and cause. At the time of writing two items are open:
+
+* slew on the leaves of the scan enable tree at SS, in all three modes,
+  because the net is buffered only in the placement's repair;
+* core skew above the specification's 60 ps in both functional modes,
+  between the weight memories' clock pins and the latest registers.
+
+The weaknesses of the checks that the README lists hold for this release
+too: timing, power and drop through the memories are estimates from
+typical views, the DRC deck ran on part of the die, the equivalence check
+does not look for glitches, and the clock switch was simulated without cell
+delays.
