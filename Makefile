@@ -145,7 +145,7 @@ $(eval $(call stage_timing,final,$(BUILD)/final.odb,$(BUILD)/final.spef))
 # a run while those do not match the netlist.
 STOCK_TREE ?= 0
 CTS_HOOKS := $(if $(filter 1,$(STOCK_TREE)),PRE_CTS_TCL= POST_CTS_TCL=$(CURDIR)/flow/post_cts_stock.tcl)
-CTS_INPUTS := flow/config.mk $(wildcard flow/route.mk flow/clock_legs.tcl flow/clock_sinks.tcl \
+CTS_INPUTS := flow/config.mk $(wildcard flow/route.mk flow/pre_cts.tcl flow/scan_enable.tcl flow/clock_legs.tcl flow/clock_sinks.tcl \
   flow/post_cts.tcl flow/post_cts_stock.tcl tools/clock.mk)
 
 $(BUILD)/.cts.sum: FORCE $(BUILD)/placed.odb
@@ -298,3 +298,11 @@ signoff: final
 
 clean:
 	rm -rf $(BUILD) $(FLOW_WORK)
+
+# Integration tables from the final layout and its sign-off
+# RUN and COMMIT name the run and the layout's commit in the tables.
+integration-tables:
+	python3 scripts/integration_tables.py --run $(RUN) --commit $(COMMIT)
+
+integration-tables-bad:
+	$(MAKE) -C tests/cases/integration_tables

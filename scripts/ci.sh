@@ -70,6 +70,7 @@ own_step clock-tree clock_skew make clock-report CLOCK_DESIGN="$PWD/build/dpd_ti
 step slvt-share make vt-share CLOCK_DEF="$PWD/build/dpd_tile/final.def"
 step clock-bad-inputs make clock-bad-inputs
 step floorplan-bad-input make -C tests/cases/floorplan
+step integration-bad-input make integration-tables-bad
 
 echo
 if [ -n "$listed" ]; then
