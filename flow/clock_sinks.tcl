@@ -114,16 +114,28 @@ if {[llength $level_leaves] == 0} {
   error "clock_sinks: no leaf near the median input arrival of [format %.1f $median_input] ps"
 }
 
-# One buffer for each memory beside the nearest leaf buffer
+# One buffer for each memory, at the level of the registers around it
 #
-# The new buffer hangs on the parent net of the nearest leaf buffer, so the
-# memory is clocked at the level of the registers around it. A memory clock
-# pin loads about 25 fF, as much as a full leaf, so the buffer must drive
-# like a leaf buffer. BUFx12 does with half the input load of BUFx12f,
-# which keeps the parent nets, and the registers below them, on time. It
-# stands beside the clock pin, outside the halo.
+# The buffer stands beside the clock pin, outside the halo, and hangs on
+# the parent net of one of the leaf buffers nearest the memory, so the
+# memory is clocked one buffer below the same net as those registers. A
+# memory clock pin loads about 25 fF, as much as a full leaf, so the buffer
+# must drive like a leaf buffer. BUFx12 does with half the input load of
+# BUFx12f, which keeps the parent nets, and the registers below them, on
+# time. Upper tree nets are never used, because the extra loads there
+# delay every register below them.
 set macro_cell BUFx12_ASAP7_75t_SL
+set candidate_count 6
 set dbu [$block getDbUnitsPerMicron]
+
+estimate_parasitics -placement
+set leaf_arrivals {}
+foreach driver $leaves {
+  lappend leaf_arrivals [arrival $driver]
+}
+set leaf_arrivals [lsort -real $leaf_arrivals]
+set median [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}]]
+
 set macro_buffers {}
 foreach entry $::clock_macro_pins {
   lassign $entry inst_name pin_name
@@ -140,17 +152,22 @@ foreach entry $::clock_macro_pins {
     error "clock_sinks: $inst_name/$pin_name has no shape"
   }
 
-  set nearest {}
-  set best_distance 0
+  # Nearest leaves, each parent net once
+  set by_distance {}
   foreach driver $level_leaves {
     lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best_distance} {
-      set nearest $driver
-      set best_distance $distance
+    lappend by_distance [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [input_net [$driver getInst]]]
+  }
+  set parents {}
+  foreach candidate [lsort -integer -index 0 $by_distance] {
+    set parent [lindex $candidate 1]
+    if {[lsearch -exact $parents $parent] < 0} {
+      lappend parents $parent
+    }
+    if {[llength $parents] == $candidate_count} {
+      break
     }
   }
-  set parent [input_net [$nearest getInst]]
 
   set box [$inst getBBox]
   set offset [expr {2 * $dbu}]
@@ -159,53 +176,42 @@ foreach entry $::clock_macro_pins {
   } else {
     set x [expr {[$box xMax] + $offset}]
   }
-  $iterm connect $parent
+  $iterm connect [lindex $parents 0]
   set buffer [insert_buffer -load_pins [get_pins $inst_name/$pin_name] \
     -buffer_cell $macro_cell \
     -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name clk_macro -net_name clk_macro]
-  lappend macro_buffers [list [$block findInst [get_full_name $buffer]] $inst_name/$pin_name]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+
+  # The parent that brings the clock pin nearest the median leaf
+  set input [$buffer_inst findITerm A]
+  set best ""
+  set best_error 0.0
+  foreach parent $parents {
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+    set error [expr {abs([get_property [get_pins $inst_name/$pin_name] arrival_max_rise] - $median)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $parent
+      set best_error $error
+    }
+  }
+  $input disconnect
+  $input connect $best
+  lappend macro_buffers [list $buffer_inst $inst_name/$pin_name]
 }
 detailed_placement
 
-# Late memories one level up
-#
-# Where a memory still arrives more than 10 ps after the median leaf, its
-# buffer moves to the net above its parent, which is one tree level
-# earlier. The move stays only if it brings the memory nearer the median.
 estimate_parasitics -placement
-set leaf_arrivals {}
-foreach driver $leaves {
-  lappend leaf_arrivals [arrival $driver]
-}
-set leaf_arrivals [lsort -real $leaf_arrivals]
-set median [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}]]
-set raised 0
+set worst_error 0.0
+set worst_pin none
 foreach entry $macro_buffers {
-  lassign $entry buffer pin_name
-  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-  if {$arrival <= $median + 10.0} {
-    continue
-  }
-  set input [$buffer findITerm A]
-  set parent [$input getNet]
-  set parent_driver [$parent getFirstOutput]
-  if {$parent_driver eq "NULL" || ![is_clock_buffer [$parent_driver getInst]]
-      || [is_inverter [$parent_driver getInst]]} {
-    continue
-  }
-  set grandparent [input_net [$parent_driver getInst]]
-  $input disconnect
-  $input connect $grandparent
-  estimate_parasitics -placement
-  set raised_arrival [get_property [get_pins $pin_name] arrival_max_rise]
-  if {abs($raised_arrival - $median) < abs($arrival - $median)} {
-    incr raised
-  } else {
-    $input disconnect
-    $input connect $parent
+  set error [expr {[get_property [get_pins [lindex $entry 1]] arrival_max_rise] - $median}]
+  if {abs($error) > abs($worst_error)} {
+    set worst_error $error
+    set worst_pin [lindex $entry 1]
   }
 }
-estimate_parasitics -placement
-puts [format "clock_sinks: %d macro clock pins on %d of %d leaf nets, %d raised a level, median leaf %.1f ps" \
-  [llength $macro_buffers] [llength $level_leaves] [llength $leaves] $raised $median]
+puts [format "clock_sinks: %d macro clock pins on %d of %d leaf nets, median leaf %.1f ps, farthest memory %+.1f ps at %s" \
+  [llength $macro_buffers] [llength $level_leaves] [llength $leaves] $median $worst_error $worst_pin]

@@ -46,10 +46,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 # The target density equals the starting utilization of the outline.
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 
 # Clock tree
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_legs.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
 # Repair waits until the constraints have been read again with the tree
 # built, because the port budgets follow the tree's mean arrival.

@@ -92,6 +92,12 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# Slew behind the hold buffers
+# A hold buffer beside a far memory input turns the end of a long address
+# wire into a cell input with a 320 ps limit, which the memory pin did not
+# have. The design repair buffers such wires again.
+repair_design -verbose
+
 # Legalize new and resized cells only
 # Every cell that kept its master is locked for the legalizer, so the wires
 # around it stay valid, and gets its old status back afterwards.

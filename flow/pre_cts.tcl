@@ -1,0 +1,4 @@
+# Before the clock tree
+
+source [file dirname [info script]]/scan_enable.tcl
+source [file dirname [info script]]/clock_legs.tcl
