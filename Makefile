@@ -29,7 +29,7 @@ include tools/tools.mk
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route eco final layout-picture early ci ci-flow flow-check signoff lanes-check clean FORCE
+.PHONY: all synth floorplan place cts route eco final layout-picture routed-picture early ci ci-flow flow-check signoff lanes-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place cts route final
@@ -145,7 +145,7 @@ $(eval $(call stage_timing,final,$(BUILD)/final.odb,$(BUILD)/final.spef))
 # a run while those do not match the netlist.
 STOCK_TREE ?= 0
 CTS_HOOKS := $(if $(filter 1,$(STOCK_TREE)),PRE_CTS_TCL= POST_CTS_TCL=$(CURDIR)/flow/post_cts_stock.tcl)
-CTS_INPUTS := flow/config.mk $(wildcard flow/route.mk flow/pre_cts.tcl flow/scan_enable.tcl flow/clock_legs.tcl flow/clock_sinks.tcl \
+CTS_INPUTS := flow/config.mk $(wildcard flow/route.mk flow/pre_cts.tcl flow/scan_enable.tcl flow/port_buffers.tcl flow/clock_legs.tcl flow/clock_sinks.tcl \
   flow/post_cts.tcl flow/post_cts_stock.tcl tools/clock.mk)
 
 $(BUILD)/.cts.sum: FORCE $(BUILD)/placed.odb
@@ -235,9 +235,13 @@ $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef: $(BU
 
 final: $(BUILD)/final.odb $(call stage_reports,final)
 
-# Layout picture
+# Layout pictures
 layout-picture: $(BUILD)/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/placed.def IMAGE_FILE=$(CURDIR)/runs/dpd_tile_placed.png \
+	  openroad -no_init -no_splash -exit flow/layout_picture.tcl
+
+routed-picture: $(BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$(CURDIR)/runs/dpd_tile_routed.png \
 	  openroad -no_init -no_splash -exit flow/layout_picture.tcl
 
 # Sign-off checks before routing
@@ -287,14 +291,18 @@ lanes-check:
 
 # Whole sign-off
 # The command judges the final layout in every mode and corner; the own
-# checks then measure the targets that it does not.
-signoff: final
-	signoff run signoff/dpd_tile.toml
-	$(MAKE) checks
-	$(MAKE) scan_shift scan_shift_broken SCAN_DB=$(BUILD)/final.odb
-	$(MAKE) clock-report CLOCK_DESIGN=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef
-	$(MAKE) vt-share CLOCK_DEF=$(BUILD)/final.def
-	python3 scripts/check_floorplan.py $(BUILD)/placed.def
+# checks then measure the targets that it does not. Every check runs even
+# after a failure, and the target fails if any of them failed.
+signoff: final handoff
+	@status=0; \
+	signoff run signoff/dpd_tile.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) clock-switch-timed clock-switch-timed-bad || status=1; \
+	$(MAKE) scan_shift scan_shift_broken SCAN_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) clock-report CLOCK_DESIGN=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef || status=1; \
+	$(MAKE) vt-share CLOCK_DEF=$(BUILD)/final.def || status=1; \
+	$(MAKE) flow-check || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) $(FLOW_WORK)

@@ -171,7 +171,7 @@ foreach {leg side} {w -1 n 1} {
     set y [expr {$port_y + $stage * $step}]
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set buffer [insert_buffer -net $net -buffer_cell $leg_cell -location $location \
-      -buffer_name clk_${leg}_leg -net_name clk_${leg}_leg]
+      -buffer_name clk_${leg}_leg_buffer -net_name clk_${leg}_leg]
     set inst [$block findInst [get_full_name $buffer]]
     place_on_grid $inst $x $y [expr {$side > 0}]
     lappend leg_buffers $inst

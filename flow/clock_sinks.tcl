@@ -180,7 +180,7 @@ foreach entry $::clock_macro_pins {
   set buffer [insert_buffer -load_pins [get_pins $inst_name/$pin_name] \
     -buffer_cell $macro_cell \
     -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-    -buffer_name clk_macro -net_name clk_macro]
+    -buffer_name clk_macro_buffer -net_name clk_macro]
   set buffer_inst [$block findInst [get_full_name $buffer]]
 
   # The parent that brings the clock pin nearest the median leaf

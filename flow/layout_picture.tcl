@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of a placed or routed layout
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -111,9 +111,9 @@ proc build_level {members max_size max_span cell level} {
   set buffers {}
   set index 0
   foreach group [bisect $members $max_size $max_span] {
-    set name "scan_en_l${level}_$index"
-    set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # A cell and a net of one name break the netlist readers of sign-off
+    set inst [odb::dbInst_create $block $master "scan_en_buffer_l${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_l${level}_$index"]
     $net setSigType SIGNAL
     foreach member $group {
       [lindex $member 0] connect $net
@@ -168,7 +168,7 @@ detailed_placement
 set tree_cells {}
 set tree_nets {}
 foreach inst [$block getInsts] {
-  if {[string match scan_en_l* [$inst getName]]} {
+  if {[string match scan_en_buffer_l* [$inst getName]]} {
     lappend tree_cells [$inst getName]
     lappend tree_nets [[[$inst findITerm Y] getNet] getName]
   }

@@ -276,8 +276,8 @@ class Cut:
             if source is None:
                 raise CutError(f"clk_{leg} leg reaches the port {net}")
             name, _ = source
-            if not re.match(rf"clk_{leg}_leg\d+$", name):
-                raise CutError(f"clk_{leg} leg passes {name}, which is not a leg buffer clk_{leg}_leg*")
+            if not re.match(rf"clk_{leg}_leg_buffer\d+$", name):
+                raise CutError(f"clk_{leg} leg passes {name}, which is not a leg buffer clk_{leg}_leg_buffer*")
             path.append(name)
             self.add(name)
             net = self.netlist.connections[name]["A"]
