@@ -102,3 +102,47 @@ reason = "the interface specification ignores the APB protection bits and the tw
 
 [power]
 workload = "test=workload"
+
+# Hand-off views, committed and built from the final layout
+
+[[rebuilt]]
+committed = "views/dpd_tile.lef"
+built = "build/handoff/dpd_tile.lef"
+
+[[rebuilt]]
+committed = "views/dpd_tile_*.lib"
+built = "build/handoff/dpd_tile_*.lib"
+
+[[rebuilt]]
+committed = "views/dpd_tile_*.sdc"
+built = "build/handoff/dpd_tile_*.sdc"
+
+# Faults of this design
+
+[[fault]]
+name = "clock_mux_no_feedback"
+build = "python3 tests/faults/clock_mux_no_feedback.py build/dpd_tile/final.v"
+command = "make clock-switch-timed-switching"
+says = "both legs open: the clk_w and clk_n gate outputs are high together"
+needs = ["build/dpd_tile/final.v", "build/dpd_tile/final.odb", "build/dpd_tile/final.spef"]
+
+[[fault]]
+name = "crossing_one_stage"
+build = "python3 tests/faults/crossing_one_stage.py build/dpd_tile/final.def"
+fails = "crossings"
+needs = ["build/dpd_tile/final.def"]
+
+[[fault]]
+name = "m7_band_wire"
+build = "python3 tests/faults/m7_band_wire.py build/dpd_tile/final.def build/dpd_tile/routed.def"
+command = "make flow-check"
+says = "wires_in_m7_bands                  1 nets                   FAIL"
+needs = ["build/dpd_tile/final.def", "build/dpd_tile/routed.def", "build/dpd_tile/placed.def"]
+
+[[fault]]
+patch = "tests/faults/accumulator_extra_register.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/actuator_index_off.patch"
+fails = "bench"

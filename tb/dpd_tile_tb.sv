@@ -32,6 +32,8 @@ module dpd_tile_tb;
   localparam logic [15:0] ADDR_PARAMS       = 16'h0124;
   localparam logic [31:0] TILE_ID           = 32'h4450_5401;
   localparam logic [31:0] CTRL_RESET        = 32'h0000_0004;
+  localparam logic [15:0] SLOW_ADDRESS      = 16'h13FC;
+  localparam logic [31:0] SLOW_DATA         = 32'h1A5C_2B3D;
 
   localparam int COMMANDS = 16384;
   localparam int ENTRIES = 65536;
@@ -979,11 +981,99 @@ module dpd_tile_tb;
     $display("APB reset point %0.1f ns: A completed first %0d", offset, completed);
   endtask
 
+  // A one-cycle APB reset with the next read already held across the release,
+  // so that its request is raised as early as the slave allows
+  task automatic apb_short_reset_point(input real offset, input logic [15:0] address_a,
+                                       input logic [31:0] data_a, input logic [15:0] address_b,
+                                       input logic [31:0] data_b);
+    bit completed;
+    int edges;
+    logic [31:0] data;
+    logic error;
+    while (apb_lock) begin
+      @(negedge pclk);
+    end
+    apb_lock = 1'b1;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address_a;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    completed = 1'b0;
+    data = 32'h0;
+    error = 1'b0;
+    for (real elapsed = 0.0; elapsed < offset; elapsed += 0.5) begin
+      #0.5;
+      if (apb_pready === 1'b1) begin
+        completed = 1'b1;
+        data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+    end
+    if (completed) begin
+      if (error !== 1'b0 || data !== data_a) begin
+        fail($sformatf("short APB reset point %0.1f: A read %h, pslverr %b", offset, data, error));
+      end
+      @(posedge pclk);
+      #0.5;
+    end
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+
+    // B is set up in the cycle of the release
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_psel = 1'b1;
+    apb_paddr = address_b;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    edges = 1;
+    forever begin
+      #1.0;
+      if (apb_pready === 1'b1 || edges > 2000) begin
+        break;
+      end
+      @(negedge pclk);
+      edges++;
+    end
+    if (edges + 1 < 3 || edges > 2000) begin
+      fail($sformatf("short APB reset point %0.1f: B completed at pclk edge %0d", offset, edges + 1));
+    end
+    if (apb_pslverr !== 1'b0 || apb_prdata !== data_b) begin
+      fail($sformatf("short APB reset point %0.1f: B read %h, pslverr %b, expected %h",
+                     offset, apb_prdata, apb_pslverr, data_b));
+    end
+    @(posedge pclk);
+    #0.5;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_lock = 1'b0;
+    read_expect(address_a, data_a, 32'hFFFF_FFFF, 1'b0);
+    $display("short APB reset point %0.1f ns at %h: A completed first %0d, B at pclk edge %0d",
+             offset, address_a, completed, edges + 1);
+  endtask
+
   task automatic apb_reset_sweep(input logic [15:0] address_a, input logic [31:0] data_a,
                                  input logic [15:0] address_b, input logic [31:0] data_b);
     real offsets[20] = '{0.5, 2.0, 4.0, 5.5, 7.0, 9.0, 11.0, 13.0, 15.0, 17.0,
                          19.0, 21.0, 23.0, 25.0, 27.0, 29.0, 31.0, 33.0, 35.0, 41.0};
+    real short_offsets[18] = '{0.5, 4.0, 9.0, 15.0, 21.0, 27.0, 31.0, 33.0, 35.0, 37.0,
+                               39.0, 41.0, 43.0, 45.0, 47.0, 51.0, 55.0, 61.0};
     foreach (offsets[k]) apb_reset_point(offsets[k], address_a, data_a, address_b, data_b);
+
+    // A gain table read takes the core seven cycles, so in test mode its
+    // acknowledge is still due when the next request can arrive. The entry is
+    // in the staging bank, whose top entries no run reads.
+    apb_write(SLOW_ADDRESS, SLOW_DATA, 4'hF, 1'b0, 1'b0);
+    read_expect(SLOW_ADDRESS, SLOW_DATA, 32'hFFFF_FFFF, 1'b0);
+    foreach (short_offsets[k]) begin
+      apb_short_reset_point(short_offsets[k], address_a, data_a, address_b, data_b);
+      apb_short_reset_point(short_offsets[k], SLOW_ADDRESS, SLOW_DATA, address_b, data_b);
+    end
   endtask
 
   // Command interpreter
