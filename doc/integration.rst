@@ -343,8 +343,47 @@ Hand-off views
 ``build/handoff/``: the GDS, the routed database and its DEF, the netlist
 with and without the physical-only cells, SPEF for each RC corner that
 sign-off times, a LEF abstract with the M7 bands left open, Liberty for each
-mode at SS, TT and FF, and a standalone SDC for each mode. The small views
-are committed in ``views/``.
+mode at SS, TT and FF, and a standalone SDC for each mode and corner. The
+small views (LEF, Liberty, SDC) are committed in ``views/``, and sign-off's
+``rebuilt`` check compares them with a fresh build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/handoff/``
+   * - layout
+     - ``dpd_tile.gds``, ``dpd_tile.odb``, ``dpd_tile.def``
+   * - netlist, logic only and with taps, fill and decaps
+     - ``dpd_tile.v``, ``dpd_tile_physical.v``
+   * - parasitics for SS, TT and FF
+     - ``dpd_tile_SS.spef``, ``dpd_tile_TT.spef``, ``dpd_tile_FF.spef``
+   * - abstract
+     - ``dpd_tile.lef``
+   * - timing models
+     - ``dpd_tile_MODE_CORNER.lib``
+   * - constraints
+     - ``dpd_tile_MODE_CORNER.sdc``
+   * - scan chain order
+     - ``scan_chains.txt``
+
+Each timing model is written in a session with one mode and one corner
+loaded, from an SDC without the driving-cell lines, because several corners
+in one session give the fast model the slow clock-to-output. The models carry
+the derates in their setup and hold checks but not in their delay arcs, so
+the top must apply the ``set_timing_derate`` lines of the tile's SDC of the
+same mode. Port delays in the SDC are numbers in ps, counted from the edge at
+the clock port. Each file states in a comment the mean clock arrival at the
+port registers that the budget was measured against.
+
+The context check (``make context-check``) places the tile from its LEF in a
+small top, drives every port at its budget, and times it from the Liberty
+model in each mode and corner. On the layout of run r7 its port slacks agree
+with the tile's own within 2.3 ps, against a tolerance of 5 ps.
+``make context-check-bad`` removes the setup arc of ``tx_i[0]`` from the
+wideband SS model, and the check must then fail on that port. The abstract
+is read back by ``make handoff-lef-check``, which fails if an M7 obstruction
+covers a reserved band (``make handoff-lef-check-bad``).
 
 Open items
 ----------
