@@ -87,3 +87,14 @@ the standard-cell area placed, taps aside.
      - 91,144
      - 13,133
      - `r6: the strengthened grid and its whole sign-off <signoff2.rst>`_
+   * - r7
+     - 77890a4 (layout), 9318378 (whole sign-off)
+     - sign-off
+     - +18.9
+     - 0
+     - +9.6
+     - 0 edges short
+     - 0
+     - 90,445
+     - 13,058
+     - `r7: closure of the scan enable tree, the core skew and the port views <closure.rst>`_
