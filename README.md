@@ -9,34 +9,36 @@ APB. The tile is one flat ASAP7 block at 1.40 GHz (SS, 0.63 V, 100 C) with
 36 SRAM macros and six MAC lanes, and one layout serves the wideband,
 narrowband and scan shift modes.
 
-![Placed layout of run r3](runs/dpd_tile_placed.png)
+![Routed layout of run r7](runs/dpd_tile_routed.png)
 
-Placed layout of run r3: the two macro rows in mirrored pairs, the gain
-tables along the foot of the middle band, and the clock channel on the
-south centre line.
+Routed layout of run r7: the two macro rows in mirrored pairs, the gain
+tables along the foot of the middle band, and the reserved M7 bands.
 
-The tile is **not signed off**. See [Status](#status).
+The whole sign-off of run r7 ends **SIGNOFF PASS**. One own target, the
+core clock's 357 ps phase, is missed and listed. See [Status](#status).
 
 ## Targets and results
 
-Figures come from the layout of commit dc850b2 and its whole sign-off at
-commit 742d56c, run r6, unless the table names another run (see
+Figures come from the layout of commit 77890a4 and its whole sign-off at
+commit 9318378, run r7, unless the table names another run (see
 [runs/](runs/README.rst)). The macros have typical timing views only, so
 timing, power and drop through them are estimates.
 
 | target | specification | measured | by | run |
 | --- | --- | --- | --- | --- |
-| setup at SS with 5% OCV, three modes | >= 0 | +24.4 ps | sign-off `slack` | r6 |
-| hold at SS and FF, three modes | >= 0 | +11.2 ps | sign-off `slack` | r6 |
+| setup at SS with 5% OCV, three modes | >= 0 | +18.9 ps | sign-off `slack` | r7 |
+| hold at SS and FF, three modes | >= 0 | +9.6 ps | sign-off `slack` | r7 |
 | uncertainties, port budgets, derates | as specified | pass | sign-off `sdc`, `constrained` | r6 |
 | static drop per rail | 2.5% | 1.63% (11.4 mV) | sign-off `ir` | r6 |
-| slew, capacitance, fanout | Liberty and SDC limits | **19 scan enable pins over, worst 0.3365 ns against 0.32 ns at SS** | sign-off `electrical` | r6 |
-| core skew | 60 ps | **77.1 ps** | `scripts/clock_report.tcl` | r6 |
-| insertion from `clk_w` / `clk_n` at SS | 380 ps | 349.4 / 352.3 ps | `scripts/clock_report.tcl` | r6 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19) | sign-off `electrical` | r7 |
+| core skew | 60 ps | 34.3 ps | `scripts/clock_report.tcl` | r7 |
+| insertion from `clk_w` / `clk_n` at SS | 380 ps | 324.3 / 324.7 ps | `scripts/clock_report.tcl` | r7 |
+| clock switch on the laid-out mux with SDF, SS and FF | 357 ps, 8 `clk_n` cycles | **343.8 ps low phase at the mux output, 337.3 ps at a leaf (SS)**, 7.36 cycles, both legs never open together | `make clock-switch-timed` | r7 |
+| hand-off model against the tile's port slacks | 5 ps | 2.3 ps | `make context-check` | r7 |
 | clock switch: over 200 each way, phase, time | 357 ps, 8 `clk_n` cycles | 300 and 300 switches (75 of them by reset, and 179 resets inside a switch), 357.0 ps, 6.8 cycles | `make checks` (mux netlist) | commit 047830a |
 | latency | 11 cycles | 9 cycles | bench `FIGURE latency_cycles` | r6 |
 | training set, six lanes | 28,772 cycles | 28,711 cycles | bench `FIGURE training_cycles` | r6 |
-| SLVT share | 32% | 16.2% | `scripts/vt_share.py` | r6 |
+| SLVT share | 32% | 16.7% | `scripts/vt_share.py` | r7 |
 | starting utilization, aspect | 62%, 1.6 | 62.0%, 1.598 | `scripts/check_floorplan.py` | r6 |
 | M7 tracks reserved for the top | a third | 33.4%, no tile shape in them | `scripts/check_floorplan.py`, `scripts/check_flow.py` | r6 |
 | placed cells | about 84,000 | 84,430 at placement (r3), 91,144 routed | sign-off `placement` | r6 |
@@ -46,31 +48,27 @@ timing, power and drop through them are estimates.
 
 ## Status
 
-The tile is not signed off: the whole sign-off of r6 ended SIGNOFF FAIL on
-one check, `electrical`, and the own skew check misses. Both stand in
-`signoff/pending` with their figures and causes, and
-[runs/signoff2.rst](runs/signoff2.rst) has the diagnosis.
+The whole sign-off of run r7 ended `SIGNOFF PASS dpd_tile: 31 passed; not
+applicable: frozen, antenna, levels`, with the five own faults caught and the
+committed views equal to a fresh build ([runs/closure.rst](runs/closure.rst)).
 
-* Closed: function (bench, coverage, mutants, gate simulation), equivalence
-  and the RTL match, crossings and structure, setup and hold in all three
-  modes at SS, TT and FF, clocks, sdc and exceptions, placement, grid, static
-  drop, power, routing, DRC and LVS, the latency and training goals, and the
-  own checks for insertion, the clock switch, the four-state reset, the SLVT
-  share, the floorplan and the scan chains.
-* Open: slew on 19 leaves of the scan enable tree (0.3365 ns against
-  0.32 ns at SS), because only the placement's repair buffers that net; and
-  a core skew of 77.1 ps against 60 ps, between the weight memories' clock
-  pins and the latest registers.
-* The DRC deck of the platform ran on 166 of the die's 828 windows, and the
-  RTL match rests on random cycles for 2,594 of 47,937 compare points.
-* Known weaknesses of the checks: the clock switch is simulated on the
-  mux's own synthesized netlist without delays, so duty-cycle distortion
-  through the gates is left to timing; the equivalence check runs with its
-  control rule off (four clocks), so it does not look for glitches; four
-  surviving mutants are argued, not proved, to change nothing at the ports;
-  the bench's sweep of APB resets across a core read in test mode has not
-  been seen to fail on a broken design; the reset check tests for unknown
-  values, not for reset values.
+* Closed: every sign-off check, and the own checks for skew, insertion, the
+  clock switch without delays, the four-state reset, the SLVT share, the
+  floorplan, the flow conditions, the scan chains and the hand-off context.
+* Open: the timed clock switch misses the 357 ps phase (343.8 ps low at the
+  mux output at SS). 357 ps is exactly half the `clk_w` period and falls are
+  slower than rises through the join and the tree, so the steady clock
+  misses too; no switch shortens a phase. It stands in `signoff/pending` as
+  `clock_duty`.
+* Not done: release 1.0 from a clean checkout with `--release`; the four
+  surviving mutants (sites 6, 12, 27 and 107) still lack a killing test or an
+  equivalence proof; the APB reset sweep in test mode has not been seen to
+  fail on a broken design; the four-state check compares with X, not with
+  the reset values of the interface specification; `runs/signoff.csv` was
+  not recorded again for r7 (its `record` check passed within 2%).
+* The DRC deck of the platform ran on part of the die's windows, the RTL
+  match rests on random cycles for the actuator's multiplier stages, and
+  timing, power and drop through the memories rest on typical views.
 * The tile is one level, so there is no flat timing across a hierarchy to
   run. Sign-off's `levels` check is not applicable.
 * RTL freeze is declared at commit 047830a (the RTL has not changed since).
