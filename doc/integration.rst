@@ -388,17 +388,12 @@ covers a reserved band (``make handoff-lef-check-bad``).
 Open items
 ----------
 
-The tile is not signed off. Two misses stand in ``signoff/pending``:
-
-* Slew on the leaves of the scan enable tree at SS exceeds the Liberty limit
-  in all three modes (the ``electrical`` row of the checks below). The net
-  is buffered only in the placement's repair, and the later repairs and the
-  ECO pass over it. It switches only when shifting, at 100 MHz.
-* The core skew exceeds the specification's 60 ps in both functional modes
-  (the skew column of the insertion table). The earliest sinks are the
-  weight memories' clock pins, which are hung on the tree after it is built.
-  Setup and hold meet in every mode with that skew, because timing sees the
-  tree as built.
+The whole sign-off of run r7 passed. One own target is missed and stands in
+``signoff/pending``: the core clock's low phase is 343.8 ps at the mux output
+and 337.3 ps at a leaf at SS, against 357 ps. 357 ps is exactly half the
+``clk_w`` period, and falls are slower than rises through the join and the
+tree, so the steady clock is as short as any phase around a switch. The top
+should allow for this duty cycle at its boundary.
 
 Some checks are weaker than their names suggest:
 

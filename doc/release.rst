@@ -114,17 +114,13 @@ the integration notes.
 Open items
 ----------
 
-The tile is released from its best routed layout even where a target is
-still missed, and each miss stands in ``signoff/pending`` with its figure
-and cause. At the time of writing two items are open:
-
-* slew on the leaves of the scan enable tree at SS, in all three modes,
-  because the net is buffered only in the placement's repair;
-* core skew above the specification's 60 ps in both functional modes,
-  between the weight memories' clock pins and the latest registers.
+The release run of 1.0 has not been made yet. The latest whole sign-off,
+run r7 (layout of commit 77890a4, judged at commit 9318378), ended SIGNOFF
+PASS. One own target stands in ``signoff/pending``: the core clock's low
+phase of 343.8 ps against 357 ps, which is half the ``clk_w`` period and
+which the cells' rise and fall imbalance shortens on the steady clock too.
 
 The weaknesses of the checks that the README lists hold for this release
 too: timing, power and drop through the memories are estimates from
 typical views, the DRC deck ran on part of the die, the equivalence check
-does not look for glitches, and the clock switch was simulated without cell
-delays.
+does not look for glitches.
