@@ -297,7 +297,8 @@ signoff: final handoff
 	@status=0; \
 	signoff run signoff/dpd_tile.toml || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) clock-switch-timed clock-switch-timed-bad || status=1; \
+	$(MAKE) clock-switch-timed || status=1; \
+	$(MAKE) clock-switch-timed-bad || status=1; \
 	$(MAKE) scan_shift scan_shift_broken SCAN_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) clock-report CLOCK_DESIGN=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef || status=1; \
 	$(MAKE) vt-share CLOCK_DEF=$(BUILD)/final.def || status=1; \

@@ -146,3 +146,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/actuator_index_off.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/apb_stale_ack.patch"
+fails = "bench:test=scan_mode"
