@@ -91,8 +91,8 @@ strengthened (see the run record `r5: first whole sign-off`).
      - major
      - Root at the die centre, legs as matched SLVT buffers on M7, one
        three-leg mux with an OR3, SLVT tree.
-     - ``scripts/clock_report.tcl`` in CI on the final layout: 349.4 ps at
-       SS in run r6 (skew there 77.1 ps, a listed miss).
+     - ``scripts/clock_report.tcl`` in CI on the final layout: 324.7 ps of
+       insertion and 34.3 ps of skew at SS in run r7.
    * - The unit sizes add up to about 34,000 + 4,500 L synthesized cells, far
        from 84,000 placed cells.
      - major
@@ -126,7 +126,10 @@ strengthened (see the run record `r5: first whole sign-off`).
        ``clk_w`` leg now waits until the ``clk_n`` leg reports that it has
        seen the reset and closed.
      - Clock switch simulation (``make checks``): 75 resets from narrowband
-       and 179 resets inside a switch; bench run ``test=narrowband``.
+       and 179 resets inside a switch; the same with the routed delays at SS
+       and FF (``make clock-switch-timed``), in which 162 resets land inside
+       a switch and both legs are never open together (run r7); bench run
+       ``test=narrowband``.
    * - After an APB timeout a late acknowledge completes the next transfer
        with the old transfer's data, or reports an error for a write that
        took effect.
@@ -135,4 +138,7 @@ strengthened (see the run record `r5: first whole sign-off`).
        idle, and the old acknowledge is discarded. A timed-out write may have
        taken effect (specified).
      - Bench run ``test=late_ack``: clock restart and reset release swept
-       across the 64-cycle timeout of a read followed by another read.
+       across the 64-cycle timeout of a read followed by another read. Bench
+       runs ``test=resets`` and ``test=scan_mode``: APB resets swept across a
+       core read. A slave that forgets the withdrawn request is planted as a
+       sign-off fault and fails ``test=scan_mode``.

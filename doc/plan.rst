@@ -348,8 +348,12 @@ global placement into eight chains, balanced to within one flop. The flops
 are grouped by clock root first, so at most one chain changes from the core
 tree to the APB tree, and it holds its bit across the change in a lockup
 latch. ``scan_en`` is held by case analysis in every mode, so the timing
-repair passes over it. Its buffer tree is built in the placement's repair
-with the case analysis lifted for that one step.
+repair passes over it and would leave its long wires unbuffered. It gets a
+buffer tree of its own after placement instead, built by cutting its pins
+into groups of about 32 within 40 um, each behind a leaf buffer, with up to
+eight children for each buffer above. The tree is kept from resizing and
+removal, so the tree builder, the repairs and the ECO only move it, and every
+scan enable pin meets the slew limit at SS.
 
 Modes and constraints
 ~~~~~~~~~~~~~~~~~~~~~
@@ -430,11 +434,15 @@ is then about 273 um from the root. The mux cells and the tree are SLVT.
 
 The tree builder spends skew on data paths unless it is bounded, so it gets a
 bound of 20 ps. The 36 memory clock pins are taken off the net before the tree
-is built and hung back onto it afterwards, next to each memory, and the rest
-of the 60 ps is meant for them. In the layout of the strengthened grid the
-weight memories at the row ends are reached too early, so the skew is over
-the budget and stands as an open item. Insertion and skew of the current
-layout are in the integration notes.
+is built, because the builder would otherwise give them a tree of their own
+that is clocked well before the registers. Afterwards each memory gets a
+BUFx12 beside its clock pin, hung on the parent net of a nearby leaf buffer,
+so the memory is clocked one buffer below the same net as the registers
+around it. Only leaves whose input arrives within 15 ps of the median are
+used, because the builder balances some near registers with a shallow leaf
+behind a long wire, and such a net is far too early for a memory. A memory
+pin loads about as much as a full leaf, so the buffer has to drive like one.
+The measured insertion and skew are in the integration notes.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
