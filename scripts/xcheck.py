@@ -14,12 +14,51 @@ EXIT_NO_RUN = 2
 MIN_CORE_SAMPLES = 300
 MIN_APB_SAMPLES = 20
 
+# Register values after both resets
+# Interface of the beam predistortion tile, sections "Register map" and
+# "Register fields". Unlisted bits read 0. BUS_STATUS.core_reset has no reset
+# value but reads 0 once the core reset has passed its synchronizer, long
+# before the read. PARAMS is fixed by the design. Its lanes field is
+# MAC_LANES, which is 6 in the package dpd_pkg, and combining is 4 with four
+# lanes or more. Address 0x0200 names no register and reads 0 (section
+# "APB transfers").
+REGISTER_FIELDS = [
+    (0x0000, "ID", "", "31:0", 0x44505401),
+    (0x0004, "BUS_STATUS", "core_reset", "0", 0),
+    (0x0004, "BUS_STATUS", "timeout", "1", 0),
+    (0x0004, "BUS_STATUS", "waiting", "2", 0),
+    (0x0100, "CTRL", "rate", "0", 0),
+    (0x0100, "CTRL", "mute", "1", 0),
+    (0x0100, "CTRL", "bypass", "2", 1),
+    (0x0100, "CTRL", "ref_src", "3", 0),
+    (0x0104, "STATUS", "rate", "0", 0),
+    (0x0104, "STATUS", "ref_active", "1", 0),
+    (0x0104, "STATUS", "obs_active", "2", 0),
+    (0x0104, "STATUS", "basis_busy", "3", 0),
+    (0x0104, "STATUS", "train_busy", "4", 0),
+    (0x0104, "STATUS", "clear_busy", "5", 0),
+    (0x0104, "STATUS", "swap_pending", "6", 0),
+    (0x0104, "STATUS", "obs_chain", "11:8", 0),
+    (0x0104, "STATUS", "refused", "31", 0),
+    (0x0108, "CAPTURE", "chains", "15:0", 0),
+    (0x0108, "CAPTURE", "ref", "16", 0),
+    (0x010C, "LOOP_DELAY", "delay", "11:0", 0),
+    (0x0110, "BEAM", "beam", "5:0", 0),
+    (0x0118, "GRAM_BANK", "active", "0", 0),
+    (0x011C, "SWAP", "pending", "0", 0),
+    (0x011C, "SWAP", "active", "7:4", 0),
+    (0x0120, "TRAIN_CYCLES", "cycles", "31:0", 0),
+    (0x0124, "PARAMS", "lanes", "3:0", 6),
+    (0x0124, "PARAMS", "combining", "7:4", 4),
+    (0x0200, "no register", "", "31:0", 0),
+]
+
 SUMMARY = r"core_samples (\d+) apb_samples (\d+) unknown (\d+) transfers (\d+) ([\d.]+)$"
 LINE_PATTERNS = {
     "START": re.compile(r"seed (\d+)$"),
     "RELEASE": re.compile(r"([\d.]+)$"),
     "UNKNOWN": re.compile(r"(core|apb) (\w+) ([01xz]+) ([\d.]+)$"),
-    "APB": re.compile(r"read ([0-9a-f]{4}) data ([0-9a-fA-FxzXZ]{8}) slverr ([01xzXZ]) ([\d.]+)$"),
+    "APB": re.compile(r"read ([0-9a-f]{4}) data ([01xz]{32}) slverr ([01xz]) ([\d.]+)$"),
     "APB_TIMEOUT": re.compile(r"([0-9a-f]{4}) ([\d.]+)$"),
     "END": re.compile(SUMMARY),
     "TIMEOUT": re.compile(SUMMARY),
@@ -61,6 +100,43 @@ def read_records(log_path):
     return records
 
 
+def register_table():
+    registers = {}
+    for address, register, field, bits, value in REGISTER_FIELDS:
+        high, _, low = bits.partition(":")
+        positions = list(range(int(high), int(low or high) - 1, -1))
+        name = f"{register}.{field}" if field else register
+        registers.setdefault(address, (register, []))[1].append((name, positions, value))
+
+    # Unlisted bits as one more field
+    for register, fields in registers.values():
+        listed = {bit for _, positions, _ in fields for bit in positions}
+        spare = [bit for bit in range(31, -1, -1) if bit not in listed]
+        if spare:
+            fields.append((f"{register} unlisted bits", spare, 0))
+    return registers
+
+
+def check_read(registers, fields):
+    address, data, slverr, time = int(fields[0], 16), fields[1], fields[2], fields[3]
+    if address not in registers:
+        return [f"{time} ps: {address:#06x} was read but has no expected value"]
+    register, register_fields = registers[address]
+    where = f"{time} ps: {address:#06x}"
+    if slverr != "0":
+        return [f"{where} {register} read ended with pslverr {slverr}"]
+
+    faults = []
+    for name, positions, expected in register_fields:
+        bits = "".join(data[31 - bit] for bit in positions)
+        digits = (len(bits) + 3) // 4
+        if any(bit in "xz" for bit in bits):
+            faults.append(f"{where} {name} read {bits}, expected {expected:#0{digits + 2}x}")
+        elif int(bits, 2) != expected:
+            faults.append(f"{where} {name} read {int(bits, 2):#0{digits + 2}x}, expected {expected:#0{digits + 2}x}")
+    return faults
+
+
 def judge(records):
     kinds = [kind for kind, _ in records]
     for needed in ("START", "RELEASE"):
@@ -71,12 +147,19 @@ def judge(records):
 
     faults = []
     summary = None
+    registers = register_table()
+    read = set()
     for kind, fields in records:
         if kind == "UNKNOWN":
             clock = "a core" if fields[0] == "core" else "an APB"
             faults.append(f"{fields[3]} ps: {fields[1]} is {fields[2]} at {clock} clock edge")
+        elif kind == "APB":
+            read.add(int(fields[0], 16))
+            faults.extend(check_read(registers, fields))
         elif kind == "APB_TIMEOUT":
-            faults.append(f"{fields[1]} ps: APB read of {fields[0]} got no apb_pready")
+            read.add(int(fields[0], 16))
+            register = registers.get(int(fields[0], 16), ("unlisted address",))[0]
+            faults.append(f"{fields[1]} ps: {int(fields[0], 16):#06x} {register} read got no apb_pready")
         elif kind == "TIMEOUT":
             faults.append(f"{fields[4]} ps: the core clock gave too few edges before the time-out")
             summary = fields
@@ -93,6 +176,9 @@ def judge(records):
         faults.append(f"{core_samples} core samples, {MIN_CORE_SAMPLES} needed")
     if apb_samples < MIN_APB_SAMPLES:
         faults.append(f"{apb_samples} APB samples, {MIN_APB_SAMPLES} needed")
+    for address, (register, _) in sorted(registers.items()):
+        if address not in read:
+            faults.append(f"{address:#06x} {register} was never read")
     if unknown and not any(kind == "UNKNOWN" for kind in kinds):
         faults.append(f"testbench counted {unknown} unknown values but listed none")
     for line in faults[:20]:

@@ -148,7 +148,7 @@ module xcheck_tb;
     end while (apb_pready !== 1'b1 && waited < APB_TIMEOUT);
     if (apb_pready === 1'b1) begin
       transfers++;
-      $display("XCK APB read %04h data %08h slverr %b %0.3f", address, apb_prdata, apb_pslverr, $realtime);
+      $display("XCK APB read %04h data %b slverr %b %0.3f", address, apb_prdata, apb_pslverr, $realtime);
     end else begin
       $display("XCK APB_TIMEOUT %04h %0.3f", address, $realtime);
     end
@@ -217,13 +217,21 @@ module xcheck_tb;
     presetn = 1'b1;
     $display("XCK RELEASE %0.3f", $realtime);
 
+    // Register map after reset
+    // TRAIN is write-only and has no read value to compare.
     repeat (4) @(posedge pclk);
-    apb_read(16'h0000);
-    apb_read(16'h0004);
-    apb_read(16'h0100);
-    apb_read(16'h0104);
-    apb_read(16'h0124);
-    apb_read(16'h0200);
+    apb_read(16'h0000);  // ID
+    apb_read(16'h0004);  // BUS_STATUS
+    apb_read(16'h0100);  // CTRL
+    apb_read(16'h0104);  // STATUS
+    apb_read(16'h0108);  // CAPTURE
+    apb_read(16'h010C);  // LOOP_DELAY
+    apb_read(16'h0110);  // BEAM
+    apb_read(16'h0118);  // GRAM_BANK
+    apb_read(16'h011C);  // SWAP
+    apb_read(16'h0120);  // TRAIN_CYCLES
+    apb_read(16'h0124);  // PARAMS
+    apb_read(16'h0200);  // no register
 
     while (core_edges < CORE_CYCLES) @(posedge clk_w);
     $display("XCK END core_samples %0d apb_samples %0d unknown %0d transfers %0d %0.3f",
