@@ -52,6 +52,7 @@ CLOCK_SWITCH_SIM = poppy sim tb/clock_switch_tb.sv $(CHECK_CELL_MODELS) \
 # RTL simulation of the tile from X
 XCHECK_RTL = rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.sv))
 XCHECK_BAD_RTL = $(filter-out rtl/reset_sync.sv,$(XCHECK_RTL)) tests/cases/reset_sync_no_reset.sv
+XCHECK_RESET_VALUES_BAD_RTL = $(filter-out rtl/core_regs.sv,$(XCHECK_RTL)) tests/cases/core_regs_loop_delay_reset.sv
 
 XCHECK_SIM = poppy sim tb/xcheck_tb.sv \
   $(ASAP7_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -61,9 +62,11 @@ XCHECK_SIM = poppy sim tb/xcheck_tb.sv \
 
 # Targets
 
-.PHONY: checks clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk xcheck xcheck-bad
+.PHONY: checks clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk xcheck xcheck-bad \
+  xcheck-reset-values-bad
 
-checks: clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk xcheck xcheck-bad
+checks: clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk xcheck xcheck-bad \
+  xcheck-reset-values-bad
 
 # Clock switch at random phase, netlist of the core clock mux
 clock-switch: $(CLOCK_SWITCH_NETLIST)
@@ -94,3 +97,14 @@ xcheck-bad:
 	python3 scripts/xcheck.py --log $(CHECKS_DIR)/xcheck_bad/simulation.log -- $(XCHECK_SIM) $(XCHECK_BAD_RTL); \
 	  test $$? -eq 1
 	@echo "four-state reset check: the broken reset synchronizer failed as it must"
+
+# Must fail on LOOP_DELAY, which resets to 16 instead of 0
+XCHECK_RESET_VALUES_BAD_DIR = $(CHECKS_DIR)/xcheck_reset_values_bad
+
+xcheck-reset-values-bad:
+	mkdir -p $(XCHECK_RESET_VALUES_BAD_DIR)
+	python3 scripts/xcheck.py --log $(XCHECK_RESET_VALUES_BAD_DIR)/simulation.log \
+	  -- $(XCHECK_SIM) $(XCHECK_RESET_VALUES_BAD_RTL) > $(XCHECK_RESET_VALUES_BAD_DIR)/judge.txt; \
+	  status=$$?; cat $(XCHECK_RESET_VALUES_BAD_DIR)/judge.txt; test $$status -eq 1
+	grep -q '0x010c LOOP_DELAY.delay read 0x010, expected 0x000$$' $(XCHECK_RESET_VALUES_BAD_DIR)/judge.txt
+	@echo "four-state reset check: LOOP_DELAY out of reset at 16 failed as it must"
