@@ -76,6 +76,12 @@ step clock-bad-inputs make clock-bad-inputs
 step floorplan-bad-input make -C tests/cases/floorplan
 step integration-bad-input make integration-tables-bad
 
+# Hand-off views from the final layout, compared with the committed ones, and
+# timed at a small top through the LEF and the models
+step handoff make handoff
+step views signoff run signoff/dpd_tile.toml --only rebuilt --out build/signoff/ci-views
+step context make context-check context-check-bad handoff-lef-check-bad
+
 echo
 if [ -n "$listed" ]; then
   echo "misses listed in signoff/pending:$listed"
