@@ -149,4 +149,4 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/apb_stale_ack.patch"
-fails = "bench:test=scan_mode"
+fails = "bench:run/test=scan_mode"
