@@ -1,0 +1,104 @@
+# Equivalence proofs of the surviving mutants with gatesyn and eqcheck
+
+MUTANT_THREADS ?= 4
+MUTANT_WALL ?= 600
+MUTANT_EXE ?= /usr/local/bin/eqcheck
+MUTANT_SYNTH_EXE ?= $(or $(SYNTH_EXE),/usr/local/bin/gatesyn)
+MUTANT_CASES := tests/cases/mutants
+
+# eqcheck refuses a path through a symbolic link, and build/ is one
+MUTANT_DIR := $(shell readlink -f $(CURDIR)/build)/mutants
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+# Libraries
+# The memory macros stay out: the proofs give their own view of them.
+MUTANT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MUTANT_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(MUTANT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MUTANT_COMMA := ,
+MUTANT_LIBERTY = $(subst ' ','$(MUTANT_COMMA) ',$(strip $(foreach lib,$(MUTANT_CELL_LIBS),'$(lib)')))
+
+# Units
+# apb: the APB slave alone. gram: the Gram store behind its clock gate with
+# its two bank memories. tile: the whole tile with the clock muxes as free
+# clocks and every unit off the mutant's path as a box.
+MUTANT_TILE_BOXES = apb_regs core_regs actuator capture_ctrl basis_gen gram_store weight_window \
+  sram_256x32 ram_port_256x128
+
+MUTANT_apb_TOP = apb_regs
+MUTANT_apb_FILES = dpd_pkg.sv apb_regs.sv sync_2ff.sv
+MUTANT_apb_VIEWS =
+MUTANT_apb_BOXES =
+MUTANT_apb_CLOCKS = 'clk_apb', 'clk_core'
+MUTANT_apb_RESET = apb_rst_n: 0, core_rst_n: 0
+MUTANT_apb_RESET_CYCLES = 4
+
+MUTANT_gram_TOP = gram_banks
+MUTANT_gram_FILES = dpd_pkg.sv gram_store.sv sram_256x128.sv clock_gate.sv
+MUTANT_gram_VIEWS = $(MUTANT_CASES)/gram_banks.sv $(MUTANT_CASES)/ram_views.sv
+MUTANT_gram_BOXES = ram_port_256x128
+MUTANT_gram_CLOCKS = 'clk'
+MUTANT_gram_RESET = rst_n: 0, enable: 1
+MUTANT_gram_RESET_CYCLES = 4
+
+MUTANT_tile_TOP = dpd_tile
+MUTANT_tile_FILES = dpd_pkg.sv $(filter-out dpd_pkg.sv core_clock_mux.sv apb_clock_mux.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
+MUTANT_tile_VIEWS = $(MUTANT_CASES)/clock_views.sv $(MUTANT_CASES)/ram_views.sv
+MUTANT_tile_BOXES = $(MUTANT_TILE_BOXES)
+MUTANT_tile_CLOCKS = 'clk_w', 'pclk'
+MUTANT_tile_RESET = rst_n: 0, presetn: 0
+MUTANT_tile_RESET_CYCLES = 8
+
+# Proof of one patch
+# The reference is the original RTL, the candidate a synthesis of the
+# patched copy. Only exit 0 is a pass, and exit 2 is no answer.
+# $(1) name, $(2) unit, $(3) exit status that the target expects
+define mutant_proof
+	@test $(words $(MUTANT_CELL_LIBS)) -eq 15 || { echo "expected 15 cell libraries in $(MUTANT_LIB_DIR)" >&2; exit 1; }
+	rm -rf $(MUTANT_DIR)/$(1)
+	mkdir -p $(MUTANT_DIR)/$(1)/in
+	cp -r rtl $(MUTANT_DIR)/$(1)/rtl
+	patch -p1 -s -d $(MUTANT_DIR)/$(1) < $(MUTANT_CASES)/$(1).patch
+	$(MUTANT_SYNTH_EXE) ref --top $(MUTANT_$(2)_TOP) $(addprefix --lib ,$(MUTANT_CELL_LIBS)) \
+	  $(addprefix --blackbox ,$(MUTANT_$(2)_BOXES)) -o $(MUTANT_DIR)/$(1)/in/ref.v \
+	  --findings $(MUTANT_DIR)/$(1)/in/findings.txt $(addprefix rtl/,$(MUTANT_$(2)_FILES)) $(MUTANT_$(2)_VIEWS) \
+	  > $(MUTANT_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(MUTANT_DIR)/$(1)/ref.log; exit 1; }
+	$(MUTANT_SYNTH_EXE) $(CURDIR)/tools/mutant_synth.tcl $(MUTANT_$(2)_TOP) $(MUTANT_DIR)/$(1)/in/net.v \
+	  $(MUTANT_DIR)/$(1)/in/stages $(MUTANT_THREADS) \
+	  '$(addprefix $(MUTANT_DIR)/$(1)/rtl/,$(MUTANT_$(2)_FILES)) $(MUTANT_$(2)_VIEWS)' '$(MUTANT_$(2)_BOXES)' \
+	  > $(MUTANT_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/$(1)/synth.log; exit 1; }
+	sed -e "s|@LIBERTY@|$(MUTANT_LIBERTY)|" -e 's|@TOP@|$(MUTANT_$(2)_TOP)|' \
+	  -e "s|@CLOCKS@|$(MUTANT_$(2)_CLOCKS)|" -e 's|@RESET@|$(MUTANT_$(2)_RESET)|' \
+	  -e 's|@RESET_CYCLES@|$(MUTANT_$(2)_RESET_CYCLES)|' \
+	  -e 's|@THREADS@|$(MUTANT_THREADS)|' -e 's|@WALL@|$(MUTANT_WALL)|' \
+	  tools/mutant_job.yaml > $(MUTANT_DIR)/$(1)/job.yaml
+	cd $(MUTANT_DIR)/$(1) && start=$$(date +%s) && status=0 && \
+	  { timeout $$(( $(MUTANT_WALL) + 300 )) $(MUTANT_EXE) --config job.yaml > run.log 2>&1 || status=$$?; } && \
+	  echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s" > result.txt && \
+	  sed -n 's/^.*Verdict: /verdict /p' run.log >> result.txt && cat result.txt && \
+	  test $$status -eq $(3) || { tail -8 run.log; echo "$(1): exit $$status, expected $(3)" >&2; exit 1; }
+endef
+
+# Surviving mutants, each proved equal to the RTL at its unit's ports
+MUTANT_PROOFS = 27_ack_idle_decode:apb 6_bank_wdata:gram 12_enable_mac:tile 107_basis_read:tile
+
+# Must fail: one broken patch for each kind of unit
+MUTANT_BAD_PROOFS = 27_ack_idle_first:apb 6_bank_wdata_bad:gram 107_basis_read_bad:tile
+
+mutant_name = $(word 1,$(subst :, ,$(1)))
+mutant_unit = $(word 2,$(subst :, ,$(1)))
+
+define mutant_target
+.PHONY: mutant-proof-$(call mutant_name,$(1))
+mutant-proof-$(call mutant_name,$(1)):
+	$$(call mutant_proof,$(call mutant_name,$(1)),$(call mutant_unit,$(1)),$(2))
+endef
+
+$(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_target,$(proof),0)))
+$(foreach proof,$(MUTANT_BAD_PROOFS),$(eval $(call mutant_target,$(proof),1)))
+
+mutant-proofs: $(foreach proof,$(MUTANT_PROOFS),mutant-proof-$(call mutant_name,$(proof)))
+
+mutant-proofs-bad: $(foreach proof,$(MUTANT_BAD_PROOFS),mutant-proof-$(call mutant_name,$(proof)))
+	@echo "mutant-proofs-bad: every broken patch was found, as expected"
