@@ -304,6 +304,7 @@ signoff: final handoff
 	$(MAKE) vt-share CLOCK_DEF=$(BUILD)/final.def || status=1; \
 	$(MAKE) flow-check || status=1; \
 	$(MAKE) context-check context-check-bad handoff-lef-check-bad || status=1; \
+	$(MAKE) -k -j2 mutant-proofs mutant-proofs-bad || status=1; \
 	exit $$status
 
 clean:
