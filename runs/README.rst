@@ -98,3 +98,14 @@ the standard-cell area placed, taps aside.
      - 90,445
      - 13,058
      - `r7: closure of the scan enable tree, the core skew and the port views <closure.rst>`_
+   * - r8
+     - b76c80a (layout as 77890a4, whole sign-off with ``--record``)
+     - sign-off
+     - +18.9
+     - 0
+     - +9.6
+     - 0 edges short
+     - 0
+     - 90,445
+     - 13,058
+     - `r8: the r7 layout rebuilt, recorded, and the checks of the weak items <closure.rst>`_

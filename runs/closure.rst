@@ -102,3 +102,77 @@ failure stopped that recipe, ``make clock-switch-timed-bad`` did not run in
 this ``make signoff``; the faults check ran the same fault and passed. The
 four surviving mutants of the bench (sites 6, 12, 27 and 107) have neither a
 killing test nor an equivalence proof yet.
+
+r8: the r7 layout rebuilt, recorded, and the checks of the weak items
+=====================================================================
+
+r8 rebuilt the r7 layout with ``make`` at commit b76c80a on a new machine
+(the flow and the RTL are those of 77890a4) and ran the whole sign-off with
+``--record``, so ``runs/signoff.csv`` now holds its figures. The layout came
+out as in r7: the same 90,445 cells, slacks, skew and switch figures, and
+the committed views equalled the fresh build.
+
+The run added three checks of the items that r7 left weak. A slave that
+forgets a request withdrawn by an APB reset is now planted as a sign-off
+fault (``tests/faults/apb_stale_ack.patch``), and the short reset sweep of
+the ``test=scan_mode`` run catches it::
+
+   BENCH FAIL short APB reset point 35.0: B read 1a5c2b3d, pslverr 0, expected 00000015
+
+The four-state reset check now reads every readable register after reset
+and compares each field with the reset value of the interface's register
+fields. A core register file whose loop delay resets to 16 fails it on that
+field alone::
+
+   386300.000 ps: 0x010c LOOP_DELAY.delay read 0x010, expected 0x000
+
+The surviving mutants got equivalence proofs at the ports of the unit that
+holds each (``make mutant-proofs``). Mutant 27 is proved in 3 s. It reads
+bit 0 of the core state as 0 in the idle decode of the acknowledge flop,
+which synthesis reads as a parallel case, so in the busy state both words
+are selected and ORed, and the busy word already covers the held value.
+Mutants 6, 12 and 107 end without an answer, and so does the broken variant
+of 107. They stand in ``signoff/pending`` as ``mutant_proofs``.
+
+The whole run first ended FAIL on ``faults``, because the new fault named
+its bench item as ``test=scan_mode`` where sign-off names it
+``run/test=scan_mode``. The run itself had failed as it must. With the item
+named, ``signoff run --only faults`` passed 6 of 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r7
+     - r8
+   * - setup slack, worst (sign-off, wideband SS)
+     - +18.9 ps
+     - +18.9 ps
+   * - hold slack, worst (sign-off, FF)
+     - +9.6 ps
+     - +9.6 ps
+   * - electrical
+     - 19 of 19
+     - 19 of 19
+   * - core skew / insertion from ``clk_w``, SS
+     - 34.3 / 324.3 ps
+     - 34.3 / 324.3 ps
+   * - shortest core phase, SS, mux output / leaf
+     - 343.8 / 337.3 ps
+     - 343.8 / 337.3 ps
+   * - faults
+     - 5 of 5
+     - 5 of 6 in the whole run, 6 of 6 alone
+   * - surviving mutants proved or killed
+     - 0 of 4
+     - 1 of 4
+
+The worst paths were the same as in r7::
+
+   setup/wideband/SS  0.018945 ns, u_mac.g_lane[5].u_lane.b_i[3]$_DFF_P_/QN to u_mac.g_lane[5].u_lane.real_ii_low[23]$_DFF_P_/D
+   hold/wideband/SS   0.028452 ns, u_mac.g_lane[2].u_lane.b_i[10]$_DFF_P_/QN to u_mac.g_lane[2].u_lane.a_i[5]$_DFF_P_/SI
+   hold (FF)          0.00963 ns
+
+The sign-off ended::
+
+   SIGNOFF FAIL dpd_tile (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
