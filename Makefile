@@ -27,6 +27,7 @@ include flow/route.mk
 
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
+include tests/cases/mutants/miters.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place cts route eco final layout-picture routed-picture early ci ci-flow flow-check signoff lanes-check clean FORCE
