@@ -306,6 +306,7 @@ signoff: final handoff
 	$(MAKE) flow-check || status=1; \
 	$(MAKE) context-check context-check-bad handoff-lef-check-bad || status=1; \
 	$(MAKE) -k -j2 mutant-proofs mutant-proofs-bad || status=1; \
+	$(MAKE) mutant-miters mutant-miters-bad || status=1; \
 	exit $$status
 
 clean:
