@@ -92,7 +92,7 @@ strengthened (see the run record `r5: first whole sign-off`).
      - Root at the die centre, legs as matched SLVT buffers on M7, one
        three-leg mux with an OR3, SLVT tree.
      - ``scripts/clock_report.tcl`` in CI on the final layout: 324.7 ps of
-       insertion and 34.3 ps of skew at SS in run r7.
+       insertion and 34.3 ps of skew at SS in run r9 (release 1.0).
    * - The unit sizes add up to about 34,000 + 4,500 L synthesized cells, far
        from 84,000 placed cells.
      - major
@@ -128,7 +128,7 @@ strengthened (see the run record `r5: first whole sign-off`).
      - Clock switch simulation (``make checks``): 75 resets from narrowband
        and 179 resets inside a switch; the same with the routed delays at SS
        and FF (``make clock-switch-timed``), in which 162 resets land inside
-       a switch and both legs are never open together (run r7); bench run
+       a switch and both legs are never open together (run r9); bench run
        ``test=narrowband``.
    * - After an APB timeout a late acknowledge completes the next transfer
        with the old transfer's data, or reports an error for a write that

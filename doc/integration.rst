@@ -378,7 +378,7 @@ port registers that the budget was measured against.
 
 The context check (``make context-check``) places the tile from its LEF in a
 small top, drives every port at its budget, and times it from the Liberty
-model in each mode and corner. On the layout of run r7 its port slacks agree
+model in each mode and corner. In run r9 (release 1.0) its port slacks agree
 with the tile's own within 2.3 ps, against a tolerance of 5 ps.
 ``make context-check-bad`` removes the setup arc of ``tx_i[0]`` from the
 wideband SS model, and the check must then fail on that port. The abstract
@@ -388,8 +388,9 @@ covers a reserved band (``make handoff-lef-check-bad``).
 Open items
 ----------
 
-The whole sign-off of run r7 passed. One own target is missed and stands in
-``signoff/pending``: the core clock's low phase is 343.8 ps at the mux output
+The whole sign-off of run r9, the release run of 1.0 at commit f3a0a63,
+passed. One own target is missed and stands in ``signoff/pending``: the
+core clock's low phase is 343.8 ps at the mux output
 and 337.3 ps at a leaf at SS, against 357 ps. 357 ps is exactly half the
 ``clk_w`` period, and falls are slower than rises through the join and the
 tree, so the steady clock is as short as any phase around a switch. The top
@@ -418,18 +419,14 @@ report of both functional modes. By default the generator reads them where
 ``make``, ``make signoff`` and ``make clock-report`` leave them, so after a
 run on the final layout::
 
-   python3 scripts/integration_tables.py --run r7 --commit COMMIT
+   python3 scripts/integration_tables.py --run RUN --commit COMMIT
 
 rewrites ``doc/integration_tables.rst``. ``--signoff-commit`` names the
 commit of the sign-off run when it differs from the layout's, and every
-input has its own option. The current tables were written from the copies
-of run r6 with::
+input has its own option. The current tables were written from the clean
+checkout of run r9 with::
 
-   python3 scripts/integration_tables.py --run r6 --commit dc850b2 \
-     --signoff-commit 742d56c --def build/r6/final.def \
-     --bands-def build/r6/routed.def --chains build/r6/scan_chains.txt \
-     --report build/r6/signoff/report.json --ir build/r6/signoff/ir \
-     --clock-log build/docs/clock/clock_wideband.log build/docs/clock/clock_narrowband.log
+   python3 scripts/integration_tables.py --run r9 --commit f3a0a63
 
 The generator stops with exit 2 and writes nothing when an input or a section
 of one is missing or cannot be read. ``make -C tests/cases/integration_tables``

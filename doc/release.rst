@@ -10,8 +10,7 @@ predistortion tile`.
 
 The tables of this document are generated from the release run's layout and
 reports by ``scripts/integration_tables.py``, the same generator as those of
-the integration notes. Until the release run has been made, they show the
-latest whole sign-off, which the line below names.
+the integration notes.
 
 .. include:: integration_tables.rst
    :start-after: .. begin source
@@ -20,13 +19,15 @@ latest whole sign-off, which the line below names.
 Judged commit
 -------------
 
-The release run builds the layout from a clean checkout of the release
-commit with ``make signoff``, which runs synthesis, the flow through the ECO
-stage and the GDS, the whole sign-off and the own checks. The release commit
-is the one named above, and sign-off records the checksum of every file that
-it judged in its ``report.json``. The RTL has not changed since the freeze
-at commit 047830a. A release that is judged at a commit other than the
-layout's names both.
+Release 1.0 is commit f3a0a63. The release run, r9, built the layout from a
+clean checkout of that commit and an empty build folder with ``make
+signoff``, which runs synthesis, the flow through the ECO stage and the GDS,
+the hand-off views, the whole sign-off and the own checks. ``signoff run
+signoff/dpd_tile.toml --release`` then judged the same checkout. Sign-off
+records the checksum of every file that it judged in its ``report.json``.
+The RTL has not changed since the freeze at commit 047830a, and the layout
+is the one of runs r7 and r8. The run record is `r9: release 1.0` in the run
+records.
 
 Contents
 --------
@@ -93,7 +94,11 @@ the targets that sign-off does not.
        switch within 8 ``clk_n`` cycles
    * - four-state reset
      - ``make checks``
-     - no control output unknown after reset
+     - no control output unknown after reset, and every readable register at
+       the value of the interface's register fields
+   * - clock switch on the laid-out mux with SDF at SS and FF
+     - ``make clock-switch-timed``
+     - as the switch above, at the mux output and at a leaf of the core tree
    * - scan shift through every chain, and a broken chain that must fail
      - ``make scan_shift scan_shift_broken``
      - every chain shifts its pattern
@@ -107,6 +112,12 @@ the targets that sign-off does not.
      - ``scripts/check_floorplan.py``
      - utilization, aspect, macro rows and orientation, pin sides, routing
        layers, M7 bands
+   * - hand-off views at a small top
+     - ``make context-check``
+     - port slacks of the models within 5 ps of the tile's
+   * - surviving mutants
+     - ``make mutant-proofs``
+     - each proved equal to the RTL at its unit's ports
 
 The insertion and skew of the release layout are in the insertion table of
 the integration notes.

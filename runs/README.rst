@@ -109,3 +109,14 @@ the standard-cell area placed, taps aside.
      - 90,445
      - 13,058
      - `r8: the r7 layout rebuilt, recorded, and the checks of the weak items <closure.rst>`_
+   * - r9
+     - f3a0a63, release 1.0 from a clean checkout (``make signoff``, then ``--release``)
+     - sign-off
+     - +18.9
+     - 0
+     - +9.6
+     - 0 edges short
+     - 0
+     - 90,445
+     - 13,058
+     - `r9: release 1.0 <release.rst>`_

@@ -1,0 +1,81 @@
+r9: release 1.0
+===============
+
+r9 is the release run of 1.0. A clean checkout of commit f3a0a63 was built
+from an empty build folder with ``make`` and judged with ``make signoff``,
+which runs the whole sign-off and then the own checks. ``signoff run
+signoff/dpd_tile.toml --release`` followed on the same checkout and layout.
+Nothing in the flow or the RTL changed since r7, and the layout came out the
+same: the synthesized netlist and the final DEF were byte for byte those of
+r8, and so is the routed picture.
+
+Sign-off
+--------
+
+The whole sign-off ended::
+
+   SIGNOFF PASS dpd_tile: 31 passed; not applicable: frozen, antenna, levels
+
+The six own faults were caught (``faults`` 6 of 6), the committed views
+equalled the fresh build (``rebuilt`` 19 of 19) and every recorded figure
+lay within 2% of ``runs/signoff.csv`` (``record`` 19 of 19). The worst paths
+of each mode at SS, and hold at FF::
+
+   setup/wideband/SS    +0.018945 ns  u_mac.g_lane[5].u_lane.b_i[3]$_DFF_P_/QN to u_mac.g_lane[5].u_lane.real_ii_low[23]$_DFF_P_/D
+   setup/narrowband/SS  +0.193096 ns
+   setup/shift/SS       +0.335991 ns
+   hold/wideband/SS     +0.028452 ns  u_mac.g_lane[2].u_lane.b_i[10]$_DFF_P_/QN to u_mac.g_lane[2].u_lane.a_i[5]$_DFF_P_/SI
+   hold, every mode, FF +0.00963 ns
+
+Electrical passed 19 of 19 items, with a worst clock slew of 32.3 ps. The
+static drop was 1.63% (11.4 mV) on VSS, power 215.5 mW at the workload (182.5
+mW of it in the memories), and the DRC deck ran on 166 of the die's 828
+windows with no violation.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bad input
+   * - clock switch, mux netlist (``make checks``)
+     - pass: 300 and 300 switches (75 by reset), 179 resets inside a switch,
+       357.0 ps, worst 6.78 ``clk_n`` cycles
+     - mux without feedback fails (1,021 faults)
+   * - four-state reset with the register values
+     - pass: 11 registers as specified, no X
+     - broken reset synchronizer fails; loop delay reset to 16 fails on
+       ``LOOP_DELAY.delay``
+   * - timed clock switch, SDF at SS and FF
+     - **miss on the phase limit**: 343.8 ps at the mux output and 337.3 ps
+       at the leaf (SS), 349.9 and 343.5 ps (FF); 346 and 338 switches each
+       way (162 and 173 resets inside a switch), worst 7.36 ``clk_n`` cycles, both legs never open together
+     - mux without feedback fails (both legs open 622 times at SS)
+   * - scan shift, eight chains of the final netlist
+     - pass, 14,655 flops
+     - broken chain 3 fails
+   * - clock report
+     - pass: skew 34.3 ps, insertion 324.3 ps (``clk_w``) and 324.7 ps
+       (``clk_n``)
+     - (bad inputs in ``make clock-bad-inputs``, run in CI)
+   * - SLVT share
+     - pass: 16.69%
+     -
+   * - floorplan and flow conditions
+     - pass
+     - (bad inputs run in CI)
+   * - context check of the hand-off views
+     - pass: largest gap 2.3 ps against 5 ps
+     - a model without an arc and an abstract over a band both fail
+   * - mutant proofs, equivalence checker
+     - mutant 27 proved (exit 0); 6, 12 and 107 without an answer (exit 2)
+     - 27 and 6 variants fail (exit 1); the 107 variant ends without an
+       answer (exit 2)
+
+``make signoff`` therefore ended with exit status 2, on the timed switch's
+phase and on the three undecided proofs, both listed in ``signoff/pending``.
+The k-induction proofs of mutants 6 and 107 (``make mutant-miters``) came
+after the release commit, at commit 787b992, and are not part of this run.

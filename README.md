@@ -9,73 +9,81 @@ APB. The tile is one flat ASAP7 block at 1.40 GHz (SS, 0.63 V, 100 C) with
 36 SRAM macros and six MAC lanes, and one layout serves the wideband,
 narrowband and scan shift modes.
 
-![Routed layout of run r7](runs/dpd_tile_routed.png)
+![Routed layout of run r9](runs/dpd_tile_routed.png)
 
-Routed layout of run r7: the two macro rows in mirrored pairs, the gain
-tables along the foot of the middle band, and the reserved M7 bands.
+Routed layout of run r9 (release 1.0): the two macro rows in mirrored pairs,
+the gain tables along the foot of the middle band, and the reserved M7 bands.
 
-The whole sign-off of run r7 ends **SIGNOFF PASS**. One own target, the
-core clock's 357 ps phase, is missed and listed. See [Status](#status).
+Release 1.0 is commit f3a0a63. Its whole sign-off from a clean checkout,
+run r9, ends **SIGNOFF PASS**. Two own items stay open and are listed: the
+core clock's 357 ps phase, and one surviving mutant without a proof. See
+[Status](#status) and [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Figures come from the layout of commit 77890a4 and its whole sign-off at
-commit 9318378, run r7, unless the table names another run (see
-[runs/](runs/README.rst)). The macros have typical timing views only, so
-timing, power and drop through them are estimates.
+Figures come from run r9: a clean checkout of commit f3a0a63 built with
+`make` and judged with `make signoff` (see [runs/](runs/README.rst)). The
+layout is the same as that of runs r7 and r8. The macros have typical timing
+views only, so timing, power and drop through them are estimates.
 
 | target | specification | measured | by | run |
 | --- | --- | --- | --- | --- |
-| setup at SS with 5% OCV, three modes | >= 0 | +18.9 ps | sign-off `slack` | r7 |
-| hold at SS and FF, three modes | >= 0 | +9.6 ps | sign-off `slack` | r7 |
-| uncertainties, port budgets, derates | as specified | pass | sign-off `sdc`, `constrained` | r6 |
-| static drop per rail | 2.5% | 1.63% (11.4 mV) | sign-off `ir` | r6 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19) | sign-off `electrical` | r7 |
-| core skew | 60 ps | 34.3 ps | `scripts/clock_report.tcl` | r7 |
-| insertion from `clk_w` / `clk_n` at SS | 380 ps | 324.3 / 324.7 ps | `scripts/clock_report.tcl` | r7 |
-| clock switch on the laid-out mux with SDF, SS and FF | 357 ps, 8 `clk_n` cycles | **343.8 ps low phase at the mux output, 337.3 ps at a leaf (SS)**, 7.36 cycles, both legs never open together | `make clock-switch-timed` | r7 |
-| hand-off model against the tile's port slacks | 5 ps | 2.3 ps | `make context-check` | r7 |
-| clock switch: over 200 each way, phase, time | 357 ps, 8 `clk_n` cycles | 300 and 300 switches (75 of them by reset, and 179 resets inside a switch), 357.0 ps, 6.8 cycles | `make checks` (mux netlist) | commit 047830a |
-| latency | 11 cycles | 9 cycles | bench `FIGURE latency_cycles` | r6 |
-| training set, six lanes | 28,772 cycles | 28,711 cycles | bench `FIGURE training_cycles` | r6 |
-| SLVT share | 32% | 16.7% | `scripts/vt_share.py` | r7 |
-| starting utilization, aspect | 62%, 1.6 | 62.0%, 1.598 | `scripts/check_floorplan.py` | r6 |
-| M7 tracks reserved for the top | a third | 33.4%, no tile shape in them | `scripts/check_floorplan.py`, `scripts/check_flow.py` | r6 |
-| placed cells | about 84,000 | 84,430 at placement (r3), 91,144 routed | sign-off `placement` | r6 |
-| scan chains | eight, balanced within one flop | 8 of 1,831 and 1,832 flops, shift simulation passes | `make scan_shift` | r6 |
-| DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` | r6 |
-| bench, coverage, mutants, gate simulation, equivalence, RTL match | pass | pass (100% of lines and branches, mutants 27 of 30 and 19 of 20) | sign-off | r6 |
+| setup at SS with 5% OCV, three modes | >= 0 | +18.9 ps (wideband), +193.1 ps (narrowband), +336.0 ps (shift) | sign-off `slack` | r9 |
+| hold at SS and FF, three modes | >= 0 | +9.6 ps (FF), +28.5 ps (SS) | sign-off `slack` | r9 |
+| uncertainties, port budgets, derates | as specified | pass | sign-off `sdc`, `constrained` | r9 |
+| static drop per rail | 2.5% | 1.63% (11.4 mV) | sign-off `ir` | r9 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19) | sign-off `electrical` | r9 |
+| core skew | 60 ps | 34.3 ps | `scripts/clock_report.tcl` | r9 |
+| insertion from `clk_w` / `clk_n` at SS | 380 ps | 324.3 / 324.7 ps | `scripts/clock_report.tcl` | r9 |
+| clock switch on the laid-out mux with SDF, SS and FF | 357 ps, 8 `clk_n` cycles | **343.8 ps low phase at the mux output, 337.3 ps at a leaf (SS)**, 7.36 cycles, both legs never open together | `make clock-switch-timed` | r9 |
+| clock switch on the mux netlist: over 200 each way, phase, time | 357 ps, 8 `clk_n` cycles | 300 and 300 switches (75 of them by reset, and 179 resets inside a switch), 357.0 ps, 6.8 cycles | `make checks` | r9 |
+| hand-off model against the tile's port slacks | 5 ps | 2.3 ps | `make context-check` | r9 |
+| register values after a four-state reset | interface register fields | all 11 readable registers as specified, no X | `make checks` | r9 |
+| latency | 11 cycles | 9 cycles | bench `FIGURE latency_cycles` | r9 |
+| training set, six lanes | 28,772 cycles | 28,711 cycles | bench `FIGURE training_cycles` | r9 |
+| SLVT share | 32% | 16.7% | `scripts/vt_share.py` | r9 |
+| starting utilization, aspect | 62%, 1.6 | 62.0%, 1.598 | `scripts/check_floorplan.py` | r9 |
+| M7 tracks reserved for the top | a third | 33.4%, no tile shape in them | `scripts/check_floorplan.py`, `scripts/check_flow.py` | r9 |
+| placed cells | about 84,000 | 84,430 at placement (r3), 90,445 routed | sign-off `placement` | r9 |
+| scan chains | eight, balanced within one flop | 8 of 1,831 and 1,832 flops, shift simulation passes | `make scan_shift` | r9 |
+| DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` | r9 |
+| bench, coverage, gate simulation, equivalence, RTL match | pass | pass (100% of lines and branches) | sign-off | r9 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 proved by the equivalence checker, 6 and 107 by k-induction, 12 open | sign-off `mutants`, `make mutant-proofs mutant-miters` | r9, commit 787b992 |
 
 ## Status
 
-The whole sign-off of run r7 ended `SIGNOFF PASS dpd_tile: 31 passed; not
-applicable: frozen, antenna, levels`, with the five own faults caught and the
-committed views equal to a fresh build ([runs/closure.rst](runs/closure.rst)).
+The whole sign-off of run r9 ended `SIGNOFF PASS dpd_tile: 31 passed; not
+applicable: frozen, antenna, levels`, with the six own faults caught, the
+committed views equal to a fresh build and the figures within 2% of
+`runs/signoff.csv` ([runs/release.rst](runs/release.rst)).
 
 * Closed: every sign-off check, and the own checks for skew, insertion, the
-  clock switch without delays, the four-state reset, the SLVT share, the
-  floorplan, the flow conditions, the scan chains and the hand-off context.
+  clock switch without delays, the four-state reset with the specified
+  register values, the SLVT share, the floorplan, the flow conditions, the
+  scan chains and the hand-off context. The APB reset sweep in test mode
+  fails on a slave that forgets a withdrawn request (a sign-off fault).
 * Open: the timed clock switch misses the 357 ps phase (343.8 ps low at the
   mux output at SS). 357 ps is exactly half the `clk_w` period and falls are
   slower than rises through the join and the tree, so the steady clock
   misses too; no switch shortens a phase. It stands in `signoff/pending` as
   `clock_duty`.
-* Not done: release 1.0 from a clean checkout with `--release`; the four
-  surviving mutants (sites 6, 12, 27 and 107) still lack a killing test or an
-  equivalence proof; the APB reset sweep in test mode has not been seen to
-  fail on a broken design; the four-state check compares with X, not with
-  the reset values of the interface specification; `runs/signoff.csv` was
-  not recorded again for r7 (its `record` check passed within 2%).
+* Open: surviving mutant 12 (the MAC array's clock gate held open) has
+  neither a killing test nor a proof. The equivalence checker gives no
+  answer on mutants 6, 12 and 107; the k-induction proofs of 6 and 107 stand
+  in for it. It stands in `signoff/pending` as `mutant_proofs`.
+* The release bars (`signoff run --release`) fail while `signoff/pending`
+  holds these two items; see [doc/release.rst](doc/release.rst) for that
+  run's verdict.
 * The DRC deck of the platform ran on part of the die's windows, the RTL
   match rests on random cycles for the actuator's multiplier stages, and
   timing, power and drop through the memories rest on typical views.
 * The tile is one level, so there is no flat timing across a hierarchy to
   run. Sign-off's `levels` check is not applicable.
 * RTL freeze is declared at commit 047830a (the RTL has not changed since).
-  A later RTL change needs a reason from a report, a review or a failing
-  test, written in its commit. The outline that the 62% starting utilization
-  gives is a die of 356.400 by 223.020 um (79,484 um2), with a core of
-  354.240 by 220.860 um.
+  A later RTL change needs a reason from a report or a failing test, written
+  in its commit. The outline that the 62% starting utilization gives is a
+  die of 356.400 by 223.020 um (79,484 um2), with a core of 354.240 by
+  220.860 um.
 
 The plan and its derivations are in [doc/plan.rst](doc/plan.rst), the ports
 and registers in [doc/interface.rst](doc/interface.rst), and the review
@@ -86,15 +94,17 @@ findings with the tests that cover them in
 
 `make` rebuilds every result from the committed files: synthesis,
 floorplan, placement, clock tree, routing, the ECO stage and the GDS, under
-`build/`. `make ci` is the test command; it is what continuous integration
-runs, in about 20 minutes: the function checks of sign-off with mutants and
+`build/`. `make ci` is the test command. It is what continuous integration
+runs, in about 50 minutes: the function checks of sign-off with mutants and
 coverage, the flow at full size through detailed routing and the ECO with
-its checks, the early sign-off, equivalence of the final netlist, and the
-own checks. `make signoff` builds the layout and runs the whole sign-off
-and the own checks; it takes about 20 minutes and 36 GB beyond the flow. The tools it needs are the sign-off command `signoff`, the
-OpenROAD-flow-scripts with the ASAP7 platform, KLayout, Verilator, and the
-team's synthesis, place-and-route, simulation and equivalence tools, which
-are named, with their versions and the step each one runs, in
+its checks, the early sign-off, equivalence of the final netlist, the own
+checks, the mutant proofs, and the hand-off views with their context check.
+`make signoff` builds the layout and runs the whole sign-off and the own
+checks. It takes about 75 minutes and 36 GB beyond the flow. The tools it
+needs are the sign-off command `signoff`, the OpenROAD-flow-scripts with the
+ASAP7 platform, KLayout, Verilator, SymbiYosys with Yices, and the team's
+synthesis, place-and-route, simulation and equivalence tools, which are
+named, with their versions and the step each one runs, in
 [tools/README.rst](tools/README.rst).
 
 | folder | contents |
