@@ -48,7 +48,7 @@ views only, so timing, power and drop through them are estimates.
 | scan chains | eight, balanced within one flop | 8 of 1,831 and 1,832 flops, shift simulation passes | `make scan_shift` | r9 |
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` | r9 |
 | bench, coverage, gate simulation, equivalence, RTL match | pass | pass (100% of lines and branches) | sign-off | r9 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 proved by the equivalence checker, 6 and 107 by k-induction, 12 open | sign-off `mutants`, `make mutant-proofs mutant-miters` | r9, commit 787b992 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 proved by the equivalence checker, 6 and 107 by k-induction, 12 open (its induction fails on an unreachable state) | sign-off `mutants`, `make mutant-proofs mutant-miters` | r9, commit 787b992 |
 
 ## Status
 
