@@ -125,11 +125,25 @@ the integration notes.
 Open items
 ----------
 
-The release run of 1.0 has not been made yet. The latest whole sign-off,
-run r7 (layout of commit 77890a4, judged at commit 9318378), ended SIGNOFF
-PASS. One own target stands in ``signoff/pending``: the core clock's low
-phase of 343.8 ps against 357 ps, which is half the ``clk_w`` period and
-which the cells' rise and fall imbalance shortens on the steady clock too.
+The release run r9 ended SIGNOFF PASS, both as ``make signoff`` and with
+``--release``. Two own items stand in ``signoff/pending`` and are open in
+this release. Sign-off does not judge these keys, so they did not enter its
+verdict.
+
+* ``clock_duty``: the core clock's low phase is 343.8 ps at the mux output
+  and 337.3 ps at a leaf at SS (349.9 and 343.5 ps at FF), against 357 ps.
+  357 ps is exactly half the ``clk_w`` period, and falls are slower than
+  rises through the OR3 join and the tree buffers, so the steady clock
+  misses as well. No switch shortens a phase, both legs were never open
+  together, and every switch ended within 7.36 ``clk_n`` cycles.
+* ``mutant_proofs``: of the four mutants that survive sign-off's mutant
+  check, mutant 27 is proved equal to the RTL by the equivalence checker.
+  Mutants 6 and 107 are proved by k-induction on miters cut at the memory
+  pins, which stand in for the equivalence checker because it ends without
+  an answer on them. These two proofs landed at commit 787b992, after the
+  release commit. Mutant 12 (the MAC array's clock gate held open) has
+  neither a test nor a proof: its miter ends UNKNOWN because the induction
+  starts from an unreachable sequencer state.
 
 The weaknesses of the checks that the README lists hold for this release
 too: timing, power and drop through the memories are estimates from

@@ -75,7 +75,22 @@ Own checks
      - 27 and 6 variants fail (exit 1); the 107 variant ends without an
        answer (exit 2)
 
-``make signoff`` therefore ended with exit status 2, on the timed switch's
+Release bars
+------------
+
+``signoff run signoff/dpd_tile.toml --release`` on the same checkout ended::
+
+   SIGNOFF PASS dpd_tile: 31 passed; not applicable: frozen, antenna, levels
+
+with ``"release": true`` in its report, the faults 6 of 6 and the record 19
+of 19. ``signoff/pending`` held two rows, ``clock_duty`` and
+``mutant_proofs``. Both are keys of the project's own, which sign-off does
+not judge, so they did not enter the release verdict. They stay open.
+
+Exit status
+-----------
+
+``make signoff`` ended with exit status 2, on the timed switch's
 phase and on the three undecided proofs, both listed in ``signoff/pending``.
 The k-induction proofs of mutants 6 and 107 (``make mutant-miters``) came
 after the release commit, at commit 787b992, and are not part of this run.

@@ -15,7 +15,7 @@ Routed layout of run r9 (release 1.0): the two macro rows in mirrored pairs,
 the gain tables along the foot of the middle band, and the reserved M7 bands.
 
 Release 1.0 is commit f3a0a63. Its whole sign-off from a clean checkout,
-run r9, ends **SIGNOFF PASS**. Two own items stay open and are listed: the
+run r9, ends **SIGNOFF PASS**, and so does `signoff run --release` on it. Two own items stay open and are listed: the
 core clock's 357 ps phase, and one surviving mutant without a proof. See
 [Status](#status) and [doc/release.rst](doc/release.rst).
 
@@ -71,9 +71,10 @@ committed views equal to a fresh build and the figures within 2% of
   neither a killing test nor a proof. The equivalence checker gives no
   answer on mutants 6, 12 and 107; the k-induction proofs of 6 and 107 stand
   in for it. It stands in `signoff/pending` as `mutant_proofs`.
-* The release bars (`signoff run --release`) fail while `signoff/pending`
-  holds these two items; see [doc/release.rst](doc/release.rst) for that
-  run's verdict.
+* `signoff run --release` on the release checkout also ended `SIGNOFF PASS`.
+  Its bars judge sign-off's own checks, and the two rows above are the
+  project's own keys, so they do not enter that verdict. `signoff/pending`
+  is therefore not empty, and 1.0 is released with these two items open.
 * The DRC deck of the platform ran on part of the die's windows, the RTL
   match rests on random cycles for the actuator's multiplier stages, and
   timing, power and drop through the memories rest on typical views.
