@@ -32,6 +32,8 @@ module miter_mac
 );
 
   localparam int COMB_PASSES = CHAINS / COMB_LANES;
+  localparam int SIDE_LANES = MAC_LANES - COMB_LANES;
+  localparam int PASSES = COMB_PASSES + (JOBS - COMB_PASSES * SIDE_LANES + MAC_LANES - 1) / MAC_LANES;
 
   // Core clock
   logic clk_core;
@@ -397,11 +399,44 @@ module miter_mac
 
   // Gates other than the MAC array's
   always_comb begin
+    assert (`CLOCK_SAME(gram_clear_q));
+    assert (`CLOCK_SAME(basis_start_q));
+    assert (`CLOCK_SAME(gr_req_q));
+    assert (`CLOCK_SAME(gram_bank_q));
+    assert (`CLOCK_SAME(enable_capture));
+    assert (`CLOCK_SAME(enable_basis));
+    assert (`CLOCK_SAME(enable_seq));
+    assert (`CLOCK_SAME(enable_gram));
+    assert (`CLOCK_SAME(u_cg_capture.u_icg.enable_latched));
+    assert (`CLOCK_SAME(u_cg_basis.u_icg.enable_latched));
+    assert (`CLOCK_SAME(u_cg_seq.u_icg.enable_latched));
+    assert (`CLOCK_SAME(u_cg_gram.u_icg.enable_latched));
     assert (`CLOCK_SAME(clk_capture));
     assert (`CLOCK_SAME(clk_basis));
     assert (`CLOCK_SAME(clk_seq));
     assert (`CLOCK_SAME(clk_gram));
     assert (`CLOCK_SAME(train_start_q));
+  end
+
+  // Starts: one is taken only while the sequencer is idle
+  always_comb begin
+    if (reset_seen) begin
+      assert (!original_clocks.train_start_q || (!busy && !train_busy_q));
+      assert (!busy || train_busy_q);
+    end
+  end
+
+  // Gate enables: the sequencer's gate is open while it is busy, the
+  // original MAC gate is the sequencer's, and the mutant's stays open
+  always_comb begin
+    if (reset_seen) begin
+      assert (!busy || original_clocks.enable_seq);
+      assert (!busy || original_clocks.u_cg_seq.u_icg.enable_latched);
+      assert (original_clocks.enable_mac == original_clocks.enable_seq);
+      assert (original_clocks.u_cg_mac.u_icg.enable_latched == original_clocks.u_cg_seq.u_icg.enable_latched);
+      assert (mutant_clocks.enable_mac);
+      assert (mutant_clocks.u_cg_mac.u_icg.enable_latched);
+    end
   end
 
   // Array state of both copies
@@ -471,7 +506,30 @@ module miter_mac
         assert (!(settled(busy, age, 3) || trained) || original.g_lane[l].u_lane.last_product == writeback_pipe[7]);
         assert (!(settled(busy, age, 4) || trained) || original.g_lane[l].u_lane.pass_done == writeback_pipe[8]);
 
-        // Drained after the last pass
+        // Drained after the last pass, edge by edge: the lane's job and
+        // selects, then its operands, products and sums
+        assert (!drained(1, busy, trained, waiting, final_pipe) || !sequencer.lane_valid[l]);
+        assert (!drained(1, busy, trained, waiting, final_pipe) || !sequencer.lane_comb[l]);
+        assert (!drained(2, busy, trained, waiting, final_pipe) || sequencer.next_sel_a[l] == '0);
+        assert (!drained(2, busy, trained, waiting, final_pipe) || sequencer.next_sel_b[l] == '0);
+        assert (!drained(3, busy, trained, waiting, final_pipe) || sel_a[l] == '0);
+        assert (!drained(3, busy, trained, waiting, final_pipe) || sel_b[l] == '0);
+        assert (!drained(4, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.a_i == '0);
+        assert (!drained(4, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.a_q == '0);
+        assert (!drained(4, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.b_i == '0);
+        assert (!drained(4, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.b_q == '0);
+        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.real_ii_high == '0);
+        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.real_ii_low == '0);
+        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.real_qq_high == '0);
+        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.real_qq_low == '0);
+        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.imag_iq_high == '0);
+        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.imag_iq_low == '0);
+        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.imag_qi_high == '0);
+        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.imag_qi_low == '0);
+        assert (!drained(6, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.product_i == '0);
+        assert (!drained(6, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.product_q == '0);
+
+        // The same, as first written
         assert (!drained(9, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.a_i == '0);
         assert (!drained(9, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.a_q == '0);
         assert (!drained(9, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.b_i == '0);
@@ -516,7 +574,16 @@ module miter_mac
       end
       assert (!(busy && original.obs_write) || word_settled == 4'hf);
 
-      // Drained after the last pass
+      // Drained after the last pass. The last load fills the words at the
+      // pass's end, and they shift out one a sequencer edge.
+      for (int o = 0; o < ORDERS; o++) begin
+        assert (!drained(1, busy, trained, waiting, final_pipe) || original.basis_word[o][127:96] == '0);
+        assert (!drained(2, busy, trained, waiting, final_pipe) || original.basis_word[o][127:64] == '0);
+        assert (!drained(3, busy, trained, waiting, final_pipe) || original.basis_word[o][127:32] == '0);
+      end
+      assert (!drained(1, busy, trained, waiting, final_pipe) || original.obs_word[127:96] == '0);
+      assert (!drained(2, busy, trained, waiting, final_pipe) || original.obs_word[127:64] == '0);
+      assert (!drained(3, busy, trained, waiting, final_pipe) || original.obs_word[127:32] == '0);
       assert (!drained(4, busy, trained, waiting, final_pipe) || original.basis_word == '0);
       assert (!drained(4, busy, trained, waiting, final_pipe) || original.obs_word == '0);
       assert (!drained(5, busy, trained, waiting, final_pipe) || original.observation == '0);
@@ -525,6 +592,8 @@ module miter_mac
           assert (!drained(5 + t, busy, trained, waiting, final_pipe) || original.tap[o][t] == '0);
         end
       end
+      assert (!drained(7, busy, trained, waiting, final_pipe) || original.tree_i == '0);
+      assert (!drained(7, busy, trained, waiting, final_pipe) || original.tree_q == '0);
       assert (!drained(12, busy, trained, waiting, final_pipe) || original.tree_i == '0);
       assert (!drained(12, busy, trained, waiting, final_pipe) || original.tree_q == '0);
     end
@@ -543,6 +612,53 @@ module miter_mac
       assert ((final_pipe & (final_pipe - 1)) == '0);
       assert (!waiting || (!running && final_pipe == '0));
       assert (!busy || running || waiting || final_pipe != '0);
+
+      // Trained once the first pass is written back, which is long after
+      // the accumulators settled
+      assert (writeback_pipe == '0 || age == 4'd15);
+      assert (writeback_pipe[11:9] == '0 || trained);
+      assert (final_pipe == '0 || trained);
+      assert (!waiting || busy);
+      assert (!waiting || trained);
+      assert (!busy || pass < 7'd2 || trained);
+      assert (!(pass == 7'd1 && sample >= 10'd10) || trained);
+
+      // The write-back pipe holds the end of the pass before, for twelve
+      // edges into the next one
+      assert (!(running && pass != '0 && sample < 10'd12) || writeback_pipe == (12'd1 << sample));
+      assert (!(running && (pass == '0 || sample >= 10'd12)) || writeback_pipe == '0);
+
+      // Weight reads end with the combining passes
+      assert (!(pass > 7'(COMB_PASSES) || (pass == 7'(COMB_PASSES) && sample >= 10'd1)) || sequencer.weight_read_delay[0] == '0);
+      assert (!(pass > 7'(COMB_PASSES) || (pass == 7'(COMB_PASSES) && sample >= 10'd2)) || sequencer.weight_read_delay[1] == '0);
+      assert (!(pass > 7'(COMB_PASSES) || (pass == 7'(COMB_PASSES) && sample >= 10'd3)) || sequencer.weight_read == '0);
+      assert (!(pass > 7'(COMB_PASSES) || (pass == 7'(COMB_PASSES) && sample >= 10'd4)) || weight_valid == '0);
+
+      assert (running || sequencer.weight_read_delay == '0);
+      assert (running || sequencer.weight_read == '0);
+      assert (running || weight_valid == '0);
+
+      // and start empty: the first read of a set reaches weight_valid four
+      // edges after the start
+      assert (!(running && pass == '0 && sample < 10'd1) || sequencer.weight_read_delay[0] == '0);
+      assert (!(running && pass == '0 && sample < 10'd2) || sequencer.weight_read_delay[1] == '0);
+      assert (!(running && pass == '0 && sample < 10'd3) || sequencer.weight_read == '0);
+      assert (!(running && pass == '0 && sample < 10'd4) || weight_valid == '0);
+
+      // Pass counters: idle at the first or past the last pass, and the
+      // job base that the passes before this one have used
+      assert (running || (sample == '0 && (pass == '0 || pass == 7'(PASSES))));
+      assert (!running || pass < 7'(PASSES));
+      assert (sequencer.job_base == ((pass < 7'(COMB_PASSES)) ? 8'(pass) * 8'(SIDE_LANES)
+                                     : 8'(COMB_PASSES * SIDE_LANES) + 8'(pass - 7'(COMB_PASSES)) * 8'(MAC_LANES)));
+
+      // Lane jobs: a valid job is a real one, and combining lanes are
+      // those of a combining pass, which ends one edge before they do
+      for (int l = 0; l < MAC_LANES; l++) begin
+        assert (!sequencer.lane_valid[l] || sequencer.lane_job[l] < 8'(JOBS));
+        assert (!sequencer.lane_comb[l] || (l < COMB_LANES && pass <= 7'(COMB_PASSES)));
+        assert (!(sequencer.lane_comb[l] && pass == 7'(COMB_PASSES)) || (running && sample == '0));
+      end
       assert (!(pass > 7'(COMB_PASSES)) || sequencer.weight_read_delay == '0);
       assert (!(pass > 7'(COMB_PASSES)) || sequencer.weight_read == '0);
       assert (!(pass > 7'(COMB_PASSES)) || weight_valid == '0);

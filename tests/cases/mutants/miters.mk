@@ -53,8 +53,8 @@ endef
 # Surviving mutants
 MITER_PROOFS = 6_bank_wdata:miter_gram:gram_store 107_basis_read:miter_basis:train_seq
 
-# Still open: the induction of mutant 12 fails on an unreachable sequencer
-# state, so this target ends UNKNOWN today
+# Still open: the induction step of mutant 12 ends without an answer within
+# the wall time (run r10), so this target ends without a PASS today
 MITER_OPEN_PROOFS = 12_enable_mac:miter_mac:dpd_tile
 
 # Must fail
