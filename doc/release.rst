@@ -149,3 +149,16 @@ The weaknesses of the checks that the README lists hold for this release
 too: timing, power and drop through the memories are estimates from
 typical views, the DRC deck ran on part of the die, the equivalence check
 does not look for glitches.
+
+After 1.0
+---------
+
+No RTL, constraint or layout has changed since the release commit. Run
+r10 strengthened the miter of mutant 12 with invariants of the sequencer
+and the drain after the last pass; its base case passes to depth 12, and
+its induction step now ends without an answer instead of failing from an
+unreachable state, so ``mutant_proofs`` stays open. The ``clock_duty`` row
+now states that the bench drives ``clk_w`` with 357.0 ps phases (a 714.0 ps
+period), which leaves the limit no room for any difference between rise
+and fall delays. See the README's Status section and the run record "r10: the proof of
+mutant 12 after release 1.0".

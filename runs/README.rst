@@ -120,3 +120,7 @@ the standard-cell area placed, taps aside.
      - 90,445
      - 13,058
      - `r9: release 1.0 <release.rst>`_
+
+Run r10 builds no layout: it is the set of proof runs on surviving mutant 12
+after release 1.0, recorded in `r10: the proof of mutant 12 after release
+1.0 <proofs.rst>`_. The layout's figures stay those of r9.

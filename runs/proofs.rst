@@ -1,0 +1,81 @@
+r10: the proof of mutant 12 after release 1.0
+==============================================
+
+Run r10 changes no RTL, constraint or layout: the figures of the layout
+stay those of run r9 (release 1.0, commit f3a0a63). It is a set of proof
+runs on surviving mutant 12 of sign-off's mutant check, in which the MAC
+array's clock gate is held open (``seq_busy`` stuck at 1 in the logic of
+``enable_mac``). The miter is ``tests/cases/mutants/miter_mac.sv`` at the
+commit that adds this record.
+
+What was open
+-------------
+
+In run r9 the miter's base case passed to depth 12, and its induction
+failed from a state that no run can reach: the sequencer idle at pass 6
+with sample 4, and every lane holding a valid job of number 160, past the
+last job (152). The induction counterexample of that run named the
+assertion that no combining select is set after the combining passes.
+
+What changed
+------------
+
+The miter gained 74 assertion lines, each an invariant of the design that
+the induction may then assume at earlier steps:
+
+* pass counters: idle only at the first pass or past the last one, with
+  sample 0; the job base as a function of the pass; a valid lane job lies
+  below the number of jobs; combining lanes only in combining passes;
+* training state: the write-back pipe holds the end of the pass before for
+  its first twelve edges, and ``trained`` holds once it has passed; ``busy``
+  holds while ``waiting`` does;
+* the drain after the last pass, edge by edge: lane jobs, next selects,
+  selects, operands, products, the combining tree, and the basis and
+  observation words word by word;
+* the weight read pipe: empty while idle and at a start, and empty again
+  one stage an edge after the combining passes;
+* starts only while idle; the sequencer's gate open while it is busy; the
+  original MAC gate equal to the sequencer's; the mutant's gate open;
+* every gate flop and latch outside the MAC array equal in both copies.
+
+Each failing induction of the changed miter was read from its trace, at
+depths 2, 4, 6 and 8 (about a minute to five minutes each), and the
+invariant that the trace broke was added, until no trace was left.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make mutant-miter-12_enable_mac`` (depth 12, 1,800 s wall)
+     - base case passed to depth 12 with every new assertion; the
+       induction had not answered when the wall time ended (no verdict)
+   * - depth 6, Yices, 3,000 s wall
+     - base case passed; induction reached its step 1 after 6 minutes and
+       had not answered 44 minutes later
+   * - depth 4, Yices, 3,000 s wall
+     - base case passed; induction reached its step 1 after 7 seconds and
+       had not answered 50 minutes later
+   * - depth 4, Z3, and depth 4, Yices unrolled, 3,000 s wall each
+     - base case passed; each induction was at its step 1 without an
+       answer after more than 30 minutes when the runs were stopped at
+       their wall time
+   * - broken variant (gate stuck shut), depth 12
+     - FAIL in the base case at step 3, on the assertion that the mutant's
+       gate stays open; it no longer reaches a port assertion first
+   * - equivalence checker, two relaxed claims, 1,800 s each
+     - no answer (exit 2) for both; see the section Mutant proofs of the
+       tools' README
+
+No run found a failing state, and none proved the induction step. The
+slow query compares the two copies' multipliers under conditional
+equalities (``settled`` or ``trained``), which the solvers bit-blast
+without merging the copies. Mutant 12 therefore stays open in
+``signoff/pending`` as ``mutant_proofs``, and ``make mutant-miters-open``
+still ends without a PASS. A weakness of the broken variant is listed
+above: since the miter now asserts the mutant's gate state, the broken
+gate is caught by that assertion rather than by a difference at the
+array's ports.

@@ -48,7 +48,7 @@ views only, so timing, power and drop through them are estimates.
 | scan chains | eight, balanced within one flop | 8 of 1,831 and 1,832 flops, shift simulation passes | `make scan_shift` | r9 |
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` | r9 |
 | bench, coverage, gate simulation, equivalence, RTL match | pass | pass (100% of lines and branches) | sign-off | r9 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 proved by the equivalence checker, 6 and 107 by k-induction, 12 open (its induction fails on an unreachable state) | sign-off `mutants`, `make mutant-proofs mutant-miters` | r9, commit 787b992 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 proved by the equivalence checker, 6 and 107 by k-induction, 12 open (its induction step ends without an answer) | sign-off `mutants`, `make mutant-proofs mutant-miters` | r9, commit 787b992; r10 for mutant 12 |
 
 ## Status
 
@@ -63,14 +63,20 @@ committed views equal to a fresh build and the figures within 2% of
   scan chains and the hand-off context. The APB reset sweep in test mode
   fails on a slave that forgets a withdrawn request (a sign-off fault).
 * Open: the timed clock switch misses the 357 ps phase (343.8 ps low at the
-  mux output at SS). 357 ps is exactly half the `clk_w` period and falls are
-  slower than rises through the join and the tree, so the steady clock
-  misses too; no switch shortens a phase. It stands in `signoff/pending` as
+  mux output at SS). The bench drives `clk_w` with 357.0 ps phases (a
+  714.0 ps period), so the limit leaves no room for any difference between
+  rise and fall delays, and falls are slower than rises through the join
+  and the tree: the steady clock misses too, and no switch shortens a phase. It stands in `signoff/pending` as
   `clock_duty`.
 * Open: surviving mutant 12 (the MAC array's clock gate held open) has
-  neither a killing test nor a proof. The equivalence checker gives no
-  answer on mutants 6, 12 and 107; the k-induction proofs of 6 and 107 stand
-  in for it. It stands in `signoff/pending` as `mutant_proofs`.
+  neither a killing test nor a proof. Run r10 added 74 invariant lines to
+  its miter, until the induction met no unreachable state; the base case
+  passes to depth 12, but the induction step ends without an answer (no
+  solver answered within 30 to 50 minutes at depths 4, 6 and 12, and no
+  failing state was found) ([r10: the proof of mutant 12 after release 1.0](runs/proofs.rst)). The
+  equivalence checker gives no answer on mutants 6, 12 and 107; the
+  k-induction proofs of 6 and 107 stand in for it. It stands in
+  `signoff/pending` as `mutant_proofs`.
 * `signoff run --release` on the release checkout also ended `SIGNOFF PASS`.
   Its bars judge sign-off's own checks, and the two rows above are the
   project's own keys, so they do not enter that verdict. `signoff/pending`
