@@ -421,6 +421,8 @@ module miter_mac
   // Starts: one is taken only while the sequencer is idle
   always_comb begin
     if (reset_seen) begin
+      assert (!original_clocks.train_start_q || train_start_prev);
+      assert (!original_clocks.train_start_q || original_clocks.enable_seq);
       assert (!original_clocks.train_start_q || (!busy && !train_busy_q));
       assert (!busy || train_busy_q);
     end
@@ -506,30 +508,14 @@ module miter_mac
         assert (!(settled(busy, age, 3) || trained) || original.g_lane[l].u_lane.last_product == writeback_pipe[7]);
         assert (!(settled(busy, age, 4) || trained) || original.g_lane[l].u_lane.pass_done == writeback_pipe[8]);
 
-        // Drained after the last pass, edge by edge: the lane's job and
-        // selects, then its operands, products and sums
+        // Drained after the last pass: the lane's job, then its next
+        // selects. The selects themselves hold until the next pass's
+        // window, so the operands drain with the window's taps below.
         assert (!drained(1, busy, trained, waiting, final_pipe) || !sequencer.lane_valid[l]);
         assert (!drained(1, busy, trained, waiting, final_pipe) || !sequencer.lane_comb[l]);
         assert (!drained(2, busy, trained, waiting, final_pipe) || sequencer.next_sel_a[l] == '0);
         assert (!drained(2, busy, trained, waiting, final_pipe) || sequencer.next_sel_b[l] == '0);
-        assert (!drained(3, busy, trained, waiting, final_pipe) || sel_a[l] == '0);
-        assert (!drained(3, busy, trained, waiting, final_pipe) || sel_b[l] == '0);
-        assert (!drained(4, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.a_i == '0);
-        assert (!drained(4, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.a_q == '0);
-        assert (!drained(4, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.b_i == '0);
-        assert (!drained(4, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.b_q == '0);
-        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.real_ii_high == '0);
-        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.real_ii_low == '0);
-        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.real_qq_high == '0);
-        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.real_qq_low == '0);
-        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.imag_iq_high == '0);
-        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.imag_iq_low == '0);
-        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.imag_qi_high == '0);
-        assert (!drained(5, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.imag_qi_low == '0);
-        assert (!drained(6, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.product_i == '0);
-        assert (!drained(6, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.product_q == '0);
 
-        // The same, as first written
         assert (!drained(9, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.a_i == '0);
         assert (!drained(9, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.a_q == '0);
         assert (!drained(9, busy, trained, waiting, final_pipe) || original.g_lane[l].u_lane.b_i == '0);
@@ -547,6 +533,11 @@ module miter_mac
 
         // No combining once its passes are over
         if (l < COMB_LANES) begin
+          assert (!(pass == 7'(COMB_PASSES) && sample >= 10'd1) || !sequencer.lane_comb[l]);
+          assert (!(pass == 7'(COMB_PASSES) && sample >= 10'd2) || !sequencer.next_sel_a[l][TERMS]);
+          assert (!(pass == 7'(COMB_PASSES) && sample >= 10'd2) || !sequencer.next_sel_b[l][TERMS+1]);
+          assert (!(pass == 7'(COMB_PASSES) && sample >= 10'd5) || !sel_a[l][TERMS]);
+          assert (!(pass == 7'(COMB_PASSES) && sample >= 10'd5) || !sel_b[l][TERMS+1]);
           assert (!(pass > 7'(COMB_PASSES)) || !sequencer.lane_comb[l]);
           assert (!(pass > 7'(COMB_PASSES)) || !sequencer.next_sel_a[l][TERMS]);
           assert (!(pass > 7'(COMB_PASSES)) || !sequencer.next_sel_b[l][TERMS+1]);
@@ -592,8 +583,6 @@ module miter_mac
           assert (!drained(5 + t, busy, trained, waiting, final_pipe) || original.tap[o][t] == '0);
         end
       end
-      assert (!drained(7, busy, trained, waiting, final_pipe) || original.tree_i == '0);
-      assert (!drained(7, busy, trained, waiting, final_pipe) || original.tree_q == '0);
       assert (!drained(12, busy, trained, waiting, final_pipe) || original.tree_i == '0);
       assert (!drained(12, busy, trained, waiting, final_pipe) || original.tree_q == '0);
     end
@@ -649,6 +638,7 @@ module miter_mac
       // job base that the passes before this one have used
       assert (running || (sample == '0 && (pass == '0 || pass == 7'(PASSES))));
       assert (!running || pass < 7'(PASSES));
+      assert (!(busy && !running) || pass == 7'(PASSES));
       assert (sequencer.job_base == ((pass < 7'(COMB_PASSES)) ? 8'(pass) * 8'(SIDE_LANES)
                                      : 8'(COMB_PASSES * SIDE_LANES) + 8'(pass - 7'(COMB_PASSES)) * 8'(MAC_LANES)));
 
