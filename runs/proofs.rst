@@ -5,8 +5,8 @@ Run r10 changes no RTL, constraint or layout: the figures of the layout
 stay those of run r9 (release 1.0, commit f3a0a63). It is a set of proof
 runs on surviving mutant 12 of sign-off's mutant check, in which the MAC
 array's clock gate is held open (``seq_busy`` stuck at 1 in the logic of
-``enable_mac``). The miter is ``tests/cases/mutants/miter_mac.sv`` at the
-commit that adds this record.
+``enable_mac``). The miter is ``tests/cases/mutants/miter_mac.sv`` at commit
+41bc011.
 
 What was open
 -------------
@@ -20,27 +20,36 @@ assertion that no combining select is set after the combining passes.
 What changed
 ------------
 
-The miter gained 74 assertion lines, each an invariant of the design that
+The miter gained 64 assertion lines, each an invariant of the design that
 the induction may then assume at earlier steps:
 
 * pass counters: idle only at the first pass or past the last one, with
-  sample 0; the job base as a function of the pass; a valid lane job lies
-  below the number of jobs; combining lanes only in combining passes;
+  sample 0, and busy without running only past the last pass; the job base
+  as a function of the pass; a valid lane job lies below the number of
+  jobs; combining lanes, their next selects and selects only in combining
+  passes and for the first edges of the pass after them;
 * training state: the write-back pipe holds the end of the pass before for
   its first twelve edges, and ``trained`` holds once it has passed; ``busy``
   holds while ``waiting`` does;
-* the drain after the last pass, edge by edge: lane jobs, next selects,
-  selects, operands, products, the combining tree, and the basis and
-  observation words word by word;
+* the drain after the last pass: lane jobs and next selects, and the basis
+  and observation words word by word;
 * the weight read pipe: empty while idle and at a start, and empty again
   one stage an edge after the combining passes;
-* starts only while idle; the sequencer's gate open while it is busy; the
-  original MAC gate equal to the sequencer's; the mutant's gate open;
+* starts only while idle, one edge after the start input, with the
+  sequencer's gate enable set; the sequencer's gate open while it is busy;
+  the original MAC gate equal to the sequencer's; the mutant's gate open;
 * every gate flop and latch outside the MAC array equal in both copies.
 
 Each failing induction of the changed miter was read from its trace, at
 depths 2, 4, 6 and 8 (about a minute to five minutes each), and the
-invariant that the trace broke was added, until no trace was left.
+invariant that the trace broke was added, until no trace was left. One
+intermediate version (commit ffe41bd) also claimed that the lanes' selects
+and operands drain a few edges after the last pass. That is false: the
+selects hold until the next pass's window, so the operands drain only with
+the window's taps, as the assertions of run r9 already said. The depth-2
+traces showed it, and those lines were taken out again; the runs of the
+table below marked "ffe41bd" used that version, so they could not have
+passed.
 
 Results
 -------
@@ -50,30 +59,34 @@ Results
 
    * - run
      - result
-   * - ``make mutant-miter-12_enable_mac`` (depth 12, 1,800 s wall)
-     - base case passed to depth 12 with every new assertion; the
-       induction had not answered when the wall time ended (no verdict)
-   * - depth 6, Yices, 3,000 s wall
-     - base case passed; induction reached its step 1 after 6 minutes and
-       had not answered 44 minutes later
-   * - depth 4, Yices, 3,000 s wall
-     - base case passed; induction reached its step 1 after 7 seconds and
-       had not answered 50 minutes later
-   * - depth 4, Z3, and depth 4, Yices unrolled, 3,000 s wall each
-     - base case passed; each induction was at its step 1 without an
-       answer after more than 30 minutes when the runs were stopped at
-       their wall time
-   * - broken variant (gate stuck shut), depth 12
+   * - ffe41bd: ``make mutant-miter-12_enable_mac`` (depth 12, 1,800 s wall)
+     - base case passed to depth 12; the induction had not answered when
+       the wall time ended (no verdict)
+   * - ffe41bd: depths 4 and 6 with Yices, depth 4 with Z3 and with Yices
+       unrolled, 3,000 s wall each
+     - base case passed in each; each induction reached its step 1 and had
+       not answered after 30 to 50 minutes when the wall time ended
+   * - 41bc011: ``make mutant-miter-12_enable_mac`` (depth 12, 1,800 s wall)
+     - base case passed to depth 12; the induction had not answered when
+       the wall time ended (``12_enable_mac: NONE after 1800 s, depth 12``)
+   * - 41bc011: depth 2 with Yices, 2,700 s wall
+     - base case passed; the induction reached its step 1 after 2 seconds
+       and had not answered 45 minutes later
+   * - 41bc011 without its line ``busy`` without running only past the
+       last pass: depths 4 and 6 with Yices, 2,700 s wall each
+     - base case passed in each; the inductions were at their steps 1 and 3
+       and had not answered 43 minutes later
+   * - broken variant (gate stuck shut), depth 12, at ffe41bd and 41bc011
      - FAIL in the base case at step 3, on the assertion that the mutant's
        gate stays open; it no longer reaches a port assertion first
    * - equivalence checker, two relaxed claims, 1,800 s each
      - no answer (exit 2) for both; see the section Mutant proofs of the
        tools' README
 
-No run found a failing state, and none proved the induction step. The
-slow query compares the two copies' multipliers under conditional
+No run of 41bc011 found a failing state, and none proved the induction
+step. The slow queries hold the two copies' multipliers under conditional
 equalities (``settled`` or ``trained``), which the solvers bit-blast
-without merging the copies. Mutant 12 therefore stays open in
+without merging the copies; that is the likely cause, not a measured one. Mutant 12 therefore stays open in
 ``signoff/pending`` as ``mutant_proofs``, and ``make mutant-miters-open``
 still ends without a PASS. A weakness of the broken variant is listed
 above: since the miter now asserts the mutant's gate state, the broken

@@ -69,10 +69,10 @@ committed views equal to a fresh build and the figures within 2% of
   and the tree: the steady clock misses too, and no switch shortens a phase. It stands in `signoff/pending` as
   `clock_duty`.
 * Open: surviving mutant 12 (the MAC array's clock gate held open) has
-  neither a killing test nor a proof. Run r10 added 74 invariant lines to
-  its miter, until the induction met no unreachable state; the base case
+  neither a killing test nor a proof. Run r10 added 64 invariant lines to
+  its miter, until its runs met no failing trace within their time; the base case
   passes to depth 12, but the induction step ends without an answer (no
-  solver answered within 30 to 50 minutes at depths 4, 6 and 12, and no
+  solver answered within 20 to 50 minutes at depths 2, 4, 6 and 12, and no
   failing state was found) ([r10: the proof of mutant 12 after release 1.0](runs/proofs.rst)). The
   equivalence checker gives no answer on mutants 6, 12 and 107; the
   k-induction proofs of 6 and 107 stand in for it. It stands in
@@ -102,12 +102,16 @@ findings with the tests that cover them in
 `make` rebuilds every result from the committed files: synthesis,
 floorplan, placement, clock tree, routing, the ECO stage and the GDS, under
 `build/`. `make ci` is the test command. It is what continuous integration
-runs; its last run on the CI host took 73 minutes (4,359 s): the function checks of sign-off with mutants and
-coverage, the flow at full size through detailed routing and the ECO with
+runs; its last run on the CI host took 73 minutes (4,359 s), when the open
+proof of mutant 12 still failed after 13 minutes; that proof now runs to its
+30-minute wall time, which adds about 17 minutes. It holds the function
+checks of sign-off with mutants and coverage, the flow at full size through detailed routing and the ECO with
 its checks, the early sign-off, equivalence of the final netlist, the own
 checks, the mutant proofs, and the hand-off views with their context check.
 `make signoff` builds the layout and runs the whole sign-off and the own
-checks. It takes about 75 minutes and 36 GB beyond the flow. The tools it
+checks. It took about 75 minutes and 36 GB beyond the flow in run r9, before
+the miter proofs of the mutants joined it; they add about 40 minutes (an
+estimate from their own runs). The tools it
 needs are the sign-off command `signoff`, the OpenROAD-flow-scripts with the
 ASAP7 platform, KLayout, Verilator, SymbiYosys with Yices, and the team's
 synthesis, place-and-route, simulation and equivalence tools, which are
