@@ -307,7 +307,6 @@ signoff: final handoff
 	$(MAKE) context-check context-check-bad handoff-lef-check-bad || status=1; \
 	$(MAKE) -k -j2 mutant-proofs mutant-proofs-bad || status=1; \
 	$(MAKE) mutant-miters mutant-miters-bad || status=1; \
-	$(MAKE) mutant-miters-open || status=1; \
 	exit $$status
 
 clean:

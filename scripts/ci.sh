@@ -80,7 +80,6 @@ step integration-bad-input make integration-tables-bad
 step mutant-proofs-bad make mutant-proof-27_ack_idle_first mutant-proof-6_bank_wdata_bad
 own_step mutant-proofs mutant_proofs make -k -j2 mutant-proofs mutant-proof-107_basis_read_bad
 step mutant-miters make mutant-miters mutant-miters-bad
-own_step mutant-miter-12 mutant_proofs make mutant-miters-open
 
 # Hand-off views from the final layout, compared with the committed ones, and
 # timed at a small top through the LEF and the models

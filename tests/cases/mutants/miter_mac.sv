@@ -6,6 +6,13 @@
 // obs_wdata only with obs_write, and through the Gram store, which takes
 // hold_i and hold_q only during a write-back, after a writeback_start. The
 // memory read data is one free input, which holds while these agree.
+//
+// The lanes' products are abstract (abstract_products.py writes the lane
+// that the miter reads): zero for a zero operand, else free, and equal in
+// both copies whenever their operands are. The solvers need not then prove
+// two copies of each multiplier equal, which none finished within 50
+// minutes in run r10. A real multiplier is one of the behaviours that the
+// abstraction allows, so a pass holds for the real lanes.
 
 module miter_mac
   import dpd_pkg::*;
@@ -385,6 +392,27 @@ module miter_mac
     end
   end
 
+  // Abstract products: each lane's products are free values (zero for a
+  // zero operand), and the two copies' products agree whenever their
+  // operands agree, as those of one multiplier would
+  `define PRODUCT_SAME(name) \
+    assume (!(original.g_lane[l].u_lane.name``_a == mutant.g_lane[l].u_lane.name``_a \
+              && original.g_lane[l].u_lane.name``_b == mutant.g_lane[l].u_lane.name``_b) \
+            || original.g_lane[l].u_lane.name``_product == mutant.g_lane[l].u_lane.name``_product);
+
+  for (genvar l = 0; l < MAC_LANES; l++) begin : g_products
+    always_comb begin
+      `PRODUCT_SAME(real_ii_high)
+      `PRODUCT_SAME(real_ii_low)
+      `PRODUCT_SAME(real_qq_high)
+      `PRODUCT_SAME(real_qq_low)
+      `PRODUCT_SAME(imag_iq_high)
+      `PRODUCT_SAME(imag_iq_low)
+      `PRODUCT_SAME(imag_qi_high)
+      `PRODUCT_SAME(imag_qi_low)
+    end
+  end
+
   // Ports as the tile takes them
   always_comb begin
     if (reset_seen) begin
@@ -600,6 +628,9 @@ module miter_mac
       assert (sequencer.final_pipe == '0 || (busy && !running));
       assert ((final_pipe & (final_pipe - 1)) == '0);
       assert (!waiting || (!running && final_pipe == '0));
+      assert (!waiting || writeback_pipe == '0);
+      assert (running || writeback_pipe == final_pipe);
+      assert ((writeback_pipe & (writeback_pipe - 1)) == '0);
       assert (!busy || running || waiting || final_pipe != '0);
 
       // Trained once the first pass is written back, which is long after

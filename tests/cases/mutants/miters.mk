@@ -4,7 +4,7 @@ MITER_CASES := tests/cases/mutants
 MITER_DIR := build/mutant_miters
 MITER_WALL ?= 1800
 
-.PHONY: mutant-miters mutant-miters-open mutant-miters-bad
+.PHONY: mutant-miters mutant-miters-bad
 
 # Proof of one patch
 # The patched copy of the RTL renames the unit to <unit>_mutant, and the
@@ -21,6 +21,7 @@ define miter_proof
 	grep -q '^module $(3)_mutant\b' $(MITER_DIR)/$(1)/mutant/$(3)_mutant.sv
 	cp $(MITER_CASES)/$(2).sv $(MITER_CASES)/$(2).sby $(MITER_CASES)/formal_clock.v $(MITER_DIR)/$(1)/
 	$(if $(MITER_TAKE_$(2)),$(call miter_take,$(1),$(2),$(3)))
+	$(if $(MITER_ABSTRACT_$(2)),$(call miter_abstract,$(1),$(2)))
 	cd $(MITER_DIR)/$(1) && start=$$(date +%s) && \
 	  { timeout $(MITER_WALL) sby -f $(2).sby > run.log 2>&1 || true; } && \
 	  verdict=$$(cut -d' ' -f1 $(2)/status 2>/dev/null || echo NONE) && \
@@ -35,6 +36,17 @@ endef
 # mutant's part must hold every line that the patch adds, and the two parts
 # must differ.
 MITER_TAKE_miter_mac = /^  \/\/ Training unit clocks/,/^  clock_gate u_cg_gram/p
+
+# Lanes whose products a miter takes abstract, as file:count (count is the
+# number of products that abstract_products.py must replace)
+MITER_ABSTRACT_miter_mac = mac_lane:8
+
+# $(1) patch, $(2) miter
+define miter_abstract
+	python3 $(MITER_CASES)/abstract_products.py $(MITER_DIR)/$(1)/original/$(call miter_field,$(MITER_ABSTRACT_$(2)),1).sv \
+	  $(MITER_DIR)/$(1)/$(call miter_field,$(MITER_ABSTRACT_$(2)),1)_abstract.sv $(call miter_field,$(MITER_ABSTRACT_$(2)),2)
+	cp $(MITER_CASES)/formal_product.v $(MITER_DIR)/$(1)/
+endef
 
 # $(1) patch, $(2) miter, $(3) unit
 define miter_take
@@ -51,11 +63,7 @@ define miter_take
 endef
 
 # Surviving mutants
-MITER_PROOFS = 6_bank_wdata:miter_gram:gram_store 107_basis_read:miter_basis:train_seq
-
-# Still open: the induction step of mutant 12 ends without an answer within
-# the wall time (run r10), so this target ends without a PASS today
-MITER_OPEN_PROOFS = 12_enable_mac:miter_mac:dpd_tile
+MITER_PROOFS = 6_bank_wdata:miter_gram:gram_store 107_basis_read:miter_basis:train_seq 12_enable_mac:miter_mac:dpd_tile
 
 # Must fail
 MITER_BAD_PROOFS = 6_bank_wdata_bad:miter_gram:gram_store 107_basis_read_bad:miter_basis:train_seq 12_enable_mac_bad:miter_mac:dpd_tile
@@ -69,12 +77,32 @@ mutant-miter-$(call miter_field,$(1),1):
 endef
 
 $(foreach proof,$(MITER_PROOFS),$(eval $(call miter_target,$(proof),PASS)))
-$(foreach proof,$(MITER_OPEN_PROOFS),$(eval $(call miter_target,$(proof),PASS)))
 $(foreach proof,$(MITER_BAD_PROOFS),$(eval $(call miter_target,$(proof),FAIL)))
 
 mutant-miters: $(foreach proof,$(MITER_PROOFS),mutant-miter-$(call miter_field,$(proof),1))
 
-mutant-miters-open: $(foreach proof,$(MITER_OPEN_PROOFS),mutant-miter-$(call miter_field,$(proof),1))
-
-mutant-miters-bad: $(foreach proof,$(MITER_BAD_PROOFS),mutant-miter-$(call miter_field,$(proof),1))
+mutant-miters-bad: $(foreach proof,$(MITER_BAD_PROOFS),mutant-miter-$(call miter_field,$(proof),1)) mutant-abstract-bad
 	@echo "mutant-miters-bad: every broken patch failed with a counterexample"
+
+# The abstraction of the products must stop on a lane that it cannot take
+# whole: a count other than the lane's, a multiplication that its pattern
+# misses, and an operand wider than formal_product takes. Each must fail
+# with its own message.
+ABSTRACT_BAD = $(MITER_DIR)/abstract_bad
+
+.PHONY: mutant-abstract-bad
+mutant-abstract-bad:
+	rm -rf $(ABSTRACT_BAD)
+	mkdir -p $(ABSTRACT_BAD)
+	! python3 $(MITER_CASES)/abstract_products.py rtl/mac_lane.sv $(ABSTRACT_BAD)/count.sv 7 2> $(ABSTRACT_BAD)/count.log
+	grep -q '8 products in rtl/mac_lane.sv, expected 7' $(ABSTRACT_BAD)/count.log
+	sed 's/acc_i <= (first_product/acc_i <= 2 * (first_product/' rtl/mac_lane.sv > $(ABSTRACT_BAD)/left.sv
+	! cmp -s rtl/mac_lane.sv $(ABSTRACT_BAD)/left.sv
+	! python3 $(MITER_CASES)/abstract_products.py $(ABSTRACT_BAD)/left.sv $(ABSTRACT_BAD)/left_abstract.sv 8 2> $(ABSTRACT_BAD)/left.log
+	grep -q 'a multiplication is left' $(ABSTRACT_BAD)/left.log
+	sed 's/logic signed \[15:0\] a_i;/logic signed [19:0] a_i;/' rtl/mac_lane.sv > $(ABSTRACT_BAD)/wide.sv
+	! cmp -s rtl/mac_lane.sv $(ABSTRACT_BAD)/wide.sv
+	python3 $(MITER_CASES)/abstract_products.py $(ABSTRACT_BAD)/wide.sv $(ABSTRACT_BAD)/wide_abstract.sv 8
+	! yosys -p 'read_verilog -formal $(MITER_CASES)/formal_product.v; read_slang rtl/dpd_pkg.sv $(ABSTRACT_BAD)/wide_abstract.sv --top mac_lane' > $(ABSTRACT_BAD)/wide.log 2>&1
+	grep -q 'an operand of real_ii_high is wider than formal_product takes' $(ABSTRACT_BAD)/wide.log
+	@echo "mutant-abstract-bad: each bad lane stopped the abstraction"
