@@ -162,3 +162,13 @@ now states that the bench drives ``clk_w`` with 357.0 ps phases (a 714.0 ps
 period), which leaves the limit no room for any difference between rise
 and fall delays. See the README's Status section and the run record "r10: the proof of
 mutant 12 after release 1.0".
+
+Run r11 (commit f5af7e0) proved mutant 12 by k-induction: its miter now
+takes the MAC lanes' products abstract (zero for a zero operand, else free,
+and equal in both copies for equal operands), which every real multiplier
+satisfies, and ``make mutant-miter-12_enable_mac`` passes at depth 12 in
+562 s. All four survivors of sign-off's mutant check are thereby proved.
+The row ``mutant_proofs`` stays in ``signoff/pending`` for the equivalence
+checker alone, which still ends without an answer on mutants 6, 12 and
+107; the k-induction proofs stand in for it. See the run record "r11:
+mutant 12 proved with abstract products".

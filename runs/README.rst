@@ -121,6 +121,8 @@ the standard-cell area placed, taps aside.
      - 13,058
      - `r9: release 1.0 <release.rst>`_
 
-Run r10 builds no layout: it is the set of proof runs on surviving mutant 12
-after release 1.0, recorded in `r10: the proof of mutant 12 after release
-1.0 <proofs.rst>`_. The layout's figures stay those of r9.
+Runs r10 and r11 build no layout: they are the proof runs on surviving
+mutant 12 after release 1.0, recorded in `r10: the proof of mutant 12 after
+release 1.0 <proofs.rst>`_ (no answer) and `r11: mutant 12 proved with
+abstract products <proofs.rst>`_ (PASS at commit f5af7e0). The layout's
+figures stay those of r9.

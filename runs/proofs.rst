@@ -92,3 +92,92 @@ still ends without a PASS. A weakness of the broken variant is listed
 above: since the miter now asserts the mutant's gate state, the broken
 gate is caught by that assertion rather than by a difference at the
 array's ports.
+
+r11: mutant 12 proved with abstract products
+============================================
+
+Run r11 changes no RTL, constraint or layout either; the layout's figures
+stay those of run r9. It is the proof of mutant 12 at commit f5af7e0, with
+the miter of r10 and one change to what the solvers see.
+
+What called for it
+------------------
+
+Every induction query of r10 that did not answer held the two copies'
+multipliers under conditional equalities: the lanes' operand registers agree
+once the pass has settled, and their products must then agree one edge
+later. Proving two copies of a multiplier equal bit by bit, under an
+equality that holds only in some states, is a query that the solvers did not
+finish within 50 minutes.
+
+What changed
+------------
+
+* ``tests/cases/mutants/abstract_products.py`` writes, for the miter only, a
+  copy of the MAC lane in which each of its eight registered products comes
+  from an instance of ``formal_product``: zero when either operand is zero,
+  else a free value at each solver step. The script stops unless it replaces
+  exactly eight products and leaves no multiplication behind, and
+  elaboration stops on an operand wider than the instance takes.
+* The miter assumes, for each lane and product, that the two copies'
+  products agree whenever their operands agree.
+* A real multiplier is one of the behaviours that this allows (it gives
+  zero for a zero operand, and equal products for equal operands), so the
+  abstract miter has every behaviour of the real one, and a proof of it
+  holds for the real lanes. A failure of the abstract miter need not be a
+  real one; none was left.
+* The first induction of the abstract miter answered within 90 seconds,
+  with a counterexample that started from the sequencer waiting for its
+  last write-back while the write-back pipe still held a pass end. Three
+  invariants of the write-back pipe went in: it is empty while the
+  sequencer waits, it equals the final-pass pipe whenever no pass runs, and
+  it holds at most one pass end.
+* ``make mutant-abstract-bad`` runs the abstraction on three bad lanes: a
+  count of seven, a multiplication that the pattern misses, and a 20-bit
+  operand. Each stops with its own message.
+* ``make mutant-miter-12_products_free`` runs the same miter with the
+  products' agreement taken out (each assumption made true), at depth 4.
+  It must not pass: the copies' products are then free of each other, and
+  the induction must fail on a data equality.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - abstract miter before the three invariants, depths 2, 4, 6 and 12
+     - base case passed; induction failed on ``writeback_pipe == '0 ||
+       busy`` from the state above, after 90 s at depths 2 to 6 and after
+       15 minutes at depth 12
+   * - with the three invariants, depths 2, 4 and 6 with Yices
+     - PASS (successful proof by k-induction) in about 10 minutes each
+   * - ``make mutant-miter-12_enable_mac`` (depth 12, 1,800 s wall)
+     - ``12_enable_mac: PASS after 562 s, depth 12``, successful proof by
+       k-induction; again from commit f5af7e0 within ``make mutant-miters
+       mutant-miters-bad``: ``PASS after 629 s``, with 6 and 107 passing and
+       every broken variant failing, 1,063 s for the whole call
+   * - ``make mutant-miter-12_enable_mac_bad`` (gate stuck shut)
+     - ``12_enable_mac_bad: FAIL after 15 s, depth 12``, on the assertion
+       that the mutant's gate stays open, at step 3
+   * - ``make mutant-abstract-bad``
+     - each of the three bad lanes stopped the abstraction with its message
+   * - ``make mutant-miter-12_products_free`` (depth 4)
+     - ``12_products_free: UNKNOWN after 149 s, depth 4``: the induction
+       failed on the assertion that the lanes' ``product_i`` agree once
+       the pass has settled, as it must
+
+Mutant 12 is thereby proved equal to the RTL at the array's ports as the
+tile takes them, under the miter's stated assumptions (both copies power up
+alike, reset comes first, and a start comes only while the sequencer is
+idle and lasts one cycle). ``make mutant-miters`` now holds mutants 6, 12 and
+107, and the open target of r10 is gone from CI and ``make signoff``.
+
+What stays listed: the equivalence checker still ends without an answer
+(exit 2) on mutants 6, 12 and 107, and ``make mutant-proofs`` fails on them;
+the k-induction miters stand in for it, so the row ``mutant_proofs`` of
+``signoff/pending`` now lists that miss only. The weakness of the broken
+variant named in r10 holds: it is caught by the assertion on the mutant's
+gate, not by a difference at the array's ports.

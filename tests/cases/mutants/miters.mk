@@ -8,18 +8,25 @@ MITER_WALL ?= 1800
 
 # Proof of one patch
 # The patched copy of the RTL renames the unit to <unit>_mutant, and the
-# miter sets it beside the original. Only the expected verdict passes, and a
-# FAIL must come with its counterexample.
-# $(1) patch, $(2) miter, $(3) unit, $(4) expected verdict
+# miter sets it beside the original. Only the expected verdict passes, a
+# FAIL must come with its counterexample, and an UNKNOWN (a failed
+# induction) with its induction trace. A case may name its patch in
+# MITER_PATCH_<case> (default: the case's own name) and edit its miter and
+# proof script with the sed arguments of MITER_EDIT_<case>.
+# $(1) case, $(2) miter, $(3) unit, $(4) expected verdict
+miter_patch = $(MITER_CASES)/$(or $(MITER_PATCH_$(1)),$(1)).patch
+
 define miter_proof
 	rm -rf $(MITER_DIR)/$(1)
 	mkdir -p $(MITER_DIR)/$(1)
 	cp -r rtl $(MITER_DIR)/$(1)/original
 	cp -r rtl $(MITER_DIR)/$(1)/mutant
-	patch -p2 -s -d $(MITER_DIR)/$(1)/mutant < $(MITER_CASES)/$(1).patch
+	patch -p2 -s -d $(MITER_DIR)/$(1)/mutant < $(call miter_patch,$(1))
 	sed 's/^module $(3)\b/module $(3)_mutant/' $(MITER_DIR)/$(1)/mutant/$(3).sv > $(MITER_DIR)/$(1)/mutant/$(3)_mutant.sv
 	grep -q '^module $(3)_mutant\b' $(MITER_DIR)/$(1)/mutant/$(3)_mutant.sv
 	cp $(MITER_CASES)/$(2).sv $(MITER_CASES)/$(2).sby $(MITER_CASES)/formal_clock.v $(MITER_DIR)/$(1)/
+	$(if $(MITER_EDIT_$(1)),sed -i $(MITER_EDIT_$(1)) $(MITER_DIR)/$(1)/$(2).sv $(MITER_DIR)/$(1)/$(2).sby && \
+	  ! { cmp -s $(MITER_CASES)/$(2).sv $(MITER_DIR)/$(1)/$(2).sv && cmp -s $(MITER_CASES)/$(2).sby $(MITER_DIR)/$(1)/$(2).sby; })
 	$(if $(MITER_TAKE_$(2)),$(call miter_take,$(1),$(2),$(3)))
 	$(if $(MITER_ABSTRACT_$(2)),$(call miter_abstract,$(1),$(2)))
 	cd $(MITER_DIR)/$(1) && start=$$(date +%s) && \
@@ -30,6 +37,7 @@ define miter_proof
 	  cat result.txt && \
 	  test "$$verdict" = $(4) || { tail -8 run.log; echo "$(1): $$verdict, expected $(4)" >&2; exit 1; }
 	$(if $(filter FAIL,$(4)),test -s $(MITER_DIR)/$(1)/$(2)/engine_0/trace.vcd)
+	$(if $(filter UNKNOWN,$(4)),test -s $(MITER_DIR)/$(1)/$(2)/engine_0/trace_induct.vcd)
 endef
 
 # Lines that a miter takes from both copies of its unit, as a sed range. The
@@ -55,7 +63,7 @@ define miter_take
 	  test -s $(MITER_DIR)/$(1)/$(3)_$$copy.svh || exit 1; \
 	done
 	! cmp -s $(MITER_DIR)/$(1)/$(3)_original.svh $(MITER_DIR)/$(1)/$(3)_mutant.svh
-	sed -n '/^+++/d; s/^+//p' $(MITER_CASES)/$(1).patch > $(MITER_DIR)/$(1)/added_lines.txt
+	sed -n '/^+++/d; s/^+//p' $(call miter_patch,$(1)) > $(MITER_DIR)/$(1)/added_lines.txt
 	test -s $(MITER_DIR)/$(1)/added_lines.txt
 	while IFS= read -r line; do \
 	  grep -Fxq -- "$$line" $(MITER_DIR)/$(1)/$(3)_mutant.svh || { echo "$(1): the miter does not take '$$line'" >&2; exit 1; }; \
@@ -68,6 +76,14 @@ MITER_PROOFS = 6_bank_wdata:miter_gram:gram_store 107_basis_read:miter_basis:tra
 # Must fail
 MITER_BAD_PROOFS = 6_bank_wdata_bad:miter_gram:gram_store 107_basis_read_bad:miter_basis:train_seq 12_enable_mac_bad:miter_mac:dpd_tile
 
+# Must not pass: mutant 12 with the copies' products free of each other (the
+# agreement of the abstract products taken out). Its data assertions must
+# then fail in the induction step; depth 4 finds that within minutes.
+MITER_PATCH_12_products_free = 12_enable_mac
+MITER_EDIT_12_products_free = -e 's/^    assume (!(original\.g_lane\[l\]\.u_lane\.name``_a /    assume (1'"'"'b1 || !(original.g_lane[l].u_lane.name``_a /' \
+  -e 's/^depth 12$$/depth 4/'
+MITER_UNKNOWN_PROOFS = 12_products_free:miter_mac:dpd_tile
+
 miter_field = $(word $(2),$(subst :, ,$(1)))
 
 define miter_target
@@ -78,10 +94,11 @@ endef
 
 $(foreach proof,$(MITER_PROOFS),$(eval $(call miter_target,$(proof),PASS)))
 $(foreach proof,$(MITER_BAD_PROOFS),$(eval $(call miter_target,$(proof),FAIL)))
+$(foreach proof,$(MITER_UNKNOWN_PROOFS),$(eval $(call miter_target,$(proof),UNKNOWN)))
 
 mutant-miters: $(foreach proof,$(MITER_PROOFS),mutant-miter-$(call miter_field,$(proof),1))
 
-mutant-miters-bad: $(foreach proof,$(MITER_BAD_PROOFS),mutant-miter-$(call miter_field,$(proof),1)) mutant-abstract-bad
+mutant-miters-bad: $(foreach proof,$(MITER_BAD_PROOFS) $(MITER_UNKNOWN_PROOFS),mutant-miter-$(call miter_field,$(proof),1)) mutant-abstract-bad
 	@echo "mutant-miters-bad: every broken patch failed with a counterexample"
 
 # The abstraction of the products must stop on a lane that it cannot take

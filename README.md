@@ -15,8 +15,10 @@ Routed layout of run r9 (release 1.0): the two macro rows in mirrored pairs,
 the gain tables along the foot of the middle band, and the reserved M7 bands.
 
 Release 1.0 is commit f3a0a63. Its whole sign-off from a clean checkout,
-run r9, ends **SIGNOFF PASS**, and so does `signoff run --release` on it. Two own items stay open and are listed: the
-core clock's 357 ps phase, and one surviving mutant without a proof. See
+run r9, ends **SIGNOFF PASS**, and so does `signoff run --release` on it. Two own items stay listed: the
+core clock's 357 ps phase, which is open, and the equivalence checker's
+missing answer on three surviving mutants, for which k-induction proofs
+stand in (the last of them, mutant 12, since run r11 after the release). See
 [Status](#status) and [doc/release.rst](doc/release.rst).
 
 ## Targets and results
@@ -48,7 +50,7 @@ views only, so timing, power and drop through them are estimates.
 | scan chains | eight, balanced within one flop | 8 of 1,831 and 1,832 flops, shift simulation passes | `make scan_shift` | r9 |
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` | r9 |
 | bench, coverage, gate simulation, equivalence, RTL match | pass | pass (100% of lines and branches) | sign-off | r9 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 proved by the equivalence checker, 6 and 107 by k-induction, 12 open (its induction step ends without an answer) | sign-off `mutants`, `make mutant-proofs mutant-miters` | r9, commit 787b992; r10 for mutant 12 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 proved by the equivalence checker, 6, 107 and 12 by k-induction (the equivalence checker gives no answer on these three) | sign-off `mutants`, `make mutant-proofs mutant-miters` | r9; commit 787b992 for 6 and 107; r11, commit f5af7e0, for 12 |
 
 ## Status
 
@@ -68,19 +70,23 @@ committed views equal to a fresh build and the figures within 2% of
   rise and fall delays, and falls are slower than rises through the join
   and the tree: the steady clock misses too, and no switch shortens a phase. It stands in `signoff/pending` as
   `clock_duty`.
-* Open: surviving mutant 12 (the MAC array's clock gate held open) has
-  neither a killing test nor a proof. Run r10 added 64 invariant lines to
-  its miter, until its runs met no failing trace within their time; the base case
-  passes to depth 12, but the induction step ends without an answer (no
-  solver answered within 20 to 50 minutes at depths 2, 4, 6 and 12, and no
-  failing state was found) ([r10: the proof of mutant 12 after release 1.0](runs/proofs.rst)). The
-  equivalence checker gives no answer on mutants 6, 12 and 107; the
-  k-induction proofs of 6 and 107 stand in for it. It stands in
+* Closed after the release: surviving mutant 12 (the MAC array's clock
+  gate held open) is proved equal to the RTL at the array's ports by
+  k-induction, `make mutant-miter-12_enable_mac` passing at depth 12 in
+  562 s (run r11, commit f5af7e0). Its miter takes the lanes' products
+  abstract (zero for a zero operand, else free, and equal in both copies
+  for equal operands), which every real multiplier satisfies, so the proof
+  holds for the real lanes; without that, no solver answered its induction
+  step within 50 minutes (run r10)
+  ([r10 and r11: the proofs of mutant 12 after release 1.0](runs/proofs.rst)).
+* Listed: the equivalence checker gives no answer (exit 2) on mutants 6,
+  12 and 107, so `make mutant-proofs` fails on them; the k-induction proofs
+  of `make mutant-miters` stand in for it on all three. It stands in
   `signoff/pending` as `mutant_proofs`.
 * `signoff run --release` on the release checkout also ended `SIGNOFF PASS`.
   Its bars judge sign-off's own checks, and the two rows above are the
   project's own keys, so they do not enter that verdict. `signoff/pending`
-  is therefore not empty, and 1.0 is released with these two items open.
+  is therefore not empty, and 1.0 was released with these two items open.
 * The DRC deck of the platform ran on part of the die's windows, the RTL
   match rests on random cycles for the actuator's multiplier stages, and
   timing, power and drop through the memories rest on typical views.
@@ -102,16 +108,17 @@ findings with the tests that cover them in
 `make` rebuilds every result from the committed files: synthesis,
 floorplan, placement, clock tree, routing, the ECO stage and the GDS, under
 `build/`. `make ci` is the test command. It is what continuous integration
-runs; its last run on the CI host took 73 minutes (4,359 s), when the open
-proof of mutant 12 still failed after 13 minutes; that proof now runs to its
-30-minute wall time, which adds about 17 minutes. It holds the function
+runs; its last run on the CI host took 88 minutes (5,284 s), while the
+proof of mutant 12 still ran to its 30-minute wall time; that proof now
+passes in under 10 minutes (562 s in run r11), so about 68 minutes is
+expected (an estimate, not a CI run). It holds the function
 checks of sign-off with mutants and coverage, the flow at full size through detailed routing and the ECO with
 its checks, the early sign-off, equivalence of the final netlist, the own
 checks, the mutant proofs, and the hand-off views with their context check.
 `make signoff` builds the layout and runs the whole sign-off and the own
 checks. It took about 75 minutes and 36 GB beyond the flow in run r9, before
-the miter proofs of the mutants joined it; they add about 40 minutes (an
-estimate from their own runs). The tools it
+the miter proofs of the mutants joined it; they add about 20 minutes (their
+own runs in r11 took 1,063 s, and the products-free variant 149 s). The tools it
 needs are the sign-off command `signoff`, the OpenROAD-flow-scripts with the
 ASAP7 platform, KLayout, Verilator, SymbiYosys with Yices, and the team's
 synthesis, place-and-route, simulation and equivalence tools, which are
