@@ -68,7 +68,10 @@ define mutant_proof
 	  $(MUTANT_DIR)/$(1)/in/stages $(MUTANT_THREADS) \
 	  '$(addprefix $(MUTANT_DIR)/$(1)/rtl/,$(MUTANT_$(2)_FILES)) $(MUTANT_$(2)_VIEWS)' '$(MUTANT_$(2)_BOXES)' \
 	  > $(MUTANT_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/$(1)/synth.log; exit 1; }
+	$(if $(MUTANT_HINTS_$(1)),python3 tools/mutant_hints.py $(MUTANT_HINTS_$(1)) $(MUTANT_DIR)/$(1)/in/ref.v \
+	  $(MUTANT_DIR)/$(1)/in/net.v $(MUTANT_DIR)/$(1)/in/stages/ladder.txt $(MUTANT_DIR)/$(1)/in/own.lec)
 	sed -e "s|@LIBERTY@|$(MUTANT_LIBERTY)|" -e 's|@TOP@|$(MUTANT_$(2)_TOP)|' \
+	  -e "s|@HINTS@|'in/stages'$(if $(MUTANT_HINTS_$(1)),$(MUTANT_COMMA) 'in/own.lec')|" \
 	  -e "s|@CLOCKS@|$(MUTANT_$(2)_CLOCKS)|" -e 's|@RESET@|$(MUTANT_$(2)_RESET)|' \
 	  -e 's|@RESET_CYCLES@|$(MUTANT_$(2)_RESET_CYCLES)|' \
 	  -e 's|@THREADS@|$(MUTANT_THREADS)|' -e 's|@WALL@|$(MUTANT_WALL)|' \
@@ -79,6 +82,13 @@ define mutant_proof
 	  sed -n 's/^.*Verdict: /verdict /p' run.log >> result.txt && cat result.txt && \
 	  test $$status -eq $(3) || { tail -8 run.log; echo "$(1): exit $$status, expected $(3)" >&2; exit 1; }
 endef
+
+# Own hints: the relation between the two designs' registers where equal
+# names do not give it, in eqcheck's hint language (tools/mutant_hints/).
+# A broken variant is run with the hints of its mutant, which eqcheck does
+# not believe but proves.
+MUTANT_HINTS_6_bank_wdata = tools/mutant_hints/6_bank_wdata.lec
+MUTANT_HINTS_6_bank_wdata_bad = tools/mutant_hints/6_bank_wdata.lec
 
 # Surviving mutants, each proved equal to the RTL at its unit's ports
 MUTANT_PROOFS = 27_ack_idle_decode:apb 6_bank_wdata:gram 12_enable_mac:tile 107_basis_read:tile
