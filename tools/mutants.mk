@@ -110,5 +110,17 @@ $(foreach proof,$(MUTANT_BAD_PROOFS),$(eval $(call mutant_target,$(proof),1)))
 
 mutant-proofs: $(foreach proof,$(MUTANT_PROOFS),mutant-proof-$(call mutant_name,$(proof)))
 
-mutant-proofs-bad: $(foreach proof,$(MUTANT_BAD_PROOFS),mutant-proof-$(call mutant_name,$(proof)))
+mutant-proofs-bad: $(foreach proof,$(MUTANT_BAD_PROOFS),mutant-proof-$(call mutant_name,$(proof))) mutant-hints-bad
 	@echo "mutant-proofs-bad: every broken patch was found, as expected"
+
+# The hint writer must stop on a bit that synthesis removed. It reads the
+# designs of the mutant 6 proof, which mutant-proof-6_bank_wdata_bad builds.
+.PHONY: mutant-hints-bad
+mutant-hints-bad: mutant-proof-6_bank_wdata_bad
+	@if python3 tools/mutant_hints.py tools/mutant_hints/bad_removed_bit.lec \
+	  $(MUTANT_DIR)/6_bank_wdata_bad/in/ref.v $(MUTANT_DIR)/6_bank_wdata_bad/in/net.v \
+	  $(MUTANT_DIR)/6_bank_wdata_bad/in/stages/ladder.txt $(MUTANT_DIR)/hints_bad.lec \
+	  2> $(MUTANT_DIR)/hints_bad.log; then \
+	  echo "mutant_hints.py wrote hints for a removed bit" >&2; exit 1; fi
+	grep 'B{g_gram\[0\].u_gram_mem.rdata_q\[127\]}: removed by synthesis' $(MUTANT_DIR)/hints_bad.log
+	@echo "mutant_hints.py stops on a removed bit, as it must"
