@@ -172,3 +172,13 @@ The row ``mutant_proofs`` stays in ``signoff/pending`` for the equivalence
 checker alone, which still ends without an answer on mutants 6, 12 and
 107; the k-induction proofs stand in for it. See the run record "r11:
 mutant 12 proved with abstract products".
+
+Run r12 (commit 44a392f) proved mutant 6 with the equivalence checker
+itself: a hint file of the project's own states the relation that equal
+register names do not give (the Gram store's write word agrees wherever a
+bank is written), the checker proves it, and ``make
+mutant-proof-6_bank_wdata`` ends with exit 0 in seconds. The checker still
+gives no answer on mutants 12 and 107, nor on the unmutated tile unit that
+holds them, so ``mutant_proofs`` stays in ``signoff/pending`` for those two;
+the k-induction proofs stand in for it. See the run record "r12: mutant 6
+proved by the equivalence checker with own hints".

@@ -124,5 +124,7 @@ the standard-cell area placed, taps aside.
 Runs r10 and r11 build no layout: they are the proof runs on surviving
 mutant 12 after release 1.0, recorded in `r10: the proof of mutant 12 after
 release 1.0 <proofs.rst>`_ (no answer) and `r11: mutant 12 proved with
-abstract products <proofs.rst>`_ (PASS at commit f5af7e0). The layout's
-figures stay those of r9.
+abstract products <proofs.rst>`_ (PASS at commit f5af7e0). Run r12 builds
+no layout either: `r12: mutant 6 proved by the equivalence checker with own
+hints <proofs.rst>`_ (exit 0 at commit 44a392f; mutants 12 and 107 still
+without an answer). The layout's figures stay those of r9.

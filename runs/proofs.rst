@@ -181,3 +181,107 @@ the k-induction miters stand in for it, so the row ``mutant_proofs`` of
 ``signoff/pending`` now lists that miss only. The weakness of the broken
 variant named in r10 holds: it is caught by the assertion on the mutant's
 gate, not by a difference at the array's ports.
+
+r12: mutant 6 proved by the equivalence checker with own hints
+===============================================================
+
+Run r12 changes no RTL, constraint or layout; the layout's figures stay
+those of run r9 (release 1.0). It is a set of equivalence checker runs on
+the surviving mutants, at commit 44a392f and the commit that records it.
+
+What called for it
+------------------
+
+The row ``mutant_proofs`` of ``signoff/pending`` listed the equivalence
+checker's missing answer on mutants 6, 12 and 107, with the reason that each
+proof needs an invariant that holds only under a condition. The checker's
+own report on mutant 6 named the cause: the relation between the two
+designs' registers "wants more map or inv lines", and its hint files can
+state such lines, which it then proves rather than believes.
+
+What changed
+------------
+
+* ``tools/mutant_hints.py`` writes a hint file from a template that names
+  register bits by their source names, and stops on a name that a design
+  lacks, a bit that synthesis removed or kept in another polarity, and any
+  unexpanded name (see the section Mutant proofs of the tools' README).
+* ``tools/mutant_hints/6_bank_wdata.lec`` states for mutant 6: the Gram
+  store's write word agrees in both designs wherever a bank is written, its
+  top 32 bits are zero, the word starts alike in both directions, and in the
+  original's memory view a read issued in the last cycle has the macro's
+  read flag set (so its read register never takes the view's unknown
+  value). The first trials showed each line to be needed: without the last
+  one the step failed on the read registers, without the top-bit line on
+  bits 127 to 96, and without the start relations the checker could not show
+  that the designs start inside the relation.
+* The broken variant of mutant 6 runs with the same hints, and ``make
+  mutant-hints-bad`` checks that the writer stops on removed bits.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make -k mutant-proofs mutant-proofs-bad`` (4 threads, 600 s budget
+       a proof; 28 min 45 s in all)
+     - mutant 6: exit 0 (equal) after 8 s; mutant 27: exit 0 after
+       1 s; mutants 12 and 107: exit 2 (no answer) after 562 and 569 s;
+       broken variants: 27 and 6 exit 1 (a difference) after 2 and 6 s,
+       107 exit 2 after 549 s, so the call fails on 12, 107 and the broken
+       107
+   * - ``make mutant-proof-6_bank_wdata`` alone, earlier in the run
+     - exit 0 after 14 s
+   * - ``make mutant-hints-bad``
+     - the hint writer stopped on ``B{g_gram[0].u_gram_mem.rdata_q[127]}:
+       removed by synthesis``, as it must
+   * - hint trials on mutant 6, each read from the checker's report of
+       what stays open (9 to 11 s each)
+     - without the read-flag lines: the read registers false; without the
+       top-bit lines: bits 127 to 96 of the write word false; without
+       the start relations: the step held, the start condition not shown;
+       with all lines: nothing left open
+
+Mutant 6 is thereby proved equal to the original RTL at the ports of its
+unit (the Gram store behind its clock gate with its two bank memories) by
+the equivalence checker, with exit 0.
+
+What stays open
+---------------
+
+Mutants 12 and 107 still end without an answer (exit 2), and so does the
+broken variant of 107, so ``make mutant-proofs`` and ``make
+mutant-proofs-bad`` still fail on them; the k-induction miters stand in for
+the checker on both. What was tried on them by hand in this run, and not
+kept in the repository:
+
+* The unmutated tile unit against its own synthesis, without own hints:
+  no answer after 1,200 s (no relation found, unknown values of the
+  golden), so the unit that holds both mutants is beyond the checker's own
+  search as it stands.
+* For mutant 107, a smaller unit: the command registers (the mutant is
+  equal only behind their refusal of a start while training is busy: by
+  reasoning, not by a run, a restart during the last write-backs could stop
+  the sequencer in mid-pass), the start flop and the two clock gates with
+  their enable flops, the sequencer, the four basis memories and the MAC
+  array with its lanes as boxes. Both the original and the mutant on that
+  unit, with hints for the mutant and the memories' read flags, failed the
+  first step on registers that equal names did not pair (the command
+  registers' and the sequencer's result registers). On the original RTL
+  against its own synthesis, with the command registers as a box as well,
+  hints for the memories' read flags, explicit equalities for eight
+  registers (the sequencer's result job, result valid and beam, and the
+  array's two accumulators, two adder-tree words and weight word) and start
+  relations for them, and with the reset holding the memories' write
+  enables low (as the basis generator's reset does in the tile), the
+  induction step held (18,617 goals), but the checker did not show that
+  every power-up of the golden leads into the relation, with any of the
+  start relations tried and with the claim on registers without a reset
+  relaxed. Without a proof of the original, the mutant was not run again.
+* Mutant 12 was not tried with hints: the invariants that its miter needed
+  rest on auxiliary state (edges since the start, a flag for a pass ended
+  on settled sums) that neither design holds, and they were not restated
+  over the designs' own registers.

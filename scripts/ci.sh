@@ -77,7 +77,7 @@ step floorplan-bad-input make -C tests/cases/floorplan
 step integration-bad-input make integration-tables-bad
 
 # Surviving mutants against the RTL, and broken variants that must fail
-step mutant-proofs-bad make mutant-proof-27_ack_idle_first mutant-proof-6_bank_wdata_bad
+step mutant-proofs-bad make mutant-proof-27_ack_idle_first mutant-proof-6_bank_wdata_bad mutant-hints-bad
 own_step mutant-proofs mutant_proofs make -k -j2 mutant-proofs mutant-proof-107_basis_read_bad
 step mutant-miters make mutant-miters mutant-miters-bad
 

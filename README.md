@@ -17,8 +17,9 @@ the gain tables along the foot of the middle band, and the reserved M7 bands.
 Release 1.0 is commit f3a0a63. Its whole sign-off from a clean checkout,
 run r9, ends **SIGNOFF PASS**, and so does `signoff run --release` on it. Two own items stay listed: the
 core clock's 357 ps phase, which is open, and the equivalence checker's
-missing answer on three surviving mutants, for which k-induction proofs
-stand in (the last of them, mutant 12, since run r11 after the release). See
+missing answer on two surviving mutants, 12 and 107, for which k-induction
+proofs stand in (mutant 12's since run r11 after the release; mutant 6 has
+its equivalence proof since run r12). See
 [Status](#status) and [doc/release.rst](doc/release.rst).
 
 ## Targets and results
@@ -50,7 +51,7 @@ views only, so timing, power and drop through them are estimates.
 | scan chains | eight, balanced within one flop | 8 of 1,831 and 1,832 flops, shift simulation passes | `make scan_shift` | r9 |
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` | r9 |
 | bench, coverage, gate simulation, equivalence, RTL match | pass | pass (100% of lines and branches) | sign-off | r9 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 proved by the equivalence checker, 6, 107 and 12 by k-induction (the equivalence checker gives no answer on these three) | sign-off `mutants`, `make mutant-proofs mutant-miters` | r9; commit 787b992 for 6 and 107; r11, commit f5af7e0, for 12 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 and 6 proved by the equivalence checker (6 with own hints), 107 and 12 by k-induction (the equivalence checker gives no answer on these two) | sign-off `mutants`, `make mutant-proofs mutant-miters` | r9; commit 787b992 for 107; r11, commit f5af7e0, for 12; r12, commit 44a392f, for 6 |
 
 ## Status
 
@@ -79,10 +80,17 @@ committed views equal to a fresh build and the figures within 2% of
   holds for the real lanes; without that, no solver answered its induction
   step within 50 minutes (run r10)
   ([r10 and r11: the proofs of mutant 12 after release 1.0](runs/proofs.rst)).
-* Listed: the equivalence checker gives no answer (exit 2) on mutants 6,
-  12 and 107, so `make mutant-proofs` fails on them; the k-induction proofs
-  of `make mutant-miters` stand in for it on all three. It stands in
-  `signoff/pending` as `mutant_proofs`.
+* Closed after the release: surviving mutant 6 (the Gram store's write
+  word loaded in every cycle) is proved equal to the RTL at its unit's ports
+  by the equivalence checker, exit 0 in seconds, with hint lines of its own
+  that state the relation names alone do not give: the write word agrees
+  wherever a bank is written (run r12, commit 44a392f,
+  [r12: mutant 6 proved by the equivalence checker with own hints](runs/proofs.rst)).
+* Listed: the equivalence checker gives no answer (exit 2) on mutants 12
+  and 107, and none on the unmutated unit that holds them, so `make
+  mutant-proofs` fails on them; the k-induction proofs of `make
+  mutant-miters` stand in for it on both. It stands in `signoff/pending` as
+  `mutant_proofs`.
 * `signoff run --release` on the release checkout also ended `SIGNOFF PASS`.
   Its bars judge sign-off's own checks, and the two rows above are the
   project's own keys, so they do not enter that verdict. `signoff/pending`
@@ -108,10 +116,8 @@ findings with the tests that cover them in
 `make` rebuilds every result from the committed files: synthesis,
 floorplan, placement, clock tree, routing, the ECO stage and the GDS, under
 `build/`. `make ci` is the test command. It is what continuous integration
-runs; its last run on the CI host took 88 minutes (5,284 s), while the
-proof of mutant 12 still ran to its 30-minute wall time; that proof now
-passes in under 10 minutes (562 s in run r11), so about 68 minutes is
-expected (an estimate, not a CI run). It holds the function
+runs; its last run on the CI host took 72 minutes (4,290 s, at commit
+6966605). It holds the function
 checks of sign-off with mutants and coverage, the flow at full size through detailed routing and the ECO with
 its checks, the early sign-off, equivalence of the final netlist, the own
 checks, the mutant proofs, and the hand-off views with their context check.
