@@ -280,7 +280,15 @@ kept in the repository:
   induction step held (18,617 goals), but the checker did not show that
   every power-up of the golden leads into the relation, with any of the
   start relations tried and with the claim on registers without a reset
-  relaxed. Without a proof of the original, the mutant was not run again.
+  relaxed. In the one-way claim (each power-up of the netlist acts as one
+  of the RTL, which lets off the other direction), the original on the unit
+  with the command registers included was proved, with explicit equalities
+  for eighteen registers. The mutant on that unit, with the conditions of
+  the read registers on the window's load pipe, still failed the step on
+  the load pipe and the read registers; the sequencer's invariants that the
+  miter of mutant 107 needed (busy while the pipe or a pass runs, the
+  drain after the last pass, the gate enabled while busy) were not yet
+  stated as hint lines when the run stopped.
 * Mutant 12 was not tried with hints: the invariants that its miter needed
   rest on auxiliary state (edges since the start, a flag for a pass ended
   on settled sums) that neither design holds, and they were not restated
