@@ -285,10 +285,14 @@ kept in the repository:
   with the command registers included was proved, with explicit equalities
   for eighteen registers. The mutant on that unit, with the conditions of
   the read registers on the window's load pipe, still failed the step on
-  the load pipe and the read registers; the sequencer's invariants that the
-  miter of mutant 107 needed (busy while the pipe or a pass runs, the
-  drain after the last pass, the gate enabled while busy) were not yet
-  stated as hint lines when the run stopped.
+  the load pipe and the read registers. With the sequencer's invariants
+  that the miter of mutant 107 needed written as hint lines as well (busy
+  while the load pipe or a pass runs, the drain after the last pass, the
+  gate enabled while busy, a start taken only from idle), and the eleven
+  registers that they name paired explicitly, the step still failed, in a
+  state under reset with both clock gates' latches closed, on the
+  registers that these lines name, and the checker named an unknown value
+  of the golden. The attempt stopped there.
 * Mutant 12 was not tried with hints: the invariants that its miter needed
   rest on auxiliary state (edges since the start, a flag for a pass ended
   on settled sums) that neither design holds, and they were not restated
