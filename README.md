@@ -92,7 +92,7 @@ committed views equal to a fresh build and the figures within 2% of
   mutant-miters` stand in for it on both. It stands in `signoff/pending` as
   `mutant_proofs`.
 * `signoff run --release` on the release checkout also ended `SIGNOFF PASS`.
-  Its bars judge sign-off's own checks, and the two rows above are the
+  Its bars judge sign-off's own checks, and the two listed rows, `clock_duty` and `mutant_proofs`, are the
   project's own keys, so they do not enter that verdict. `signoff/pending`
   is therefore not empty, and 1.0 was released with these two items open.
 * The DRC deck of the platform ran on part of the die's windows, the RTL
