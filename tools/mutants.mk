@@ -124,3 +124,62 @@ mutant-hints-bad: mutant-proof-6_bank_wdata_bad
 	  echo "mutant_hints.py wrote hints for a removed bit" >&2; exit 1; fi
 	grep 'B{g_gram\[0\].u_gram_mem.rdata_q\[127\]}: removed by synthesis' $(MUTANT_DIR)/hints_bad.log
 	@echo "mutant_hints.py stops on a removed bit, as it must"
+
+# Probe of the clock gate reading
+# eqcheck proves a hint relation between registers behind one clock gate,
+# but not one between a register behind the gate and one on the free clock
+# (tests/cases/mutants/gate_probe.sv). The proofs of mutants 12 and 107 need
+# relations of that second kind. The target passes while both stand as
+# found in run r13; should a later eqcheck prove the relation across the
+# gate, it fails and says so, since the two mutants are then worth a new
+# run with hints.
+GATE_PROBE_DIR := $(MUTANT_DIR)/gate_probe
+GATE_PROBE_WITHIN ?= tools/mutant_hints/gate_probe_within.lec
+GATE_PROBE_ACROSS ?= tools/mutant_hints/gate_probe_across.lec
+
+# $(1) case name, $(2) hint template
+define gate_probe_open
+	rm -rf $(GATE_PROBE_DIR)/$(1)
+	mkdir -p $(GATE_PROBE_DIR)/$(1)/in
+	cp -r $(GATE_PROBE_DIR)/design/in/. $(GATE_PROBE_DIR)/$(1)/in/
+	python3 tools/mutant_hints.py $(2) $(GATE_PROBE_DIR)/$(1)/in/ref.v $(GATE_PROBE_DIR)/$(1)/in/net.v \
+	  $(GATE_PROBE_DIR)/$(1)/in/stages/ladder.txt $(GATE_PROBE_DIR)/$(1)/in/own.lec
+	sed -e "s|'in/stages'|'in/stages', 'in/own.lec'|" $(GATE_PROBE_DIR)/design/job.yaml > $(GATE_PROBE_DIR)/$(1)/job.yaml
+	cd $(GATE_PROBE_DIR)/$(1) && timeout 600 $(MUTANT_EXE) open --config job.yaml $(GATE_PROBE_DIR)/$(1)/open.txt \
+	  > open.log 2>&1 || { tail -5 open.log; echo "gate probe $(1): the checker did not run" >&2; exit 1; }
+endef
+
+.PHONY: mutant-gate-probe
+mutant-gate-probe:
+	@test $(words $(MUTANT_CELL_LIBS)) -eq 15 || { echo "expected 15 cell libraries in $(MUTANT_LIB_DIR)" >&2; exit 1; }
+	rm -rf $(GATE_PROBE_DIR)
+	mkdir -p $(GATE_PROBE_DIR)/design/in
+	$(MUTANT_SYNTH_EXE) ref --top gate_probe $(addprefix --lib ,$(MUTANT_CELL_LIBS)) -o $(GATE_PROBE_DIR)/design/in/ref.v \
+	  --findings $(GATE_PROBE_DIR)/design/in/findings.txt rtl/clock_gate.sv $(MUTANT_CASES)/gate_probe.sv \
+	  > $(GATE_PROBE_DIR)/design/ref.log 2>&1 || { tail -20 $(GATE_PROBE_DIR)/design/ref.log; exit 1; }
+	$(MUTANT_SYNTH_EXE) $(CURDIR)/tools/mutant_synth.tcl gate_probe $(GATE_PROBE_DIR)/design/in/net.v \
+	  $(GATE_PROBE_DIR)/design/in/stages 2 '$(CURDIR)/rtl/clock_gate.sv $(CURDIR)/$(MUTANT_CASES)/gate_probe.sv' '' \
+	  > $(GATE_PROBE_DIR)/design/synth.log 2>&1 || { tail -20 $(GATE_PROBE_DIR)/design/synth.log; exit 1; }
+	sed -e "s|@LIBERTY@|$(MUTANT_LIBERTY)|" -e 's|@TOP@|gate_probe|' -e "s|@HINTS@|'in/stages'|" \
+	  -e "s|@CLOCKS@|'clk'|" -e 's|@RESET@|rst_n: 0|' -e 's|@RESET_CYCLES@|4|' \
+	  -e 's|@THREADS@|2|' -e 's|@WALL@|120|' tools/mutant_job.yaml > $(GATE_PROBE_DIR)/design/job.yaml
+	$(call gate_probe_open,within,$(GATE_PROBE_WITHIN))
+	$(call gate_probe_open,across,$(GATE_PROBE_ACROSS))
+	@grep -q 'nothing is open' $(GATE_PROBE_DIR)/within/open.log || { grep -v 'at work' $(GATE_PROBE_DIR)/within/open.log | cut -c1-300; \
+	  echo "gate probe: the relation behind the gate was not proved" >&2; exit 1; }
+	@if grep -q 'nothing is open' $(GATE_PROBE_DIR)/across/open.log; then \
+	  echo "gate probe: the checker now proves the relation across the clock gate; run mutants 12 and 107 with hints" >&2; exit 1; fi
+	@grep -q 'false under this relation' $(GATE_PROBE_DIR)/across/open.log || { grep -v 'at work' $(GATE_PROBE_DIR)/across/open.log | cut -c1-300; \
+	  echo "gate probe: the report on the relation across the gate was not read" >&2; exit 1; }
+	@grep -m1 'false under this relation' $(GATE_PROBE_DIR)/across/open.log | cut -c1-200
+	@echo "gate probe: behind the gate proved, across the gate not proved, as in run r13"
+
+# The probe must fail where the relation across the gate is proved: here
+# the across case is given the hints of the case behind the gate.
+.PHONY: mutant-gate-probe-bad
+mutant-gate-probe-bad:
+	@if $(MAKE) --no-print-directory mutant-gate-probe GATE_PROBE_ACROSS=$(GATE_PROBE_WITHIN) \
+	  > $(MUTANT_DIR)/gate_probe_bad.log 2>&1; then \
+	  echo "the gate probe passed where the relation across the gate was proved" >&2; exit 1; fi
+	grep 'now proves the relation across the clock gate' $(MUTANT_DIR)/gate_probe_bad.log
+	@echo "mutant-gate-probe-bad: the probe failed on the proved relation, as it must"
