@@ -307,6 +307,7 @@ signoff: final handoff
 	$(MAKE) context-check context-check-bad handoff-lef-check-bad || status=1; \
 	$(MAKE) -k -j2 mutant-proofs mutant-proofs-bad || status=1; \
 	$(MAKE) mutant-miters mutant-miters-bad || status=1; \
+	$(MAKE) mutant-gate-probe mutant-gate-probe-bad || status=1; \
 	exit $$status
 
 clean:

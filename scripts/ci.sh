@@ -80,6 +80,7 @@ step integration-bad-input make integration-tables-bad
 step mutant-proofs-bad make mutant-proof-27_ack_idle_first mutant-proof-6_bank_wdata_bad mutant-hints-bad
 own_step mutant-proofs mutant_proofs make -k -j2 mutant-proofs mutant-proof-107_basis_read_bad
 step mutant-miters make mutant-miters mutant-miters-bad
+step mutant-gate-probe make mutant-gate-probe mutant-gate-probe-bad
 
 # Hand-off views from the final layout, compared with the committed ones, and
 # timed at a small top through the LEF and the models
