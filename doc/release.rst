@@ -182,3 +182,12 @@ gives no answer on mutants 12 and 107, nor on the unmutated tile unit that
 holds them, so ``mutant_proofs`` stays in ``signoff/pending`` for those two;
 the k-induction proofs stand in for it. See the run record "r12: mutant 6
 proved by the equivalence checker with own hints".
+
+Run r13 (commits 0eedfe8 to 624f625) changes no RTL, constraint or layout
+either. It found why the equivalence checker leaves mutants 12 and 107
+open: it proves no hint relation that crosses a clock gate, and the proof
+of 107 needs one, between the sequencer's load pipe behind its gate and the
+memories' read registers on the free clock; mutant 12 holds the MAC array's
+gate open. ``make mutant-gate-probe`` shows it on four registers and runs in
+CI. ``mutant_proofs`` stays listed with this cause. See the run record "r13:
+the cause that leaves mutants 12 and 107 open in the equivalence checker".

@@ -127,4 +127,6 @@ release 1.0 <proofs.rst>`_ (no answer) and `r11: mutant 12 proved with
 abstract products <proofs.rst>`_ (PASS at commit f5af7e0). Run r12 builds
 no layout either: `r12: mutant 6 proved by the equivalence checker with own
 hints <proofs.rst>`_ (exit 0 at commit 44a392f; mutants 12 and 107 still
-without an answer). The layout's figures stay those of r9.
+without an answer). Run r13, also without a layout, found the cause that
+leaves those two open in `r13: the cause that leaves mutants 12 and 107 open
+in the equivalence checker <proofs.rst>`_. The layout's figures stay those of r9.

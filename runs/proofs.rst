@@ -297,3 +297,88 @@ kept in the repository:
   rest on auxiliary state (edges since the start, a flag for a pass ended
   on settled sums) that neither design holds, and they were not restated
   over the designs' own registers.
+
+r13: the cause that leaves mutants 12 and 107 open in the equivalence checker
+=============================================================================
+
+Run r13 changes no RTL, constraint or layout; the layout's figures stay
+those of run r9 (release 1.0). It is a set of equivalence checker runs at
+commit 6a44a3c and the commits that record them (0eedfe8, e0e57a8 and
+624f625). The settings are named in the section Mutant proofs of the
+tools' README.
+
+What called for it
+------------------
+
+The row ``mutant_proofs`` of ``signoff/pending`` lists the checker's
+missing answer on mutants 12 and 107. Run r12 had stopped on the
+hand-built unit of mutant 107 with the induction step failing, from a state
+under reset with both gate latches closed, on the registers that the
+sequencer's invariants name.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - the tile units of mutants 12 and 107, with the kit's clock gates read
+       as enables of their flip-flops, 900 s each
+     - no answer (exit 2), no relation found and unknown values of the
+       original, as in run r12
+   * - the hand-built unit of mutant 107, the original RTL against its own
+       synthesis, with the reset also holding the gates' test enable high
+       (every register behind a gate then takes its reset at the first
+       tick), explicit pairings and the memory view's read-flag relations
+     - nothing left open (26 s): the step and the start relation hold
+   * - the same, with each of the sequencer's invariants of run r12 alone,
+       19 runs, and with all of them
+     - the relations of the read registers hold alone; each invariant
+       that relates the sequencer's registers alone is not inductive, as
+       expected; all together fail from a state under reset, on an
+       unknown value of the original
+   * - the mutant on that unit, with relations between the two designs'
+       read registers that stay on the free clock (a read issued in the
+       original implies one in the mutant)
+     - those relations hold; only the MAC array's basis word stays false,
+       as it must without the relation below
+   * - the mutant, with the relation that ties the sequencer's load pipe
+       (behind its gate) to the read registers (on the free clock), with
+       the test enable held low and held high
+     - false in a state that no run reaches, on the load pipe and the read
+       registers
+   * - full checker runs of the mutant on that unit with these relations,
+       with and without the sequencer's invariants, 900 s each
+     - no answer (exit 2), no relation found
+   * - ``make mutant-gate-probe``: an enable flop, the kit's gate, two
+       toggles behind it and one toggle on the free clock with the same
+       flop as its enable (5 s)
+     - the relation between the two toggles behind the gate is proved;
+       the relation between a toggle behind the gate and the one on the
+       free clock, true in every reachable state, is reported false
+   * - ``make mutant-gate-probe-bad`` (the across case given the hints of
+       the case behind the gate)
+     - the probe failed, naming mutants 12 and 107, as it must
+
+By hand, on a copy of the probe, a latch written in RTL in place of the
+kit's cell, the gates read as enables, and three other settings of the
+claim gave the same two answers; those copies are not kept.
+
+What it shows
+-------------
+
+The equivalence checker, as installed, proves hint relations among
+registers on one clock, and among registers behind one gate, but not a
+relation that crosses a clock gate. Mutant 107 needs one: the original
+takes a basis word into the MAC array only two edges after its sequencer,
+behind the sequencer's gate, issued the read that the memories' read
+registers, on the free clock, carry. Mutant 12 holds the MAC array's gate
+open, so the array's registers turn over on other edges in the two
+designs; that its relations fail the same way is reasoned from the probe,
+not run. ``mutant_proofs`` therefore stays listed, now with this cause; the
+k-induction miters still stand in for the checker on both mutants. ``make
+mutant-gate-probe`` runs in CI and in ``make signoff`` and fails once a
+checker proves the probe's relation across the gate, which is when the two
+mutants are worth another run with hints.

@@ -90,7 +90,12 @@ committed views equal to a fresh build and the figures within 2% of
   and 107, and none on the unmutated unit that holds them, so `make
   mutant-proofs` fails on them; the k-induction proofs of `make
   mutant-miters` stand in for it on both. It stands in `signoff/pending` as
-  `mutant_proofs`.
+  `mutant_proofs`. The cause, found in run r13: the checker proves no hint
+  relation that crosses a clock gate, and 107 needs one (the sequencer's
+  load pipe behind its gate against the memories' read registers), while
+  12 holds the MAC array's gate open. `make mutant-gate-probe` shows this on
+  four registers in seconds and fails once a checker proves such a relation
+  ([r13: the cause that leaves mutants 12 and 107 open in the equivalence checker](runs/proofs.rst)).
 * `signoff run --release` on the release checkout also ended `SIGNOFF PASS`.
   Its bars judge sign-off's own checks, and the two listed rows, `clock_duty` and `mutant_proofs`, are the
   project's own keys, so they do not enter that verdict. `signoff/pending`
@@ -116,8 +121,8 @@ findings with the tests that cover them in
 `make` rebuilds every result from the committed files: synthesis,
 floorplan, placement, clock tree, routing, the ECO stage and the GDS, under
 `build/`. `make ci` is the test command. It is what continuous integration
-runs; its last run on the CI host took 72 minutes (4,290 s, at commit
-6966605). It holds the function
+runs; its last run on the CI host took 76 minutes (4,568 s, at commit
+6a44a3c). It holds the function
 checks of sign-off with mutants and coverage, the flow at full size through detailed routing and the ECO with
 its checks, the early sign-off, equivalence of the final netlist, the own
 checks, the mutant proofs, and the hand-off views with their context check.
