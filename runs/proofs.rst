@@ -366,6 +366,40 @@ By hand, on a copy of the probe, a latch written in RTL in place of the
 kit's cell, the gates read as enables, and three other settings of the
 claim gave the same two answers; those copies are not kept.
 
+A way round the gate was then tried on mutant 107: an enable view of the
+unit, written by a script from the RTL, in which the sequencer runs on the
+free clock and takes the gate's function (its enable flop or the test
+enable) as the enable of every flip-flop, each register keeping its name.
+The mutant would then be proved by a chain of checker runs: the original
+unit's RTL against its synthesis, that synthesis against the original's
+enable view, that view against the synthesis of the mutant's enable view
+(the step with the relations, now all on one clock), and so on to the
+mutant's synthesis. What ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - the mutant's enable view against its own synthesis, hint check
+     - nothing left open
+   * - the original's enable view against the mutant's, with the read
+       relations and the sequencer's invariants, hint check (about 2
+       minutes, several times with larger budgets)
+     - nothing false, but 1,082 of 19,089 goals of the step undecided
+       within the checker's work budget ("not proved in this time"): the
+       next values of the enable flops, busy, pass, sample, the load and
+       final pipes and the read registers
+   * - the same as full checker runs, one way and both ways, 1,800 s each
+     - no answer (exit 2), no relation found
+   * - an enable view against the synthesis of the gated RTL, hint check
+     - false where the netlist's gate latch has no partner; a design of
+       three registers of the same kind was proved equal by a full run,
+       but the unit's was not run in full
+
+With the middle step undecided the chain was not pursued further. The
+enable view and its scripts are not kept in the repository.
+
 What it shows
 -------------
 
