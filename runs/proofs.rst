@@ -411,7 +411,10 @@ behind the sequencer's gate, issued the read that the memories' read
 registers, on the free clock, carry. Mutant 12 holds the MAC array's gate
 open, so the array's registers turn over on other edges in the two
 designs; that its relations fail the same way is reasoned from the probe,
-not run. ``mutant_proofs`` therefore stays listed, now with this cause; the
+not run. Taking the gate out of the relation by an enable view removed the
+false goals of mutant 107 but left the checker's step undecided, so even a
+checker that proves relations across a gate may need more than it has now
+for this unit. ``mutant_proofs`` therefore stays listed, now with this cause; the
 k-induction miters still stand in for the checker on both mutants. ``make
 mutant-gate-probe`` runs in CI and in ``make signoff`` and fails once a
 checker proves the probe's relation across the gate, which is when the two
