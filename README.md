@@ -125,7 +125,8 @@ runs; its last run on the CI host took 76 minutes (4,568 s, at commit
 6a44a3c). It holds the function
 checks of sign-off with mutants and coverage, the flow at full size through detailed routing and the ECO with
 its checks, the early sign-off, equivalence of the final netlist, the own
-checks, the mutant proofs, and the hand-off views with their context check.
+checks, the mutant proofs with the probe of the equivalence checker's reading
+of a clock gate, and the hand-off views with their context check.
 `make signoff` builds the layout and runs the whole sign-off and the own
 checks. It took about 75 minutes and 36 GB beyond the flow in run r9, before
 the miter proofs of the mutants joined it; they add about 20 minutes (their
