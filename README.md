@@ -94,7 +94,10 @@ committed views equal to a fresh build and the figures within 2% of
   relation that crosses a clock gate, and 107 needs one (the sequencer's
   load pipe behind its gate against the memories' read registers), while
   12 holds the MAC array's gate open. `make mutant-gate-probe` shows this on
-  four registers in seconds and fails once a checker proves such a relation
+  four registers in seconds and fails once a checker proves such a relation.
+  An enable view of 107's unit, with the gate's function as the
+  sequencer's enable, removed the false goals but left the checker's step
+  undecided (1,082 of 19,089 goals) and full runs without an answer
   ([r13: the cause that leaves mutants 12 and 107 open in the equivalence checker](runs/proofs.rst)).
 * `signoff run --release` on the release checkout also ended `SIGNOFF PASS`.
   Its bars judge sign-off's own checks, and the two listed rows, `clock_duty` and `mutant_proofs`, are the
