@@ -405,6 +405,11 @@ Some checks are weaker than their names suggest:
 * The equivalence check runs with its control rule off, because of the four
   clocks, so glitches and crossings are left to the crossing check.
 * The RTL match rests on random cycles for the actuator's multiplier stages.
+* Two of the four mutants that survive sign-off's mutant check, 12 and 107,
+  are proved equal to the RTL by k-induction on miters, not by the
+  equivalence checker, which gives no answer on them because it proves no
+  relation across a clock gate (run r13). This is the second row of
+  ``signoff/pending``, ``mutant_proofs``; it touches no view of the tile.
 
 .. include:: integration_tables.rst
    :start-after: .. begin checks
