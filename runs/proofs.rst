@@ -419,3 +419,9 @@ k-induction miters still stand in for the checker on both mutants. ``make
 mutant-gate-probe`` runs in CI and in ``make signoff`` and fails once a
 checker proves the probe's relation across the gate, which is when the two
 mutants are worth another run with hints.
+
+``make ci`` ran on this host at commit b22b09b (the later commits of the
+run change documents only), with the build folder of earlier runs in place,
+in 3,596 s: 22 steps passed and none failed, the clock gate probe and its
+broken variant among them, and the two listed misses stood as before
+(``misses listed in signoff/pending: clock-switch-timed mutant-proofs``).
