@@ -235,6 +235,13 @@ observation), not 24 buses. Capture group g holds chains g, g + 4, g + 8 and
 g + 12, so that the four chains read together in one combining cycle come from
 four different groups.
 
+A memory is enabled only in the cycles in which it is written or its word is
+used, because the memories draw most of the workload's power (section Power
+and static drop). The training sequencer alone reads the capture, observation
+and basis memories, so none of them is read outside a training set. The
+sequencer's read flags sit behind its clock gate and are low when the gate
+closes, so they stay low while training is idle.
+
 The capture groups stand at the four ends of the two rows, about 300 um apart,
 so each group and each weight memory has its own input flops for address,
 write data and enables. A capture write therefore lands one cycle after the
@@ -521,3 +528,12 @@ reset in netlist simulation, the scan shift through every chain of the final
 netlist, the insertion and skew of the built tree, the SLVT share, and the
 floorplan and flow conditions on the placed and routed layouts. Each of them
 except the flow check is also run on a bad input that it must refuse.
+
+The clock gates and memory enables of training save power without changing
+any output, so the testbench, which sees only the ports, cannot tell whether
+they work. A monitor (``tb/power_intent.sv``) runs beside the testbench in
+each of its runs and counts the edges of the MAC array's and the sequencer's
+gated clocks, and the reads of the capture, observation and basis memories,
+outside training sets; any is a miss (``make power-intent``). It must fail on
+sign-off's surviving mutants 12 (the MAC array's gate held open) and 107 (the
+basis memories read in every cycle), which no output shows.
