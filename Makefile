@@ -308,6 +308,7 @@ signoff: final handoff
 	$(MAKE) -k -j2 mutant-proofs mutant-proofs-bad || status=1; \
 	$(MAKE) mutant-miters mutant-miters-bad || status=1; \
 	$(MAKE) mutant-gate-probe mutant-gate-probe-bad || status=1; \
+	$(MAKE) power-intent power-intent-mutants || status=1; \
 	exit $$status
 
 clean:
