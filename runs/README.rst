@@ -129,4 +129,7 @@ no layout either: `r12: mutant 6 proved by the equivalence checker with own
 hints <proofs.rst>`_ (exit 0 at commit 44a392f; mutants 12 and 107 still
 without an answer). Run r13, also without a layout, found the cause that
 leaves those two open in `r13: the cause that leaves mutants 12 and 107 open
-in the equivalence checker <proofs.rst>`_. The layout's figures stay those of r9.
+in the equivalence checker <proofs.rst>`_. Run r14, again without a layout,
+kills both with a check of the training units' power intent in `r14:
+surviving mutants 12 and 107 killed by the power intent check
+<proofs.rst>`_. The layout's figures stay those of r9.

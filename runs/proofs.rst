@@ -425,3 +425,118 @@ run change documents only), with the build folder of earlier runs in place,
 in 3,596 s: 22 steps passed and none failed, the clock gate probe and its
 broken variant among them, and the two listed misses stood as before
 (``misses listed in signoff/pending: clock-switch-timed mutant-proofs``).
+
+r14: surviving mutants 12 and 107 killed by the power intent check
+==================================================================
+
+Run r14 changes no RTL, constraint or layout; the layout's figures stay
+those of run r9 (release 1.0). It adds a check of the training units'
+power intent, at commits 09c3f89 to the commit that records this run.
+
+What called for it
+------------------
+
+Mutants 12 (the MAC array's clock gate held open) and 107 (the basis
+memories read in every cycle) change no output: k-induction proves both
+equal to the RTL at their units' ports, and the equivalence checker gives
+no answer on them (runs r11 to r13). What they change is power. Sign-off's
+mutant check says to answer a survivor with a better test, and sets such a
+mutant aside only when its own analysis finishes, which it does not on this
+design. Sign-off's bench sees only the ports, so no run of it can catch
+either mutant; a check of the clock gates and memory enables inside the
+tile can.
+
+What changed
+------------
+
+* The plan's section Memories now states the enable rule that the design
+  follows: a memory is enabled only in the cycles in which it is written or
+  its word is used, and the training sequencer alone reads the capture,
+  observation and basis memories. Its section Verification describes the
+  check below.
+* ``tb/power_intent.sv`` runs as a second root beside the testbench, in
+  every run that ``design.json`` lists, and counts the rising edges of the
+  MAC array's and the sequencer's gated clocks and the reads (enable high,
+  write low) of the 16 capture, the observation and the four basis
+  memories. A training window opens with the setup phase of an APB write
+  of 1 to ``TRAIN.start`` and closes with a completed ``STATUS`` read that
+  shows ``train_busy`` low; reset (with 32 core edges after it) and
+  ``scan_en`` high are allowed too. An edge or a read outside these is a
+  miss. A first version opened the window when the ``TRAIN`` write
+  completed, and reported 51 edges in the workload run on the unmutated
+  RTL: the core takes the start before the APB transfer completes.
+* ``scripts/power_intent.py`` runs the simulation for each bench run and
+  passes only when each run's summary line shows no edge or read outside
+  training, the bench ends ``BENCH PASS`` and the simulator exits 0, and
+  when the runs that trained show edges of both clocks and reads inside
+  their windows, so that a monitor on a dead signal fails. A run without
+  exactly one readable summary line ends as no result.
+* ``make power-intent`` runs it on the RTL; ``make power-intent-mutants``
+  applies the patches of mutants 12 and 107 and runs the workload on each,
+  which must fail on its own kind of miss. Both run in CI and in ``make
+  signoff``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make power-intent`` on the RTL (4 threads, 27 s)
+     - pass in all nine runs; nothing outside training. Inside the
+       windows: ``test=workload`` 28,747 edges of each gated clock and
+       50,953 memory reads (one training set), ``test=accumulate`` 86,171
+       and 152,841 (three sets), ``test=resets`` 28,872 and 50,953,
+       ``test=refusals`` 28,747 and 50,953; the runs without training
+       show only the edges and reads of their resets
+   * - ``make power-intent-mutant-12_enable_mac`` (workload)
+     - FAIL as it must: 93,805 MAC array clock edges outside training, the
+       first at 47.5 ns, the bench itself passing
+   * - ``make power-intent-mutant-107_basis_read`` (workload)
+     - FAIL as it must: 374,196 reads of the four basis memories outside
+       training, the bench itself passing
+   * - the nine runs in four states, without the random two-state start
+     - ``test=accumulate`` and ``test=resets`` end ``BENCH FAIL`` on the
+       correlation words (``read of 4880 gave xxxxxxxx``), the other seven
+       pass; the monitor reports nothing outside training in any of them
+
+Mutants 12 and 107 are thereby killed by a test, so each of the four
+survivors of sign-off's mutant check now has a killing test or an
+equivalence proof (27 and 6 by the equivalence checker).
+
+The four-state failures come from the capture memories of chains that no
+run arms: training reads all 16 of them, the unarmed ones are never
+written, and an unknown word times a zero steering weight stays unknown in
+four states, though in the memory it is some value times zero. Sign-off's
+bench runs in two states and its netlist runs from random starts, so they
+do not show it, and the check runs the tile from a random two-state start
+for that reason.
+
+What the check leaves out
+-------------------------
+
+The capture unit's, the basis generator's and the Gram store's clock gates
+and the reference, Gram, weight and gain memories are not watched: their
+windows depend on captures, clears and APB reads, which the monitor does
+not follow. The check runs on the RTL only, with the bench's own stimulus
+and seed 1.
+
+What stays open
+---------------
+
+``make mutant-proofs`` still fails on mutants 12 and 107, since the
+equivalence checker gives no answer on them. That failing check stays in
+CI and in ``make signoff`` as a listed miss, so the row ``mutant_proofs``
+stays in ``signoff/pending``, now for the checker's missing answer alone.
+``clock_duty`` stays as it was.
+
+The machine's notes for closing now say that a block's timing views are
+written one corner a session, since with several corners loaded the fast
+view takes the slow clock-to-output. The hand-off models are already made
+so (one mode and one corner a session of the router); in the committed
+wideband models, the rise delay from ``pclk`` to ``apb_pready`` reads
+433.0 ps at SS, 299.6 ps at TT and 225.5 ps at FF in the first entry of its
+table, so the fast view has fast delays. Sign-off's pending list holds no row whose reason starts with
+``tool:``, so there was none to try again.

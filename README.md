@@ -19,7 +19,8 @@ run r9, ends **SIGNOFF PASS**, and so does `signoff run --release` on it. Two ow
 core clock's 357 ps phase, which is open, and the equivalence checker's
 missing answer on two surviving mutants, 12 and 107, for which k-induction
 proofs stand in (mutant 12's since run r11 after the release; mutant 6 has
-its equivalence proof since run r12). See
+its equivalence proof since run r12). Since run r14 a check of the training
+units' power intent kills both of them. See
 [Status](#status) and [doc/release.rst](doc/release.rst).
 
 ## Targets and results
@@ -51,7 +52,8 @@ views only, so timing, power and drop through them are estimates.
 | scan chains | eight, balanced within one flop | 8 of 1,831 and 1,832 flops, shift simulation passes | `make scan_shift` | r9 |
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` | r9 |
 | bench, coverage, gate simulation, equivalence, RTL match | pass | pass (100% of lines and branches) | sign-off | r9 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 and 6 proved by the equivalence checker (6 with own hints), 107 and 12 by k-induction (the equivalence checker gives no answer on these two) | sign-off `mutants`, `make mutant-proofs mutant-miters` | r9; commit 787b992 for 107; r11, commit f5af7e0, for 12; r12, commit 44a392f, for 6 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 and 6 proved by the equivalence checker (6 with own hints), 107 and 12 by k-induction (the equivalence checker gives no answer on these two) and killed by the power intent check | sign-off `mutants`, `make mutant-proofs mutant-miters power-intent-mutants` | r9; commit 787b992 for 107; r11, commit f5af7e0, for 12; r12, commit 44a392f, for 6; r14 for the kills |
+| training clock gates and memory reads outside training | none (plan, Memories and Clock gates and scan) | none in the nine bench runs on the RTL | `make power-intent` | r14 |
 
 ## Status
 
@@ -86,6 +88,17 @@ committed views equal to a fresh build and the figures within 2% of
   that state the relation names alone do not give: the write word agrees
   wherever a bank is written (run r12, commit 44a392f,
   [r12: mutant 6 proved by the equivalence checker with own hints](runs/proofs.rst)).
+* Closed after the release: surviving mutants 12 and 107 are killed by a
+  test. They change no output, only power, so sign-off's bench, which sees
+  the ports alone, cannot catch them. `make power-intent` watches the MAC
+  array's and the sequencer's gated clocks and the reads of the capture,
+  observation and basis memories beside every bench run, and finds none
+  outside training on the RTL; `make power-intent-mutants` fails mutant 12
+  on 93,805 MAC array clock edges and mutant 107 on 374,196 basis memory
+  reads outside training (run r14,
+  [r14: surviving mutants 12 and 107 killed by the power intent check](runs/proofs.rst)).
+  The check does not watch the other three gates or the reference, Gram,
+  weight and gain memories, and runs on the RTL only.
 * Listed: the equivalence checker gives no answer (exit 2) on mutants 12
   and 107, and none on the unmutated unit that holds them, so `make
   mutant-proofs` fails on them; the k-induction proofs of `make
@@ -99,6 +112,8 @@ committed views equal to a fresh build and the figures within 2% of
   sequencer's enable, removed the false goals but left the checker's step
   undecided (1,082 of 19,089 goals) and full runs without an answer
   ([r13: the cause that leaves mutants 12 and 107 open in the equivalence checker](runs/proofs.rst)).
+  Since run r14 the row stands for that missing answer alone: the failing
+  proofs stay in CI as a listed miss, beside the test that kills both.
 * `signoff run --release` on the release checkout also ended `SIGNOFF PASS`.
   Its bars judge sign-off's own checks, and the two listed rows, `clock_duty` and `mutant_proofs`, are the
   project's own keys, so they do not enter that verdict. `signoff/pending`
@@ -129,7 +144,8 @@ runs; its last run on the CI host took 76 minutes (4,568 s, at commit
 checks of sign-off with mutants and coverage, the flow at full size through detailed routing and the ECO with
 its checks, the early sign-off, equivalence of the final netlist, the own
 checks, the mutant proofs with the probe of the equivalence checker's reading
-of a clock gate, and the hand-off views with their context check.
+of a clock gate, the power intent check with its two mutants, and the
+hand-off views with their context check.
 `make signoff` builds the layout and runs the whole sign-off and the own
 checks. It took about 75 minutes and 36 GB beyond the flow in run r9, before
 the miter proofs of the mutants joined it; they add about 20 minutes (their
