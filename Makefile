@@ -30,7 +30,7 @@ include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 include tests/cases/mutants/miters.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route eco final layout-picture routed-picture early ci ci-flow flow-check signoff lanes-check clean FORCE
+.PHONY: all synth floorplan place cts route eco final layout-picture routed-picture early ci ci-flow flow-check signoff lanes-check clean power-intent-judge-bad FORCE
 .DELETE_ON_ERROR:
 
 all: place cts route final
@@ -308,7 +308,7 @@ signoff: final handoff
 	$(MAKE) -k -j2 mutant-proofs mutant-proofs-bad || status=1; \
 	$(MAKE) mutant-miters mutant-miters-bad || status=1; \
 	$(MAKE) mutant-gate-probe mutant-gate-probe-bad || status=1; \
-	$(MAKE) power-intent power-intent-mutants || status=1; \
+	$(MAKE) power-intent power-intent-mutants power-intent-bad power-intent-judge-bad || status=1; \
 	exit $$status
 
 clean:
@@ -321,3 +321,19 @@ integration-tables:
 
 integration-tables-bad:
 	$(MAKE) -C tests/cases/integration_tables
+
+# Must fail: the power intent judge on stored logs, one whose monitor saw no
+# edge or read in any window (a dead signal) and one with a short summary
+POWER_JUDGE_BAD = build/checks/power_intent_judge_bad
+
+power-intent-judge-bad:
+	mkdir -p $(POWER_JUDGE_BAD)
+	python3 scripts/power_intent.py --log-dir $(POWER_JUDGE_BAD)/dead \
+	  -- python3 tests/cases/power_intent/replay.py tests/cases/power_intent/dead_monitor.log \
+	  > $(POWER_JUDGE_BAD)/dead.txt; test $$? -eq 1
+	grep -q 'never moves' $(POWER_JUDGE_BAD)/dead.txt
+	python3 scripts/power_intent.py --log-dir $(POWER_JUDGE_BAD)/short \
+	  -- python3 tests/cases/power_intent/replay.py tests/cases/power_intent/short_summary.log \
+	  > $(POWER_JUDGE_BAD)/short.txt; test $$? -eq 2
+	grep -q 'summary line without the expected fields' $(POWER_JUDGE_BAD)/short.txt
+	@echo "power intent judge: the dead monitor failed and the short summary gave no result, as they must"

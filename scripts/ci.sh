@@ -82,9 +82,9 @@ own_step mutant-proofs mutant_proofs make -k -j2 mutant-proofs mutant-proof-107_
 step mutant-miters make mutant-miters mutant-miters-bad
 step mutant-gate-probe make mutant-gate-probe mutant-gate-probe-bad
 
-# Power intent of the training units over every bench run, and surviving
-# mutants 12 and 107, which it must kill
-step power-intent make power-intent power-intent-mutants
+# Power intent of the clock gates and memory reads over every bench run;
+# surviving mutants 12 and 107 and the planted faults must fail it
+step power-intent make power-intent power-intent-mutants power-intent-bad power-intent-judge-bad
 
 # Hand-off views from the final layout, compared with the committed ones, and
 # timed at a small top through the LEF and the models

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
-"""Judge the power intent of the training units over the testbench's runs.
+"""Judge the power intent of the tile's clock gates and memory reads over the testbench's runs.
 
 Runs the simulation command given after '--' once for each run of the
 testbench that design.json lists, with the monitor of tb/power_intent.sv
 beside the bench, and reads each log. A run passes when the simulator exits
 0, the bench's last verdict is BENCH PASS, the monitor printed exactly one
-summary line, and the summary counts no gated clock edge and no read of a
-training memory outside training. Over all runs, the runs that trained must
-show edges of both gated clocks and reads inside their windows, so that a
-monitor that watches a dead signal cannot pass.
+summary line with every field, and the summary counts no gated clock edge
+and no memory read outside the windows in which the monitor allows them.
+Over all runs, at least one run must train, and every gated clock and every
+memory group must show edges or reads inside its windows, so that a
+monitor that watches a dead signal cannot pass; with --only (a subset of
+runs, for the mutants) that last condition is left out.
 
 Exit 0: pass. Exit 1: a miss (the kinds of miss are printed). Exit 2: a run
 that could not be judged (no summary, an unreadable line, a crash).
@@ -25,22 +27,17 @@ EXIT_PASS = 0
 EXIT_FAIL = 1
 EXIT_NO_RUN = 2
 
-SUMMARY = re.compile(
-    r"^POWER SUMMARY trainings (\d+) mac_edges_in (\d+) mac_edges_out (\d+) "
-    r"seq_edges_in (\d+) seq_edges_out (\d+) reads_in (\d+) reads_out (\d+)$")
-MISS = re.compile(r"^POWER MISS (.+) outside training at ([\d.]+) ns$")
-FIELDS = ["trainings", "mac_edges_in", "mac_edges_out", "seq_edges_in", "seq_edges_out",
-          "reads_in", "reads_out"]
-OUTSIDE = {
-    "mac_edges_out": "MAC array clock edges outside training",
-    "seq_edges_out": "sequencer clock edges outside training",
-    "reads_out": "reads of training memories outside training",
-}
-INSIDE = {
-    "mac_edges_in": "MAC array clock edges inside training windows",
-    "seq_edges_in": "sequencer clock edges inside training windows",
-    "reads_in": "reads of training memories inside training windows",
-}
+SUMMARY = re.compile(r"^POWER SUMMARY trainings (\d+)((?: \w+_(?:edges|reads)_(?:in|out) \d+)+)$")
+MISS = re.compile(r"^POWER MISS (.+) outside its window at ([\d.]+) ns$")
+
+# The watched signals, as the monitor names them in its summary line
+CLOCKS = ["mac", "seq", "gram", "capture", "basis"]
+GROUPS = ["cap", "obs", "basis", "gram", "ref", "weight"]
+FIELDS = (["trainings"]
+          + [f"{name}_edges_{side}" for name in CLOCKS for side in ("in", "out")]
+          + [f"{name}_reads_{side}" for name in GROUPS for side in ("in", "out")])
+OUTSIDE = [field for field in FIELDS if field.endswith("_out")]
+INSIDE = [field for field in FIELDS if field.endswith("_in")]
 
 
 def bench_runs(design):
@@ -71,7 +68,12 @@ def judge_log(text):
             if not match:
                 problems.append("unreadable summary line: " + line)
                 continue
-            summary = dict(zip(FIELDS, (int(value) for value in match.groups())))
+            words = match.group(2).split()
+            summary = {"trainings": int(match.group(1))}
+            summary.update((words[k], int(words[k + 1])) for k in range(0, len(words), 2))
+            if sorted(summary) != sorted(FIELDS):
+                problems.append("summary line without the expected fields: " + line)
+                summary = None
         elif line.startswith("POWER MISS"):
             match = MISS.match(line)
             if not match:
@@ -131,7 +133,7 @@ def main():
         for field in FIELDS:
             totals[field] += summary[field]
         outside = {field: summary[field] for field in OUTSIDE if summary[field]}
-        line = " ".join(f"{field} {summary[field]}" for field in FIELDS)
+        line = " ".join(f"{field} {summary[field]}" for field in FIELDS if summary[field])
         if outside:
             print(f"power intent {name}: MISS {line}")
             status = max(status, EXIT_FAIL)
@@ -142,17 +144,20 @@ def main():
         else:
             print(f"power intent {name}: pass {line}")
 
-    if totals["trainings"] == 0:
-        print("power intent: no run trained, so the windows were never open")
+    if status == EXIT_NO_RUN:
+        pass
+    elif totals["trainings"] == 0:
+        print("power intent: no run trained, so the training window was never open")
         status = max(status, EXIT_FAIL)
-    else:
-        for field, text in INSIDE.items():
+    elif not args.only:
+        for field in INSIDE:
             if totals[field] == 0:
-                print(f"power intent: no {text}: the monitor watches a signal that never moves")
+                print(f"power intent: {field} is 0 over all runs: the monitor watches a signal "
+                      "that never moves")
                 status = max(status, EXIT_FAIL)
-    for field, text in OUTSIDE.items():
+    for field in OUTSIDE:
         if totals[field]:
-            print(f"power intent: {totals[field]} {text}")
+            print(f"power intent: {field} {totals[field]} over all runs")
     for kind, count in sorted(kinds.items()):
         print(f"power intent: misses reported, kind '{kind}': {count}")
     print("power intent: " + {EXIT_PASS: "PASS", EXIT_FAIL: "FAIL", EXIT_NO_RUN: "NO RESULT"}[status])

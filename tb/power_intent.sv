@@ -1,59 +1,155 @@
-// Power intent of the training units, watched beside the tile's testbench
+// Power intent of the tile's clock gates and memory reads, watched beside
+// the tile's testbench
 //
-// The plan's section Clock gates and scan gives the MAC array and the
-// sequencer a clock gate each, which opens only while the unit works, and its
-// section Memories has training alone read the capture, observation and basis
-// memories. Neither shows at the tile's ports, so this monitor watches the
-// two gated clocks and the read enables of those memories inside the tile,
-// which the testbench itself does not reach. It runs as a second root beside
-// dpd_tile_tb (make power-intent), never in sign-off's bench runs.
+// The plan's section Clock gates and scan puts the capture unit, the basis
+// generator, the MAC array, the sequencer and the Gram store behind clock
+// gates of their own, each open only while its unit works, and its section
+// Memories enables a memory only in the cycles in which it is written or its
+// word is used. Neither shows at the tile's ports, so this monitor watches
+// the five gated clocks and the read enables (enable high, write low) of the
+// 27 memories that are not gain tables, inside the tile, which the testbench
+// itself does not reach. It runs as a second root beside dpd_tile_tb (make
+// power-intent), never in sign-off's bench runs.
 //
-// A training window opens with the setup phase of an APB write of 1 to
-// TRAIN.start and closes with the first completed read of STATUS that shows
-// train_busy low; a write that
-// training refuses only widens the window. Reset of the core (rst_n low and
-// the first GRACE_EDGES core clock edges after it) and scan_en high (the
-// gates' test enable) also count as allowed. Outside these, a rising edge of
-// either gated clock, or a read of one of those memories, is a miss. The
-// monitor prints one summary line at the end, which scripts/power_intent.py
-// reads; the counts inside the windows show that the watched signals move.
+// Work windows, from the APB transfers at the tile's ports:
+// - training: from the setup phase of a write of 1 to TRAIN.start to the
+//   first completed STATUS read that shows train_busy low;
+// - clear: from the setup phase of a write of 1 to TRAIN.clear to the first
+//   completed STATUS read that shows clear_busy low;
+// - capture: from the setup phase of a write to CAPTURE to the first
+//   completed STATUS read that shows ref_active, obs_active and basis_busy
+//   low after a completed CAPTURE read that shows nothing armed (the basis
+//   generator runs when the reference capture completes);
+// - Gram readout and steering weights: from the setup phase of an access to
+//   their address range to its completion.
+// Each window stays open for GRACE_EDGES core clock edges after it closes.
+// A write that the tile refuses only widens a window. Reset of the core
+// (rst_n low and GRACE_EDGES core clock edges after it) and scan_en high
+// (the gates' test enable) are allowed everywhere.
+//
+// Allowed:
+//   MAC array and sequencer clocks; capture, observation and basis memory
+//   reads: training.
+//   Gram store clock and Gram memory reads: training, clear, Gram readout.
+//   Capture unit and basis generator clocks, reference memory reads: capture.
+//   Steering weight memory reads: training, steering weights.
+// Anything else is a miss. The monitor prints one summary line at the end,
+// which scripts/power_intent.py reads; the counts inside the windows show
+// that the watched signals move.
 
 `timescale 1ns/1ps
 
 module power_intent;
 
-  localparam logic [15:0] ADDR_STATUS = 16'h0104;
-  localparam logic [15:0] ADDR_TRAIN  = 16'h0114;
+  localparam logic [15:0] ADDR_STATUS  = 16'h0104;
+  localparam logic [15:0] ADDR_CAPTURE = 16'h0108;
+  localparam logic [15:0] ADDR_TRAIN   = 16'h0114;
   localparam int CHAINS = 16;
   localparam int ORDERS = 4;
   localparam int GRACE_EDGES = 32;
   localparam int REPORT_LIMIT = 10;
 
-  bit training = 1'b0;
-  int trainings = 0;
-  int grace = GRACE_EDGES;
-  int misses = 0;
+  // Watched signals, in the order of the summary line
+  localparam int CLOCKS = 5;
+  localparam int GROUPS = 6;
+  localparam string CLOCK_NAMES[CLOCKS] = '{"mac", "seq", "gram", "capture", "basis"};
+  localparam string GROUP_NAMES[GROUPS] = '{"cap", "obs", "basis", "gram", "ref", "weight"};
 
-  int mac_edges_in = 0;
-  int mac_edges_out = 0;
-  int seq_edges_in = 0;
-  int seq_edges_out = 0;
-  int reads_in = 0;
-  int reads_out = 0;
+  int trainings = 0;
+  int misses = 0;
+  int clock_in[CLOCKS];
+  int clock_out[CLOCKS];
+  int reads_in[GROUPS];
+  int reads_out[GROUPS];
 
   wire rst_n = dpd_tile_tb.dut.rst_n;
   wire scan_en = dpd_tile_tb.dut.scan_en;
   wire clk_apb = dpd_tile_tb.dut.clk_apb;
   wire clk_core = dpd_tile_tb.dut.clk_core;
-  wire clk_mac = dpd_tile_tb.dut.clk_mac;
-  wire clk_seq = dpd_tile_tb.dut.clk_seq;
+  wire [CLOCKS-1:0] gated = {dpd_tile_tb.dut.clk_basis, dpd_tile_tb.dut.clk_capture,
+                             dpd_tile_tb.dut.clk_gram, dpd_tile_tb.dut.clk_seq,
+                             dpd_tile_tb.dut.clk_mac};
 
-  wire allowed = training || grace > 0 || rst_n !== 1'b1 || scan_en !== 1'b0;
+  // APB transfers as the tile sees them
+  wire        psel = dpd_tile_tb.apb_psel;
+  wire        penable = dpd_tile_tb.apb_penable;
+  wire        pwrite = dpd_tile_tb.apb_pwrite;
+  wire [15:0] paddr = dpd_tile_tb.apb_paddr;
+  wire [31:0] pwdata = dpd_tile_tb.apb_pwdata;
+  wire [31:0] prdata = dpd_tile_tb.apb_prdata;
+  wire        done = psel && penable && dpd_tile_tb.apb_pready === 1'b1;
+  wire        read_ok = done && !pwrite && dpd_tile_tb.apb_pslverr === 1'b0;
+  wire        gram_access = psel && paddr >= 16'h4000 && paddr <= 16'h4FFC;
+  wire        weight_access = psel && paddr >= 16'h2000 && paddr <= 16'h2FFC;
 
-  // Read enables of the memories that only training reads
+  // Windows: open flags, grace counters after closing, and reset
+  bit train_open = 1'b0;
+  bit clear_open = 1'b0;
+  bit capture_open = 1'b0;
+  bit capture_unarmed = 1'b0;
+  bit gram_open = 1'b0;
+  bit weight_open = 1'b0;
+  int train_grace = 0;
+  int clear_grace = 0;
+  int capture_grace = 0;
+  int gram_grace = 0;
+  int weight_grace = 0;
+  int reset_grace = GRACE_EDGES;
+
+  wire always_ok = reset_grace > 0 || rst_n !== 1'b1 || scan_en !== 1'b0;
+  wire train_ok = always_ok || train_open || train_grace > 0;
+  wire clear_ok = clear_open || clear_grace > 0;
+  wire capture_ok = always_ok || capture_open || capture_grace > 0;
+  wire gram_ok = train_ok || clear_ok || gram_open || gram_grace > 0;
+  wire weight_ok = train_ok || weight_open || weight_grace > 0;
+  wire [CLOCKS-1:0] clock_ok = {capture_ok, capture_ok, gram_ok, train_ok, train_ok};
+  wire [GROUPS-1:0] group_ok = {weight_ok, capture_ok, gram_ok, train_ok, train_ok, train_ok};
+
+  always @(posedge clk_apb) begin
+    if (psel && pwrite && paddr == ADDR_TRAIN && pwdata[0]) begin
+      if (!train_open) trainings++;
+      train_open <= 1'b1;
+    end else if (read_ok && paddr == ADDR_STATUS && prdata[4] === 1'b0 && train_open) begin
+      train_open <= 1'b0;
+    end
+    if (psel && pwrite && paddr == ADDR_TRAIN && pwdata[1]) begin
+      clear_open <= 1'b1;
+    end else if (read_ok && paddr == ADDR_STATUS && prdata[5] === 1'b0) begin
+      clear_open <= 1'b0;
+    end
+    if (psel && pwrite && paddr == ADDR_CAPTURE) begin
+      capture_open <= 1'b1;
+      capture_unarmed <= 1'b0;
+    end else if (read_ok && paddr == ADDR_CAPTURE && prdata[16:0] === 17'd0) begin
+      capture_unarmed <= 1'b1;
+    end else if (read_ok && paddr == ADDR_STATUS && prdata[3:1] === 3'd0 && capture_unarmed) begin
+      capture_open <= 1'b0;
+    end
+    gram_open <= gram_access && !done;
+    weight_open <= weight_access && !done;
+  end
+
+  // Grace, in core clock edges
+  always @(posedge clk_core or negedge rst_n) begin
+    if (rst_n !== 1'b1) begin
+      reset_grace <= GRACE_EDGES;
+    end else if (reset_grace > 0) begin
+      reset_grace <= reset_grace - 1;
+    end
+    train_grace <= train_open ? GRACE_EDGES : (train_grace > 0 ? train_grace - 1 : 0);
+    clear_grace <= clear_open ? GRACE_EDGES : (clear_grace > 0 ? clear_grace - 1 : 0);
+    capture_grace <= capture_open ? GRACE_EDGES : (capture_grace > 0 ? capture_grace - 1 : 0);
+    gram_grace <= gram_open || gram_access ? GRACE_EDGES : (gram_grace > 0 ? gram_grace - 1 : 0);
+    weight_grace <= weight_open || weight_access ? GRACE_EDGES : (weight_grace > 0 ? weight_grace - 1 : 0);
+  end
+
+  // Read enables of the watched memories, by group
   logic [CHAINS-1:0] cap_read;
   logic [ORDERS-1:0] basis_read;
+  logic [1:0]        gram_read;
+  logic [3:0]        weight_read;
   logic              obs_read;
+  logic              ref_read;
 
   for (genvar c = 0; c < CHAINS; c++) begin : g_cap
     assign cap_read[c] = dpd_tile_tb.dut.g_cap[c].u_cap_mem.ce === 1'b1
@@ -63,88 +159,79 @@ module power_intent;
     assign basis_read[o] = dpd_tile_tb.dut.g_basis[o].u_basis_mem.ce === 1'b1
                            && dpd_tile_tb.dut.g_basis[o].u_basis_mem.we !== 1'b1;
   end
+  for (genvar k = 0; k < 2; k++) begin : g_gram
+    assign gram_read[k] = dpd_tile_tb.dut.g_gram[k].u_gram_mem.ce === 1'b1
+                          && dpd_tile_tb.dut.g_gram[k].u_gram_mem.we !== 1'b1;
+  end
+  for (genvar m = 0; m < 4; m++) begin : g_weight
+    assign weight_read[m] = dpd_tile_tb.dut.g_weight[m].u_weight_mem.ce === 1'b1
+                            && dpd_tile_tb.dut.g_weight[m].u_weight_mem.we !== 1'b1;
+  end
   assign obs_read = dpd_tile_tb.dut.u_obs_mem.ce === 1'b1 && dpd_tile_tb.dut.u_obs_mem.we !== 1'b1;
+  assign ref_read = dpd_tile_tb.dut.u_ref_mem.ce === 1'b1 && dpd_tile_tb.dut.u_ref_mem.we !== 1'b1;
 
   task automatic miss(input string what);
     misses++;
     if (misses <= REPORT_LIMIT) begin
-      $display("POWER MISS %s outside training at %0.3f ns", what, $realtime);
+      $display("POWER MISS %s outside its window at %0.3f ns", what, $realtime);
     end
   endtask
 
-  // Training windows, from the APB transfers
-  // A write to TRAIN opens the window from its setup phase on, since the core
-  // takes the start before the transfer completes; a STATUS read closes it
-  // when it completes.
-  always @(posedge clk_apb) begin
-    if (dpd_tile_tb.apb_psel && dpd_tile_tb.apb_pwrite && dpd_tile_tb.apb_paddr == ADDR_TRAIN
-        && dpd_tile_tb.apb_pwdata[0]) begin
-      if (!training) trainings++;
-      training <= 1'b1;
-    end else if (dpd_tile_tb.apb_psel && dpd_tile_tb.apb_penable && dpd_tile_tb.apb_pready === 1'b1
-                 && !dpd_tile_tb.apb_pwrite && dpd_tile_tb.apb_paddr == ADDR_STATUS
-                 && dpd_tile_tb.apb_pslverr === 1'b0 && dpd_tile_tb.apb_prdata[4] === 1'b0) begin
-      training <= 1'b0;
+  for (genvar g = 0; g < CLOCKS; g++) begin : g_clock
+    always @(posedge gated[g]) begin
+      if (clock_ok[g]) clock_in[g]++;
+      else begin
+        clock_out[g]++;
+        miss({CLOCK_NAMES[g], " clock edge"});
+      end
     end
   end
 
-  // Reset grace, in core clock edges
-  always @(posedge clk_core or negedge rst_n) begin
-    if (rst_n !== 1'b1) begin
-      grace <= GRACE_EDGES;
-    end else if (grace > 0) begin
-      grace <= grace - 1;
+  task automatic count_reads(input int group, input int index, input int width, input logic [CHAINS-1:0] reads);
+    for (int k = 0; k < width; k++) begin
+      if (reads[k]) begin
+        if (group_ok[group]) reads_in[group]++;
+        else begin
+          reads_out[group]++;
+          miss($sformatf("%s memory %0d read", GROUP_NAMES[group], index + k));
+        end
+      end
     end
-  end
-
-  always @(posedge clk_mac) begin
-    if (allowed) mac_edges_in++;
-    else begin
-      mac_edges_out++;
-      miss("MAC array clock edge");
-    end
-  end
-
-  always @(posedge clk_seq) begin
-    if (allowed) seq_edges_in++;
-    else begin
-      seq_edges_out++;
-      miss("sequencer clock edge");
-    end
-  end
+  endtask
 
   always @(posedge clk_core) begin
-    for (int c = 0; c < CHAINS; c++) begin
-      if (cap_read[c]) begin
-        if (allowed) reads_in++;
-        else begin
-          reads_out++;
-          miss($sformatf("capture memory %0d read", c));
-        end
-      end
+    count_reads(0, 0, CHAINS, cap_read);
+    count_reads(1, 0, 1, CHAINS'(obs_read));
+    count_reads(2, 0, ORDERS, CHAINS'(basis_read));
+    count_reads(3, 0, 2, CHAINS'(gram_read));
+    count_reads(4, 0, 1, CHAINS'(ref_read));
+    count_reads(5, 0, 4, CHAINS'(weight_read));
+  end
+
+  initial begin
+    for (int g = 0; g < CLOCKS; g++) begin
+      clock_in[g] = 0;
+      clock_out[g] = 0;
     end
-    for (int o = 0; o < ORDERS; o++) begin
-      if (basis_read[o]) begin
-        if (allowed) reads_in++;
-        else begin
-          reads_out++;
-          miss($sformatf("basis memory %0d read", o));
-        end
-      end
-    end
-    if (obs_read) begin
-      if (allowed) reads_in++;
-      else begin
-        reads_out++;
-        miss("observation memory read");
-      end
+    for (int g = 0; g < GROUPS; g++) begin
+      reads_in[g] = 0;
+      reads_out[g] = 0;
     end
   end
 
   final begin
-    $display("POWER SUMMARY trainings %0d mac_edges_in %0d mac_edges_out %0d seq_edges_in %0d seq_edges_out %0d reads_in %0d reads_out %0d",
-             trainings, mac_edges_in, mac_edges_out, seq_edges_in, seq_edges_out, reads_in, reads_out);
-    if (misses > 0) $error("power intent: %0d misses outside training", misses);
+    string line;
+    line = $sformatf("POWER SUMMARY trainings %0d", trainings);
+    for (int g = 0; g < CLOCKS; g++) begin
+      line = {line, $sformatf(" %s_edges_in %0d %s_edges_out %0d", CLOCK_NAMES[g], clock_in[g],
+                              CLOCK_NAMES[g], clock_out[g])};
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      line = {line, $sformatf(" %s_reads_in %0d %s_reads_out %0d", GROUP_NAMES[g], reads_in[g],
+                              GROUP_NAMES[g], reads_out[g])};
+    end
+    $display("%s", line);
+    if (misses > 0) $error("power intent: %0d misses outside the work windows", misses);
   end
 
 endmodule
