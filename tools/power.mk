@@ -1,4 +1,5 @@
-# Simulation of the training units' power intent beside the tile's testbench
+# Simulation of the power intent of the tile's clock gates and memory reads
+# beside the tile's testbench
 #
 # The monitor (tb/power_intent.sv) runs as a second root beside dpd_tile_tb
 # in every run that design.json lists. The tile starts from random two-state
@@ -8,7 +9,6 @@
 POWER_DIR ?= build/checks/power_intent
 POWER_SEED ?= 1
 POWER_THREADS ?= 4
-POWER_MUTANTS = 12_enable_mac 107_basis_read
 
 POWER_SIM = poppy sim --top dpd_tile_tb --top power_intent -nospecify \
   --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) --seed $(POWER_SEED) \
@@ -20,26 +20,48 @@ POWER_SIM = poppy sim --top dpd_tile_tb --top power_intent -nospecify \
 POWER_RTL = rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 power_rtl = $(patsubst rtl/%,$(1)/%,$(POWER_RTL)) $(sort $(wildcard models/*.sv))
 
-.PHONY: power-intent power-intent-mutants power-intent-mutant-%
+.PHONY: power-intent power-intent-mutants power-intent-bad
 
 power-intent:
 	python3 scripts/power_intent.py --log-dir $(POWER_DIR)/rtl -- $(POWER_SIM) $(call power_rtl,rtl)
 
-# Surviving mutants 12 (the MAC array's gate held open) and 107 (the basis
-# memories read in every cycle) must each fail the check, in the workload run,
-# on the kind of miss that each causes.
-POWER_MISS_12_enable_mac = MAC array clock edge
+# Patched copies that must fail the check in the workload run, each on the
+# kind of miss that it causes: surviving mutants 12 (the MAC array's gate
+# held open) and 107 (the basis memories read in every cycle) of sign-off's
+# mutant check, and one planted fault for each other watched gate and
+# memory group
+POWER_MUTANTS = 12_enable_mac 107_basis_read
+POWER_BAD = capture_gate_open basis_gate_open gram_gate_open ref_always_read weight_always_read \
+  gram_always_enabled
+
+POWER_PATCH_12_enable_mac = tests/cases/mutants/12_enable_mac.patch
+POWER_PATCH_107_basis_read = tests/cases/mutants/107_basis_read.patch
+$(foreach bad,$(POWER_BAD),$(eval POWER_PATCH_$(bad) = tests/cases/power_intent/$(bad).patch))
+
+POWER_MISS_12_enable_mac = mac clock edge
 POWER_MISS_107_basis_read = basis memory
+POWER_MISS_capture_gate_open = capture clock edge
+POWER_MISS_basis_gate_open = basis clock edge
+POWER_MISS_gram_gate_open = gram clock edge
+POWER_MISS_ref_always_read = ref memory
+POWER_MISS_weight_always_read = weight memory
+POWER_MISS_gram_always_enabled = gram memory
 
-power-intent-mutant-%:
-	rm -rf $(POWER_DIR)/$*
-	mkdir -p $(POWER_DIR)/$*
-	cp -r rtl $(POWER_DIR)/$*/rtl
-	patch -p1 -s -d $(POWER_DIR)/$* < tests/cases/mutants/$*.patch
-	python3 scripts/power_intent.py --log-dir $(POWER_DIR)/$* --only test=workload \
-	  -- $(POWER_SIM) $(call power_rtl,$(POWER_DIR)/$*/rtl) > $(POWER_DIR)/$*/judge.txt; \
-	  status=$$?; cat $(POWER_DIR)/$*/judge.txt; test $$status -eq 1
-	grep -q "misses reported, kind '$(POWER_MISS_$*)" $(POWER_DIR)/$*/judge.txt
-	@echo "power intent: mutant $* failed the check, as it must"
+define power_bad_target
+.PHONY: power-intent-bad-$(1)
+power-intent-bad-$(1):
+	rm -rf $(POWER_DIR)/$(1)
+	mkdir -p $(POWER_DIR)/$(1)
+	cp -r rtl $(POWER_DIR)/$(1)/rtl
+	patch -p1 -s -d $(POWER_DIR)/$(1) < $(POWER_PATCH_$(1))
+	python3 scripts/power_intent.py --log-dir $(POWER_DIR)/$(1) --only test=workload \
+	  -- $$(POWER_SIM) $$(call power_rtl,$(POWER_DIR)/$(1)/rtl) > $(POWER_DIR)/$(1)/judge.txt; \
+	  status=$$$$?; cat $(POWER_DIR)/$(1)/judge.txt; test $$$$status -eq 1
+	grep -q "misses reported, kind '$(POWER_MISS_$(1))" $(POWER_DIR)/$(1)/judge.txt
+	@echo "power intent: $(1) failed the check, as it must"
+endef
+$(foreach bad,$(POWER_MUTANTS) $(POWER_BAD),$(eval $(call power_bad_target,$(bad))))
 
-power-intent-mutants: $(addprefix power-intent-mutant-,$(POWER_MUTANTS))
+power-intent-mutants: $(addprefix power-intent-bad-,$(POWER_MUTANTS))
+
+power-intent-bad: $(addprefix power-intent-bad-,$(POWER_BAD))
