@@ -409,8 +409,7 @@ Some checks are weaker than their names suggest:
   are proved equal to the RTL by k-induction on miters, not by the
   equivalence checker, which gives no answer on them because it proves no
   relation across a clock gate (run r13). Both change only power, and a
-  check of the training units' clock gates and memory reads kills them
-  (run r14). The checker's missing answer is the second row of
+  check of the tile's clock gates and memory reads kills them (run r14). The checker's missing answer is the second row of
   ``signoff/pending``, ``mutant_proofs``; it touches no view of the tile.
 
 .. include:: integration_tables.rst

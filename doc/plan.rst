@@ -238,7 +238,10 @@ four different groups.
 A memory is enabled only in the cycles in which it is written or its word is
 used, because the memories draw most of the workload's power (section Power
 and static drop). The training sequencer alone reads the capture, observation
-and basis memories, so none of them is read outside a training set. The
+and basis memories, so none of them is read outside a training set; the
+basis generator alone reads the reference memory; the Gram memories are
+read only while training, a clear or an APB readout is under way, and the
+steering weights only in training or an APB access to them. The
 sequencer's read flags sit behind its clock gate and are low when the gate
 closes, so they stay low while training is idle.
 
@@ -529,11 +532,14 @@ netlist, the insertion and skew of the built tree, the SLVT share, and the
 floorplan and flow conditions on the placed and routed layouts. Each of them
 except the flow check is also run on a bad input that it must refuse.
 
-The clock gates and memory enables of training save power without changing
-any output, so the testbench, which sees only the ports, cannot tell whether
-they work. A monitor (``tb/power_intent.sv``) runs beside the testbench in
-each of its runs and counts the edges of the MAC array's and the sequencer's
-gated clocks, and the reads of the capture, observation and basis memories,
-outside training sets; any is a miss (``make power-intent``). It must fail on
-sign-off's surviving mutants 12 (the MAC array's gate held open) and 107 (the
-basis memories read in every cycle), which no output shows.
+The clock gates and memory enables save power without changing any output,
+so the testbench, which sees only the ports, cannot tell whether they work.
+A monitor (``tb/power_intent.sv``) runs beside the testbench in each of its
+runs and counts the edges of the five gated clocks and the reads of every
+memory but the gain tables outside the windows in which the rules above
+allow them, which it follows from the APB transfers (training, clear,
+capture with the basis generation after it, Gram readout and steering
+weight access); any is a miss (``make power-intent``). It must fail on
+sign-off's surviving mutants 12 (the MAC array's gate held open) and 107
+(the basis memories read in every cycle), which no output shows, and on one
+planted fault for each other gate and memory group.

@@ -193,11 +193,11 @@ CI. ``mutant_proofs`` stays listed with this cause. See the run record "r13:
 the cause that leaves mutants 12 and 107 open in the equivalence checker".
 
 Run r14 changes no RTL, constraint or layout. It adds a check of the
-training units' power intent: beside every bench run, a monitor counts the
-MAC array's and the sequencer's gated clock edges and the reads of the
-capture, observation and basis memories outside training sets. The RTL
-shows none, and surviving mutants 12 and 107, which change only power,
-each fail it (``make power-intent-mutants``). Each survivor of sign-off's
+power intent of the clock gates and memory reads: beside every bench run, a
+monitor counts the edges of the five gated clocks and the reads of every
+memory but the gain tables outside their units' work. The RTL shows none,
+and surviving mutants 12 and 107, which change only power, each fail it
+(``make power-intent-mutants``), as do six planted faults. Each survivor of sign-off's
 mutant check now has a killing test or an equivalence proof. The
 equivalence checker still gives no answer on 12 and 107, and that failing
 check stays as a listed miss, so ``mutant_proofs`` stays in

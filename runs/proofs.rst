@@ -430,8 +430,9 @@ r14: surviving mutants 12 and 107 killed by the power intent check
 ==================================================================
 
 Run r14 changes no RTL, constraint or layout; the layout's figures stay
-those of run r9 (release 1.0). It adds a check of the training units'
-power intent, at commits 09c3f89 to the commit that records this run.
+those of run r9 (release 1.0). It adds a check of the power intent of the
+tile's clock gates and memory reads, at commits 09c3f89 to the commit that
+records this run.
 
 What called for it
 ------------------
@@ -451,29 +452,42 @@ What changed
 
 * The plan's section Memories now states the enable rule that the design
   follows: a memory is enabled only in the cycles in which it is written or
-  its word is used, and the training sequencer alone reads the capture,
-  observation and basis memories. Its section Verification describes the
-  check below.
+  its word is used, with the units that read each group. Its section
+  Verification describes the check below.
 * ``tb/power_intent.sv`` runs as a second root beside the testbench, in
-  every run that ``design.json`` lists, and counts the rising edges of the
-  MAC array's and the sequencer's gated clocks and the reads (enable high,
-  write low) of the 16 capture, the observation and the four basis
-  memories. A training window opens with the setup phase of an APB write
-  of 1 to ``TRAIN.start`` and closes with a completed ``STATUS`` read that
-  shows ``train_busy`` low; reset (with 32 core edges after it) and
-  ``scan_en`` high are allowed too. An edge or a read outside these is a
-  miss. A first version opened the window when the ``TRAIN`` write
-  completed, and reported 51 edges in the workload run on the unmutated
-  RTL: the core takes the start before the APB transfer completes.
+  every run that ``design.json`` lists. It counts the rising edges of the
+  five gated clocks (MAC array, sequencer, Gram store, capture unit, basis
+  generator) and the reads (enable high, write low) of the 16 capture
+  memories, the observation, reference and four basis memories, the two
+  Gram banks and the four steering weight memories, each inside and outside
+  the windows in which the plan allows it. The windows follow the APB
+  transfers at the ports: training (from the setup phase of a write of 1 to
+  ``TRAIN.start`` to a completed ``STATUS`` read with ``train_busy`` low),
+  clear (likewise with ``TRAIN.clear`` and ``clear_busy``), capture (from a
+  write to ``CAPTURE`` to a ``STATUS`` read with no capture or basis
+  generation under way, after a ``CAPTURE`` read with nothing armed), and
+  the Gram readout and steering weight accesses; each stays open for 32
+  core edges after it closes. Reset and ``scan_en`` high are allowed
+  everywhere. An edge or a read outside its windows is a miss.
+* A first version watched training alone, and opened its window when the
+  ``TRAIN`` write completed: it reported 51 edges of the MAC array's clock
+  in the workload run on the unmutated RTL, because the core takes the
+  start before the APB transfer completes. The window now opens at the
+  transfer's setup phase.
 * ``scripts/power_intent.py`` runs the simulation for each bench run and
-  passes only when each run's summary line shows no edge or read outside
-  training, the bench ends ``BENCH PASS`` and the simulator exits 0, and
-  when the runs that trained show edges of both clocks and reads inside
-  their windows, so that a monitor on a dead signal fails. A run without
-  exactly one readable summary line ends as no result.
-* ``make power-intent`` runs it on the RTL; ``make power-intent-mutants``
-  applies the patches of mutants 12 and 107 and runs the workload on each,
-  which must fail on its own kind of miss. Both run in CI and in ``make
+  passes only when each run's summary line has every field and shows
+  nothing outside the windows, the bench ends ``BENCH PASS`` and the
+  simulator exits 0, and when over all runs every clock and memory group
+  shows edges or reads inside its windows, so that a monitor on a dead
+  signal fails. A run without one readable summary line ends as no result.
+* ``make power-intent`` runs it on the RTL. ``make power-intent-mutants``
+  applies the patches of mutants 12 and 107, and ``make power-intent-bad``
+  six planted faults (``tests/cases/power_intent/``: the capture, basis and
+  Gram gates held open, and the reference, steering weight and Gram
+  memories enabled in every cycle); each runs the workload alone and must
+  fail on its own kind of miss. ``make power-intent-judge-bad`` gives the
+  judge a stored log of a dead monitor (must fail) and one with a short
+  summary (must give no result). All four run in CI and in ``make
   signoff``.
 
 Results
@@ -484,20 +498,29 @@ Results
 
    * - run
      - result
-   * - ``make power-intent`` on the RTL (4 threads, 27 s)
-     - pass in all nine runs; nothing outside training. Inside the
-       windows: ``test=workload`` 28,747 edges of each gated clock and
-       50,953 memory reads (one training set), ``test=accumulate`` 86,171
-       and 152,841 (three sets), ``test=resets`` 28,872 and 50,953,
-       ``test=refusals`` 28,747 and 50,953; the runs without training
-       show only the edges and reads of their resets
-   * - ``make power-intent-mutant-12_enable_mac`` (workload)
-     - FAIL as it must: 93,805 MAC array clock edges outside training, the
-       first at 47.5 ns, the bench itself passing
-   * - ``make power-intent-mutant-107_basis_read`` (workload)
-     - FAIL as it must: 374,196 reads of the four basis memories outside
-       training, the bench itself passing
+   * - ``make power-intent`` on the RTL (4 threads, 28 s), seed 1, and
+       again with seeds 2 and 3
+     - pass in all nine runs with each seed; nothing outside a window. In
+       ``test=workload`` (one training set of all 16 chains):
+       28,747 edges of the MAC array's and the sequencer's clocks, 32,655
+       of the Gram store's, 17,851 of the capture unit's and 1,077 of the
+       basis generator's; 16,393 capture, 5,888 observation, 28,672 basis,
+       762 Gram, 257 reference and 16,388 steering weight memory reads. The
+       runs without training show only the edges and reads of their resets
+   * - ``make power-intent-mutants`` (workload)
+     - mutant 12 fails on 93,805 MAC array clock edges outside training,
+       the first at 47.5 ns, and mutant 107 on 374,196 basis memory reads
+       outside training; the bench itself passes on both, as it must
+   * - ``make power-intent-bad`` (workload, six faults; 19 s for these and
+       the mutants, four at a time on 2 threads each)
+     - each fails on its own kind of miss (capture, basis and Gram clock
+       edges; reference, steering weight and Gram memory reads)
+   * - ``make power-intent-judge-bad``
+     - the dead monitor's log fails (``... is 0 over all runs: the monitor
+       watches a signal that never moves``) and the short summary gives no
+       result, as they must
    * - the nine runs in four states, without the random two-state start
+       (first version of the monitor)
      - ``test=accumulate`` and ``test=resets`` end ``BENCH FAIL`` on the
        correlation words (``read of 4880 gave xxxxxxxx``), the other seven
        pass; the monitor reports nothing outside training in any of them
@@ -517,11 +540,12 @@ for that reason.
 What the check leaves out
 -------------------------
 
-The capture unit's, the basis generator's and the Gram store's clock gates
-and the reference, Gram, weight and gain memories are not watched: their
-windows depend on captures, clears and APB reads, which the monitor does
-not follow. The check runs on the RTL only, with the bench's own stimulus
-and seed 1.
+The gain tables are not watched: the actuator reads them for every valid
+sample by design. The capture window stays open until the bench reads
+``CAPTURE`` and ``STATUS`` idle, so in a run that never does, the capture
+unit's and the basis generator's gates are allowed for the rest of the run.
+The windows are as wide as 32 core edges beyond their close. The check
+runs on the RTL only, with the bench's own stimulus.
 
 What stays open
 ---------------
@@ -538,5 +562,5 @@ view takes the slow clock-to-output. The hand-off models are already made
 so (one mode and one corner a session of the router); in the committed
 wideband models, the rise delay from ``pclk`` to ``apb_pready`` reads
 433.0 ps at SS, 299.6 ps at TT and 225.5 ps at FF in the first entry of its
-table, so the fast view has fast delays. Sign-off's pending list holds no row whose reason starts with
-``tool:``, so there was none to try again.
+table, so the fast view has fast delays. Sign-off's pending list holds no
+row whose reason starts with ``tool:``, so there was none to try again.

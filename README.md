@@ -19,8 +19,8 @@ run r9, ends **SIGNOFF PASS**, and so does `signoff run --release` on it. Two ow
 core clock's 357 ps phase, which is open, and the equivalence checker's
 missing answer on two surviving mutants, 12 and 107, for which k-induction
 proofs stand in (mutant 12's since run r11 after the release; mutant 6 has
-its equivalence proof since run r12). Since run r14 a check of the training
-units' power intent kills both of them. See
+its equivalence proof since run r12). Since run r14 a check of the power
+intent of the clock gates and memory reads kills both of them. See
 [Status](#status) and [doc/release.rst](doc/release.rst).
 
 ## Targets and results
@@ -53,7 +53,7 @@ views only, so timing, power and drop through them are estimates.
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` | r9 |
 | bench, coverage, gate simulation, equivalence, RTL match | pass | pass (100% of lines and branches) | sign-off | r9 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 and 6 proved by the equivalence checker (6 with own hints), 107 and 12 by k-induction (the equivalence checker gives no answer on these two) and killed by the power intent check | sign-off `mutants`, `make mutant-proofs mutant-miters power-intent-mutants` | r9; commit 787b992 for 107; r11, commit f5af7e0, for 12; r12, commit 44a392f, for 6; r14 for the kills |
-| training clock gates and memory reads outside training | none (plan, Memories and Clock gates and scan) | none in the nine bench runs on the RTL | `make power-intent` | r14 |
+| gated clock edges and memory reads outside their units' work | none (plan, Memories and Clock gates and scan) | none in the nine bench runs on the RTL; six planted faults and mutants 12 and 107 fail it | `make power-intent power-intent-bad` | r14 |
 
 ## Status
 
@@ -90,15 +90,15 @@ committed views equal to a fresh build and the figures within 2% of
   [r12: mutant 6 proved by the equivalence checker with own hints](runs/proofs.rst)).
 * Closed after the release: surviving mutants 12 and 107 are killed by a
   test. They change no output, only power, so sign-off's bench, which sees
-  the ports alone, cannot catch them. `make power-intent` watches the MAC
-  array's and the sequencer's gated clocks and the reads of the capture,
-  observation and basis memories beside every bench run, and finds none
-  outside training on the RTL; `make power-intent-mutants` fails mutant 12
-  on 93,805 MAC array clock edges and mutant 107 on 374,196 basis memory
-  reads outside training (run r14,
+  the ports alone, cannot catch them. `make power-intent` watches the five
+  gated clocks and the reads of every memory but the gain tables beside
+  every bench run, and finds none outside its unit's work on the RTL;
+  `make power-intent-mutants` fails mutant 12 on 93,805 MAC array clock
+  edges and mutant 107 on 374,196 basis memory reads outside training, and
+  six planted faults in the other gates and memories fail it too (run r14,
   [r14: surviving mutants 12 and 107 killed by the power intent check](runs/proofs.rst)).
-  The check does not watch the other three gates or the reference, Gram,
-  weight and gain memories, and runs on the RTL only.
+  The check runs on the RTL only, and its capture window stays open in a
+  run that never reads the capture unit idle.
 * Listed: the equivalence checker gives no answer (exit 2) on mutants 12
   and 107, and none on the unmutated unit that holds them, so `make
   mutant-proofs` fails on them; the k-induction proofs of `make
@@ -144,7 +144,7 @@ runs; its last run on the CI host took 76 minutes (4,568 s, at commit
 checks of sign-off with mutants and coverage, the flow at full size through detailed routing and the ECO with
 its checks, the early sign-off, equivalence of the final netlist, the own
 checks, the mutant proofs with the probe of the equivalence checker's reading
-of a clock gate, the power intent check with its two mutants, and the
+of a clock gate, the power intent check with its mutants and planted faults, and the
 hand-off views with their context check.
 `make signoff` builds the layout and runs the whole sign-off and the own
 checks. It took about 75 minutes and 36 GB beyond the flow in run r9, before
