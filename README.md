@@ -52,8 +52,8 @@ views only, so timing, power and drop through them are estimates.
 | scan chains | eight, balanced within one flop | 8 of 1,831 and 1,832 flops, shift simulation passes | `make scan_shift` | r9 |
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` | r9 |
 | bench, coverage, gate simulation, equivalence, RTL match | pass | pass (100% of lines and branches) | sign-off | r9 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 and 6 proved by the equivalence checker (6 with own hints), 107 and 12 by k-induction (the equivalence checker gives no answer on these two) and killed by the power intent check | sign-off `mutants`, `make mutant-proofs mutant-miters power-intent-mutants` | r9; commit 787b992 for 107; r11, commit f5af7e0, for 12; r12, commit 44a392f, for 6; r14 for the kills |
-| gated clock edges and memory reads outside their units' work | none (plan, Memories and Clock gates and scan) | none in the nine bench runs on the RTL; six planted faults and mutants 12 and 107 fail it | `make power-intent power-intent-bad` | r14 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 and 6 proved by the equivalence checker (6 with own hints), 107 and 12 by k-induction (the equivalence checker gives no answer on these two) and killed by the power intent check | sign-off `mutants`, `make mutant-proofs mutant-miters power-intent-mutants` | r9; commit 787b992 for 107; r11, commit f5af7e0, for 12; r12, commit 44a392f, for 6; r14, commit d64f709, for the kills |
+| gated clock edges and memory reads outside their units' work | none (plan, Memories and Clock gates and scan) | none in the nine bench runs on the RTL; six planted faults and mutants 12 and 107 fail it | `make power-intent power-intent-bad` | r14, commit d64f709 |
 
 ## Status
 
