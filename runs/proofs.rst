@@ -556,6 +556,13 @@ CI and in ``make signoff`` as a listed miss, so the row ``mutant_proofs``
 stays in ``signoff/pending``, now for the checker's missing answer alone.
 ``clock_duty`` stays as it was.
 
+``make ci`` ran on this host with the build folder of earlier runs in place,
+from 19:48 to 20:48 (3,593 s). The check was widened while it ran: its
+power intent step ran the widened check and ``scripts/ci.sh`` of commit
+d64f709, and the steps before it are unchanged since commit 28374d5. 23
+steps passed and none failed, and the two listed misses stood as before
+(``misses listed in signoff/pending: clock-switch-timed mutant-proofs``).
+
 The machine's notes for closing now say that a block's timing views are
 written one corner a session, since with several corners loaded the fast
 view takes the slow clock-to-output. The hand-off models are already made

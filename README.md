@@ -139,8 +139,9 @@ findings with the tests that cover them in
 `make` rebuilds every result from the committed files: synthesis,
 floorplan, placement, clock tree, routing, the ECO stage and the GDS, under
 `build/`. `make ci` is the test command. It is what continuous integration
-runs; its last run on the CI host took 76 minutes (4,568 s, at commit
-6a44a3c). It holds the function
+runs; its last run on the CI host took 70 minutes (4,198 s, at commit
+df71fc5), and on this host, with the power intent check added, 23 steps
+passed in 60 minutes with the build folder in place (run r14). It holds the function
 checks of sign-off with mutants and coverage, the flow at full size through detailed routing and the ECO with
 its checks, the early sign-off, equivalence of the final netlist, the own
 checks, the mutant proofs with the probe of the equivalence checker's reading
