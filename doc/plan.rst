@@ -238,10 +238,10 @@ four different groups.
 A memory is enabled only in the cycles in which it is written or its word is
 used, because the memories draw most of the workload's power (section Power
 and static drop). The training sequencer alone reads the capture, observation
-and basis memories, so none of them is read outside a training set; the
-basis generator alone reads the reference memory; the Gram memories are
+and basis memories, so none of them is read outside a training set. The
+basis generator alone reads the reference memory. The Gram memories are
 read only while training, a clear or an APB readout is under way, and the
-steering weights only in training or an APB access to them. The
+steering weights only in training or in an APB access to them. The
 sequencer's read flags sit behind its clock gate and are low when the gate
 closes, so they stay low while training is idle.
 

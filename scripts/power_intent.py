@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-"""Judge the power intent of the tile's clock gates and memory reads over the testbench's runs.
-
-Runs the simulation command given after '--' once for each run of the
-testbench that design.json lists, with the monitor of tb/power_intent.sv
-beside the bench, and reads each log. A run passes when the simulator exits
-0, the bench's last verdict is BENCH PASS, the monitor printed exactly one
-summary line with every field, and the summary counts no gated clock edge
-and no memory read outside the windows in which the monitor allows them.
-Over all runs, at least one run must train, and every gated clock and every
-memory group must show edges or reads inside its windows, so that a
-monitor that watches a dead signal cannot pass; with --only (a subset of
-runs, for the mutants) that last condition is left out.
-
-Exit 0: pass. Exit 1: a miss (the kinds of miss are printed). Exit 2: a run
-that could not be judged (no summary, an unreadable line, a crash).
-"""
+"""Judge the clock gate and memory read monitor over the testbench's runs."""
 
 import argparse
 import json
@@ -23,6 +8,7 @@ import re
 import subprocess
 import sys
 
+# A run without one readable summary line is no result, never a pass
 EXIT_PASS = 0
 EXIT_FAIL = 1
 EXIT_NO_RUN = 2
@@ -30,7 +16,7 @@ EXIT_NO_RUN = 2
 SUMMARY = re.compile(r"^POWER SUMMARY trainings (\d+)((?: \w+_(?:edges|reads)_(?:in|out) \d+)+)$")
 MISS = re.compile(r"^POWER MISS (.+) outside its window at ([\d.]+) ns$")
 
-# The watched signals, as the monitor names them in its summary line
+# Summary fields
 CLOCKS = ["mac", "seq", "gram", "capture", "basis"]
 GROUPS = ["cap", "obs", "basis", "gram", "ref", "weight"]
 FIELDS = (["trainings"]
@@ -150,6 +136,7 @@ def main():
         print("power intent: no run trained, so the training window was never open")
         status = max(status, EXIT_FAIL)
     elif not args.only:
+        # A subset of the runs need not reach every window
         for field in INSIDE:
             if totals[field] == 0:
                 print(f"power intent: {field} is 0 over all runs: the monitor watches a signal "

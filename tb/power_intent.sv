@@ -1,41 +1,4 @@
-// Power intent of the tile's clock gates and memory reads, watched beside
-// the tile's testbench
-//
-// The plan's section Clock gates and scan puts the capture unit, the basis
-// generator, the MAC array, the sequencer and the Gram store behind clock
-// gates of their own, each open only while its unit works, and its section
-// Memories enables a memory only in the cycles in which it is written or its
-// word is used. Neither shows at the tile's ports, so this monitor watches
-// the five gated clocks and the read enables (enable high, write low) of the
-// 27 memories that are not gain tables, inside the tile, which the testbench
-// itself does not reach. It runs as a second root beside dpd_tile_tb (make
-// power-intent), never in sign-off's bench runs.
-//
-// Work windows, from the APB transfers at the tile's ports:
-// - training: from the setup phase of a write of 1 to TRAIN.start to the
-//   first completed STATUS read that shows train_busy low;
-// - clear: from the setup phase of a write of 1 to TRAIN.clear to the first
-//   completed STATUS read that shows clear_busy low;
-// - capture: from the setup phase of a write to CAPTURE to the first
-//   completed STATUS read that shows ref_active, obs_active and basis_busy
-//   low after a completed CAPTURE read that shows nothing armed (the basis
-//   generator runs when the reference capture completes);
-// - Gram readout and steering weights: from the setup phase of an access to
-//   their address range to its completion.
-// Each window stays open for GRACE_EDGES core clock edges after it closes.
-// A write that the tile refuses only widens a window. Reset of the core
-// (rst_n low and GRACE_EDGES core clock edges after it) and scan_en high
-// (the gates' test enable) are allowed everywhere.
-//
-// Allowed:
-//   MAC array and sequencer clocks; capture, observation and basis memory
-//   reads: training.
-//   Gram store clock and Gram memory reads: training, clear, Gram readout.
-//   Capture unit and basis generator clocks, reference memory reads: capture.
-//   Steering weight memory reads: training, steering weights.
-// Anything else is a miss. The monitor prints one summary line at the end,
-// which scripts/power_intent.py reads; the counts inside the windows show
-// that the watched signals move.
+// Clock gate and memory read monitor, a second root beside dpd_tile_tb
 
 `timescale 1ns/1ps
 
@@ -49,7 +12,7 @@ module power_intent;
   localparam int GRACE_EDGES = 32;
   localparam int REPORT_LIMIT = 10;
 
-  // Watched signals, in the order of the summary line
+  // Watched signals
   localparam int CLOCKS = 5;
   localparam int GROUPS = 6;
   localparam string CLOCK_NAMES[CLOCKS] = '{"mac", "seq", "gram", "capture", "basis"};
@@ -70,7 +33,7 @@ module power_intent;
                              dpd_tile_tb.dut.clk_gram, dpd_tile_tb.dut.clk_seq,
                              dpd_tile_tb.dut.clk_mac};
 
-  // APB transfers as the tile sees them
+  // APB transfers
   wire        psel = dpd_tile_tb.apb_psel;
   wire        penable = dpd_tile_tb.apb_penable;
   wire        pwrite = dpd_tile_tb.apb_pwrite;
@@ -82,7 +45,10 @@ module power_intent;
   wire        gram_access = psel && paddr >= 16'h4000 && paddr <= 16'h4FFC;
   wire        weight_access = psel && paddr >= 16'h2000 && paddr <= 16'h2FFC;
 
-  // Windows: open flags, grace counters after closing, and reset
+  // Work windows
+  // The core takes a command before its APB transfer completes, so a window
+  // opens at the setup phase. Each window stays open for GRACE_EDGES core
+  // edges after it closes, to allow for the gates' enable flops and latches.
   bit train_open = 1'b0;
   bit clear_open = 1'b0;
   bit capture_open = 1'b0;
@@ -105,6 +71,8 @@ module power_intent;
   wire [CLOCKS-1:0] clock_ok = {capture_ok, capture_ok, gram_ok, train_ok, train_ok};
   wire [GROUPS-1:0] group_ok = {weight_ok, capture_ok, gram_ok, train_ok, train_ok, train_ok};
 
+  // The capture window closes only once a CAPTURE read has shown nothing
+  // armed and a later STATUS read no capture or basis generation under way.
   always @(posedge clk_apb) begin
     if (psel && pwrite && paddr == ADDR_TRAIN && pwdata[0]) begin
       if (!train_open) trainings++;
@@ -129,7 +97,7 @@ module power_intent;
     weight_open <= weight_access && !done;
   end
 
-  // Grace, in core clock edges
+  // Grace after each window and after reset
   always @(posedge clk_core or negedge rst_n) begin
     if (rst_n !== 1'b1) begin
       reset_grace <= GRACE_EDGES;
@@ -143,7 +111,7 @@ module power_intent;
     weight_grace <= weight_open || weight_access ? GRACE_EDGES : (weight_grace > 0 ? weight_grace - 1 : 0);
   end
 
-  // Read enables of the watched memories, by group
+  // Memory reads
   logic [CHAINS-1:0] cap_read;
   logic [ORDERS-1:0] basis_read;
   logic [1:0]        gram_read;
