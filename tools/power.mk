@@ -1,10 +1,8 @@
-# Simulation of the power intent of the tile's clock gates and memory reads
-# beside the tile's testbench
-#
-# The monitor (tb/power_intent.sv) runs as a second root beside dpd_tile_tb
-# in every run that design.json lists. The tile starts from random two-state
-# values, as in sign-off's netlist runs, because in four states the words of
-# capture memories that no run wrote stay unknown through a zero weight.
+# Clock gate and memory read monitor beside the testbench, with poppy
+
+# The tile starts from random two-state values, as in sign-off's netlist
+# runs, because in four states the words of capture memories that no run
+# wrote stay unknown through a zero weight.
 
 POWER_DIR ?= build/checks/power_intent
 POWER_SEED ?= 1
@@ -15,8 +13,7 @@ POWER_SIM = poppy sim --top dpd_tile_tb --top power_intent -nospecify \
   --two-state=random:$(POWER_SEED) --two-state-module dpd_tile \
   $(CHECK_CELL_MODELS) $(CURDIR)/tb/dpd_tile_tb.sv $(CURDIR)/tb/power_intent.sv
 
-# RTL, the package first, and the memory models; $(1) is the folder that holds
-# the RTL's files (a patched copy has the same names)
+# RTL of a folder, package first
 POWER_RTL = rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 power_rtl = $(patsubst rtl/%,$(1)/%,$(POWER_RTL)) $(sort $(wildcard models/*.sv))
 
@@ -25,11 +22,8 @@ power_rtl = $(patsubst rtl/%,$(1)/%,$(POWER_RTL)) $(sort $(wildcard models/*.sv)
 power-intent:
 	python3 scripts/power_intent.py --log-dir $(POWER_DIR)/rtl -- $(POWER_SIM) $(call power_rtl,rtl)
 
-# Patched copies that must fail the check in the workload run, each on the
-# kind of miss that it causes: surviving mutants 12 (the MAC array's gate
-# held open) and 107 (the basis memories read in every cycle) of sign-off's
-# mutant check, and one planted fault for each other watched gate and
-# memory group
+# Patched copies that must fail in the workload run, each on its own kind of
+# miss: sign-off's surviving mutants 12 and 107, and planted faults
 POWER_MUTANTS = 12_enable_mac 107_basis_read
 POWER_BAD = capture_gate_open basis_gate_open gram_gate_open ref_always_read weight_always_read \
   gram_always_enabled
