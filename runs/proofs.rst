@@ -429,7 +429,7 @@ broken variant among them, and the two listed misses stood as before
 r14: surviving mutants 12 and 107 killed by the power intent check
 ==================================================================
 
-Run r14 changes no RTL, constraint or layout; the layout's figures stay
+Run r14 changes no RTL, constraint or layout, so the layout's figures stay
 those of run r9 (release 1.0). It adds a check of the power intent of the
 tile's clock gates and memory reads, at commits 09c3f89 to the commit that
 records this run.
@@ -444,7 +444,7 @@ no answer on them (runs r11 to r13). What they change is power. Sign-off's
 mutant check says to answer a survivor with a better test, and sets such a
 mutant aside only when its own analysis finishes, which it does not on this
 design. Sign-off's bench sees only the ports, so no run of it can catch
-either mutant; a check of the clock gates and memory enables inside the
+either mutant. A check of the clock gates and memory enables inside the
 tile can.
 
 What changed
@@ -466,7 +466,7 @@ What changed
   clear (likewise with ``TRAIN.clear`` and ``clear_busy``), capture (from a
   write to ``CAPTURE`` to a ``STATUS`` read with no capture or basis
   generation under way, after a ``CAPTURE`` read with nothing armed), and
-  the Gram readout and steering weight accesses; each stays open for 32
+  the Gram readout and steering weight accesses. Each stays open for 32
   core edges after it closes. Reset and ``scan_en`` high are allowed
   everywhere. An edge or a read outside its windows is a miss.
 * A first version watched training alone, and opened its window when the
@@ -484,7 +484,7 @@ What changed
   applies the patches of mutants 12 and 107, and ``make power-intent-bad``
   six planted faults (``tests/cases/power_intent/``: the capture, basis and
   Gram gates held open, and the reference, steering weight and Gram
-  memories enabled in every cycle); each runs the workload alone and must
+  memories enabled in every cycle). Each runs the workload alone and must
   fail on its own kind of miss. ``make power-intent-judge-bad`` gives the
   judge a stored log of a dead monitor (must fail) and one with a short
   summary (must give no result). All four run in CI and in ``make
@@ -500,21 +500,17 @@ Results
      - result
    * - ``make power-intent`` on the RTL (4 threads, 28 s), seed 1, and
        again with seeds 2 and 3
-     - pass in all nine runs with each seed; nothing outside a window. In
-       ``test=workload`` (one training set of all 16 chains):
-       28,747 edges of the MAC array's and the sequencer's clocks, 32,655
-       of the Gram store's, 17,851 of the capture unit's and 1,077 of the
-       basis generator's; 16,393 capture, 5,888 observation, 28,672 basis,
-       762 Gram, 257 reference and 16,388 steering weight memory reads. The
-       runs without training show only the edges and reads of their resets
+     - pass in all nine runs with each seed, with nothing outside a window
+       (the workload's counts are in the table below). The runs without
+       training show only the edges and reads of their resets
    * - ``make power-intent-mutants`` (workload)
      - mutant 12 fails on 93,805 MAC array clock edges outside training,
        the first at 47.5 ns, and mutant 107 on 374,196 basis memory reads
-       outside training; the bench itself passes on both, as it must
-   * - ``make power-intent-bad`` (workload, six faults; 19 s for these and
+       outside training. The bench itself passes on both, as it must
+   * - ``make power-intent-bad`` (workload, six faults, 19 s for these and
        the mutants, four at a time on 2 threads each)
      - each fails on its own kind of miss (capture, basis and Gram clock
-       edges; reference, steering weight and Gram memory reads)
+       edges, or reference, steering weight and Gram memory reads)
    * - ``make power-intent-judge-bad``
      - the dead monitor's log fails (``... is 0 over all runs: the monitor
        watches a signal that never moves``) and the short summary gives no
@@ -523,7 +519,42 @@ Results
        (first version of the monitor)
      - ``test=accumulate`` and ``test=resets`` end ``BENCH FAIL`` on the
        correlation words (``read of 4880 gave xxxxxxxx``), the other seven
-       pass; the monitor reports nothing outside training in any of them
+       pass. The monitor reports nothing outside training in any of them
+
+Counts inside the windows in ``test=workload`` (one training set of all 16
+chains), seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gated clock
+     - edges
+     - memory group
+     - reads
+   * - MAC array
+     - 28,747
+     - capture (16)
+     - 16,393
+   * - sequencer
+     - 28,747
+     - observation
+     - 5,888
+   * - Gram store
+     - 32,655
+     - basis (4)
+     - 28,672
+   * - capture unit
+     - 17,851
+     - Gram (2)
+     - 762
+   * - basis generator
+     - 1,077
+     - reference
+     - 257
+   * -
+     -
+     - steering weights (4)
+     - 16,388
 
 Mutants 12 and 107 are thereby killed by a test, so each of the four
 survivors of sign-off's mutant check now has a killing test or an
@@ -566,7 +597,7 @@ steps passed and none failed, and the two listed misses stood as before
 The machine's notes for closing now say that a block's timing views are
 written one corner a session, since with several corners loaded the fast
 view takes the slow clock-to-output. The hand-off models are already made
-so (one mode and one corner a session of the router); in the committed
+so (one mode and one corner a session of the router). In the committed
 wideband models, the rise delay from ``pclk`` to ``apb_pready`` reads
 433.0 ps at SS, 299.6 ps at TT and 225.5 ps at FF in the first entry of its
 table, so the fast view has fast delays. Sign-off's pending list holds no
