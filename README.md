@@ -92,7 +92,7 @@ committed views equal to a fresh build and the figures within 2% of
   test. They change no output, only power, so sign-off's bench, which sees
   the ports alone, cannot catch them. `make power-intent` watches the five
   gated clocks and the reads of every memory but the gain tables beside
-  every bench run, and finds none outside its unit's work on the RTL;
+  every bench run, and finds none outside its unit's work on the RTL.
   `make power-intent-mutants` fails mutant 12 on 93,805 MAC array clock
   edges and mutant 107 on 374,196 basis memory reads outside training, and
   six planted faults in the other gates and memories fail it too (run r14,
