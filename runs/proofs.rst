@@ -594,6 +594,44 @@ d64f709, and the steps before it are unchanged since commit 28374d5. 23
 steps passed and none failed, and the two listed misses stood as before
 (``misses listed in signoff/pending: clock-switch-timed mutant-proofs``).
 
+A whole sign-off of the unchanged layout also ran at commit cb7bf3f, from
+20:51 to 21:35. It was started by a dry run of ``make signoff`` (``make
+-n``), which runs the recipe's sign-off command for real but passes its
+dry-run flag on to every make call inside it. Every check but ``faults``
+passed (30 passed, with ``frozen``, ``antenna`` and ``levels`` not
+applicable), with the figures of run r9. The ``faults`` check failed on the
+two faults whose commands are make targets (``clock_mux_no_feedback`` and
+``m7_band_wire``), since under the dry-run flag those targets printed their
+commands and exited 0. ``signoff run --only faults`` then ran alone, without
+the flag, and passed 6 of 6 items in 576 s. The own checks of ``make
+signoff`` ran only in ``make ci`` above, and the run was not recorded with
+``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r9
+     - r14
+   * - setup slack, wideband SS / narrowband SS / shift SS
+     - +18.9 / +193.1 / +336.0 ps
+     - +18.9 / +193.1 / +336.0 ps
+   * - hold slack, FF / SS
+     - +9.6 / +28.5 ps
+     - +9.6 / +28.5 ps
+   * - static drop
+     - 1.63% (11.4 mV)
+     - 1.63% (11.4 mV)
+   * - power at the workload, TT
+     - 215.5 mW
+     - 215.5 mW
+   * - placed cells
+     - 90,445
+     - 90,445
+   * - mutants caught, all / control
+     - 90% / 95%
+     - 90% / 95%
+
 The machine's notes for closing now say that a block's timing views are
 written one corner a session, since with several corners loaded the fast
 view takes the slow clock-to-output. The hand-off models are already made
