@@ -12,14 +12,15 @@ listed=""
 step() {
   local name=$1
   shift
+  local start=$SECONDS
   echo "== $name: $*"
   if "$@"; then
     passed=$((passed + 1))
-    echo "== $name: passed"
+    echo "== $name: passed ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "== $name: FAILED"
+    echo "== $name: FAILED ($((SECONDS - start)) s)"
   fi
 }
 
@@ -29,18 +30,19 @@ own_step() {
   local name=$1
   local key=$2
   shift 2
+  local start=$SECONDS
   echo "== $name: $*"
   if "$@"; then
     passed=$((passed + 1))
-    echo "== $name: passed"
+    echo "== $name: passed ($((SECONDS - start)) s)"
   elif grep -q "^$key[[:space:]]" signoff/pending; then
     passed=$((passed + 1))
     listed="$listed $name"
-    echo "== $name: missed, listed in signoff/pending as $key"
+    echo "== $name: missed, listed in signoff/pending as $key ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "== $name: FAILED"
+    echo "== $name: FAILED ($((SECONDS - start)) s)"
   fi
 }
 
@@ -99,5 +101,5 @@ fi
 if [ "$failed" -ne 0 ]; then
   echo "failed steps:$failures"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
