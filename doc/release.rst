@@ -128,7 +128,8 @@ Open items
 The release run r9 ended SIGNOFF PASS, both as ``make signoff`` and with
 ``--release``. Two own items stand in ``signoff/pending`` and are open in
 this release. Sign-off does not judge these keys, so they did not enter its
-verdict.
+verdict. The tile is signed off only when the own scripts pass as well, so
+release 1.0 is not signed off.
 
 * ``clock_duty``: the core clock's low phase is 343.8 ps at the mux output
   and 337.3 ps at a leaf at SS (349.9 and 343.5 ps at FF), against 357 ps.
@@ -204,3 +205,14 @@ check stays as a listed miss, so ``mutant_proofs`` stays in
 ``signoff/pending`` for it alone. See the run record "r14: surviving
 mutants 12 and 107 killed by the power intent check".
 
+
+Run r15 (commit 722736d) rebuilt release 1.0 on a new build host, from the
+committed files and an empty build folder. ``make`` took 6 minutes and
+``make signoff`` 59; the whole sign-off ended ``SIGNOFF PASS`` with the
+figures of r9, the own checks gave r9's figures, and the routed picture came
+out byte for byte as committed. The two rows of ``signoff/pending`` stand
+as before. The run also corrected the counts by which the power intent
+check fails mutants 12 and 107: 93,773 clock edges and 374,068 memory reads
+with the committed monitor, where the r14 record first gave the counts of
+an earlier version of the monitor. See the run record "r15: release 1.0
+rebuilt on a new host".

@@ -120,6 +120,17 @@ the standard-cell area placed, taps aside.
      - 90,445
      - 13,058
      - `r9: release 1.0 <release.rst>`_
+   * - r15
+     - 722736d, release 1.0 rebuilt on a new host (``make``, ``make signoff``, then ``--release``)
+     - sign-off
+     - +18.9
+     - 0
+     - +9.6
+     - 0 edges short
+     - 0
+     - 90,445
+     - 13,058
+     - `r15: release 1.0 rebuilt on a new host <release.rst>`_
 
 Runs r10 and r11 build no layout: they are the proof runs on surviving
 mutant 12 after release 1.0, recorded in `r10: the proof of mutant 12 after
@@ -132,4 +143,6 @@ leaves those two open in `r13: the cause that leaves mutants 12 and 107 open
 in the equivalence checker <proofs.rst>`_. Run r14, again without a layout,
 kills both with a check of the training units' power intent in `r14:
 surviving mutants 12 and 107 killed by the power intent check
-<proofs.rst>`_. The layout's figures stay those of r9.
+<proofs.rst>`_. The layout's figures stay those of r9. Run
+r15 rebuilt the release on a new host, from the committed files, and its
+whole sign-off gave the figures of r9.

@@ -504,9 +504,14 @@ Results
        (the workload's counts are in the table below). The runs without
        training show only the edges and reads of their resets
    * - ``make power-intent-mutants`` (workload)
-     - mutant 12 fails on 93,805 MAC array clock edges outside training,
-       the first at 47.5 ns, and mutant 107 on 374,196 basis memory reads
-       outside training. The bench itself passes on both, as it must
+     - mutant 12 fails on 93,773 MAC array clock edges outside training,
+       the first at 47.5 ns, and mutant 107 on 374,068 basis memory reads
+       outside training. The bench itself passes on both, as it must.
+       These counts are those of the committed monitor, taken from run r15;
+       the counts first written here, 93,805 and 374,196, came from the
+       first version of the monitor (commit 09c3f89), which gave no grace
+       after a training set ends, and the totals of edges and reads are the
+       same in both
    * - ``make power-intent-bad`` (workload, six faults, 19 s for these and
        the mutants, four at a time on 2 threads each)
      - each fails on its own kind of miss (capture, basis and Gram clock

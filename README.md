@@ -15,9 +15,11 @@ Routed layout of run r9 (release 1.0): the two macro rows in mirrored pairs,
 the gain tables along the foot of the middle band, and the reserved M7 bands.
 
 Release 1.0 is commit f3a0a63. Its whole sign-off from a clean checkout,
-run r9, ends **SIGNOFF PASS**, and so does `signoff run --release` on it. Two own items stay listed: the
-core clock's 357 ps phase, which is open, and the equivalence checker's
-missing answer on two surviving mutants, 12 and 107, for which k-induction
+run r9, ends **SIGNOFF PASS**, and so does `signoff run --release` on it.
+**The tile is not signed off**, because that needs the own scripts to
+pass as well, and two of them stay listed as open: the timed clock switch
+misses the specification's 357 ps core clock phase, and the equivalence
+checker gives no answer on two surviving mutants, 12 and 107, for which k-induction
 proofs stand in (mutant 12's since run r11 after the release; mutant 6 has
 its equivalence proof since run r12). Since run r14 a check of the power
 intent of the clock gates and memory reads kills both of them. See
@@ -27,7 +29,10 @@ intent of the clock gates and memory reads kills both of them. See
 
 Figures come from run r9: a clean checkout of commit f3a0a63 built with
 `make` and judged with `make signoff` (see [runs/](runs/README.rst)). The
-layout is the same as that of runs r7 and r8. The macros have typical timing
+layout is the same as that of runs r7 and r8. Run r15 rebuilt it on a new
+host from the committed files of commit 722736d, which changes no RTL,
+constraint or flow setting, and its whole sign-off and own checks gave the
+same figures and the same routed picture ([r15](runs/release.rst)). The macros have typical timing
 views only, so timing, power and drop through them are estimates.
 
 | target | specification | measured | by | run |
@@ -93,8 +98,10 @@ committed views equal to a fresh build and the figures within 2% of
   the ports alone, cannot catch them. `make power-intent` watches the five
   gated clocks and the reads of every memory but the gain tables beside
   every bench run, and finds none outside its unit's work on the RTL.
-  `make power-intent-mutants` fails mutant 12 on 93,805 MAC array clock
-  edges and mutant 107 on 374,196 basis memory reads outside training, and
+  `make power-intent-mutants` fails mutant 12 on 93,773 MAC array clock
+  edges and mutant 107 on 374,068 basis memory reads outside training (run
+  r15; the counts first given, 93,805 and 374,196, came from an earlier
+  version of the monitor), and
   six planted faults in the other gates and memories fail it too (run r14,
   [r14: surviving mutants 12 and 107 killed by the power intent check](runs/proofs.rst)).
   The check runs on the RTL only, and its capture window stays open in a
@@ -149,8 +156,8 @@ of a clock gate, the power intent check with its mutants and planted faults, and
 hand-off views with their context check.
 `make signoff` builds the layout and runs the whole sign-off and the own
 checks. It took about 75 minutes and 36 GB beyond the flow in run r9, before
-the miter proofs of the mutants joined it; they add about 20 minutes (their
-own runs in r11 took 1,063 s, and the products-free variant 149 s). The tools it
+the miter proofs of the mutants joined it; in run r15, on a new host and
+with every later own check, `make` took 6 minutes and `make signoff` 59. The tools it
 needs are the sign-off command `signoff`, the OpenROAD-flow-scripts with the
 ASAP7 platform, KLayout, Verilator, SymbiYosys with Yices, and the team's
 synthesis, place-and-route, simulation and equivalence tools, which are
