@@ -25,7 +25,7 @@ CHECK_CELL_MODELS = \
 CLOCK_MUX_SUPPORT = rtl/clock_gate.sv rtl/sync_2ff.sv
 
 # Mux netlists
-# The instantiated clock gates and the OR3 are kept as written, and every
+# The instantiated clock gates and join cells are kept as written, and every
 # register is kept so that the netlist has the flops of the RTL.
 CLOCK_SWITCH_NETLIST = $(CHECKS_DIR)/clock_switch/core_clock_mux.v
 CLOCK_SWITCH_BAD_NETLIST = $(CHECKS_DIR)/clock_switch_bad/core_clock_mux.v
@@ -57,6 +57,7 @@ XCHECK_RESET_VALUES_BAD_RTL = $(filter-out rtl/core_regs.sv,$(XCHECK_RTL)) tests
 XCHECK_SIM = poppy sim tb/xcheck_tb.sv \
   $(ASAP7_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(ASAP7_CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  $(ASAP7_CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   -nospecify --top xcheck_tb --threads 1 --build-threads $(CHECK_THREADS) \
   --seed $(CHECK_SEED) +seed=$(CHECK_SEED) $(CHECK_SIM_ARGS)
 

@@ -25,7 +25,7 @@ foreach box $boxes {
 }
 read_rtl -top $top {*}$sources
 
-set_dont_touch [get_cells {*.u_icg *.u_join *.meta_q* *.sync_q*}]
+set_dont_touch [get_cells {*.u_icg *.u_join *.u_join_* *.meta_q* *.sync_q*}]
 
 synthesize -stages $stages_dir
 write_netlist $netlist

@@ -44,7 +44,7 @@ if {$sdc_dir ne ""} {
 # Hand-placed cells
 # The clock gates, the OR cells that join the clock legs and the
 # synchronizer flops must keep their shape and names.
-set_dont_touch [get_cells {*.u_icg *.u_join *.meta_q* *.sync_q*}]
+set_dont_touch [get_cells {*.u_icg *.u_join *.u_join_* *.meta_q* *.sync_q*}]
 
 synthesize
 report_results
