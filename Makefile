@@ -278,6 +278,7 @@ lanes-check:
 	  verilator --lint-only -Wno-fatal -Werror-USERFATAL -Werror-USERERROR --top-module dpd_tile \
 	    $(LANES_BUILD)/$$lanes/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(RTL)) models/*.sv \
 	    $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	    $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	    > $(LANES_BUILD)/$$lanes/lint.log 2>&1; \
 	  status=$$?; \
 	  if [ $$lanes -eq 5 ]; then \

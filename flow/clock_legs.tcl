@@ -45,6 +45,8 @@ set mux_cells {
   u_core_clk_mux.u_leg_w.u_icg
   u_core_clk_mux.u_leg_n.u_icg
   u_core_clk_mux.u_leg_s.u_icg
+  u_core_clk_mux.u_join_legs
+  u_core_clk_mux.u_join_scan
   u_core_clk_mux.u_join
 }
 set coarse_gates {}
@@ -65,9 +67,10 @@ foreach name [concat $mux_cells $coarse_gates] {
 # Mux at the die centre
 #
 # The mux stands on the line midway between the clk_w and clk_n ports, at
-# half the die height. The OR3 sits on the line, the clk_w gate west of it
-# and the clk_n gate east of it as its mirror image, so both legs end
-# alike. The scan gate takes the row above.
+# half the die height. The NOR2 that joins the two functional legs sits on
+# the line, the clk_w gate west of it and the clk_n gate east of it as its
+# mirror image, so both legs end alike. The NAND2 that closes the join
+# takes the row above, between the scan gate and the scan leg's inverter.
 set port_w [$block findBTerm clk_w]
 set port_n [$block findBTerm clk_n]
 if {$port_w eq "NULL" || $port_n eq "NULL"} {
@@ -84,15 +87,21 @@ set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 set gap [expr {4 * [$site getWidth]}]
 
+set join_legs [find_instance u_core_clk_mux.u_join_legs]
+set join_scan [find_instance u_core_clk_mux.u_join_scan]
 set join [find_instance u_core_clk_mux.u_join]
 set gate_w [find_instance u_core_clk_mux.u_leg_w.u_icg]
 set gate_n [find_instance u_core_clk_mux.u_leg_n.u_icg]
 set gate_s [find_instance u_core_clk_mux.u_leg_s.u_icg]
-set join_x [expr {$line_x - [width_of $join] / 2}]
-place_on_grid $join $join_x $centre_y 0
+set join_x [expr {$line_x - [width_of $join_legs] / 2}]
+place_on_grid $join_legs $join_x $centre_y 0
 place_on_grid $gate_w [expr {$join_x - $gap - [width_of $gate_w]}] $centre_y 0
-place_on_grid $gate_n [expr {$join_x + [width_of $join] + $gap}] $centre_y 1
-place_on_grid $gate_s [expr {$line_x - [width_of $gate_s] / 2}] [expr {$centre_y + $row_height}] 0
+place_on_grid $gate_n [expr {$join_x + [width_of $join_legs] + $gap}] $centre_y 1
+set upper_y [expr {$centre_y + $row_height}]
+set nand_x [expr {$line_x - [width_of $join] / 2}]
+place_on_grid $join $nand_x $upper_y 0
+place_on_grid $join_scan [expr {$nand_x + [width_of $join] + $gap}] $upper_y 0
+place_on_grid $gate_s [expr {$nand_x - $gap - [width_of $gate_s]}] $upper_y 0
 
 # Leg flops in mirrored pairs
 #

@@ -79,7 +79,16 @@ module core_clock_mux (
   // up unknown and scan_clk may run in function
   clock_gate u_leg_s (.clk(scan_clk), .enable(enable_s_q & test_mode), .test_enable(1'b0), .gated_clk(gated_s));
 
-  // One OR3 joins the legs, so no test mux follows in the path
-  OR3x1_ASAP7_75t_R u_join (.A(gated_w), .B(gated_n), .C(gated_s), .Y(clk_core));
+  // Join
+  // A NOR2 and a NAND2 join the legs rather than an OR3, because the OR3's
+  // stacked pull-up makes its falling edge about 10 ps slower than its
+  // rising edge at SS, which shortens the low phase. The NAND2's faster
+  // fall makes up for most of the slower falls of the tree buffers.
+  logic legs_low;
+  logic scan_low;
+
+  NOR2x1_ASAP7_75t_R u_join_legs (.A(gated_w), .B(gated_n), .Y(legs_low));
+  INVx1_ASAP7_75t_R u_join_scan (.A(gated_s), .Y(scan_low));
+  NAND2x1_ASAP7_75t_R u_join (.A(legs_low), .B(scan_low), .Y(clk_core));
 
 endmodule

@@ -128,6 +128,31 @@ def is_tree_cell(cell):
     return re.match(r"(BUF|INV|HB|ICG)", cell) is not None
 
 
+def is_inverting(cell):
+    return re.match(r"(INV|NAND|NOR)", cell) is not None
+
+
+def by_port_edge(pair, inverted):
+    """A rise and fall pair ordered by the clock port's rising and falling edge."""
+    return (pair[1], pair[0]) if inverted else pair
+
+
+def join_chain(netlist, gate):
+    """Mux cells, with their input and output pins, from a leg gate to the join's output."""
+    chain = []
+    net = netlist.connections[gate]["GCLK"]
+    while len(chain) < 4:
+        loads = [(name, pin) for name, pin in netlist.loads.get(net, []) if name.startswith(MUX_PREFIX)]
+        if len(loads) != 1:
+            raise CutError(f"{gate} meets {len(loads)} mux pins on its way to the join, at net {net}")
+        name, pin = loads[0]
+        chain.append((name, pin, "Y"))
+        if name == JOIN:
+            return chain
+        net = netlist.connections[name]["Y"]
+    raise CutError(f"{gate} does not reach the join within four cells")
+
+
 # SDF
 
 SDF_INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) \(([-\d.:]*)\) \(([-\d.:]*)\)\)")
@@ -421,16 +446,19 @@ def arrival(sdf, netlist, start_pin, path, leaf):
 def stages(sdf, netlist, leg, leg_path, tree_path, leaf):
     """Rise and fall delay of each wire and cell from a clock port to the leaf pin."""
     gate = LEG_GATES[leg]
-    chain = [(name, "A", "Y") for name in leg_path] + [(gate, "CLK", "GCLK"), (JOIN, {"w": "A", "n": "B"}[leg], "Y")]
+    chain = [(name, "A", "Y") for name in leg_path] + [(gate, "CLK", "GCLK")] + join_chain(netlist, gate)
     chain += [(name, "CLK", "GCLK") if is_gate(netlist.cells[name]) else (name, "A", "Y") for name in tree_path]
     rows = []
     source = (None, f"clk_{leg}")
+    inverted = False
     for name, in_pin, out_pin in chain:
-        wire = sdf.wire(source, (name, in_pin))
-        arc = sdf.arc(name, in_pin, out_pin)
+        wire = by_port_edge(sdf.wire(source, (name, in_pin)), inverted)
+        if is_inverting(netlist.cells[name]):
+            inverted = not inverted
+        arc = by_port_edge(sdf.arc(name, in_pin, out_pin), inverted)
         rows.append((f"{name} {netlist.cells[name]}", wire[0] + arc[0], wire[1] + arc[1]))
         source = (name, out_pin)
-    wire = sdf.wire(source, (leaf, "CLK"))
+    wire = by_port_edge(sdf.wire(source, (leaf, "CLK")), inverted)
     rows.append((f"{leaf} wire", wire[0], wire[1]))
     return rows
 
@@ -448,10 +476,18 @@ def leg_arrivals(sdf, netlist, leg, path):
     wire = sdf.wire(source, (gate, "CLK"))
     arc = sdf.arc(gate, "CLK", "GCLK")
     rise, fall = rise + wire[0] + arc[0], fall + wire[1] + arc[1]
-    pin = {"w": "A", "n": "B"}[leg]
-    wire = sdf.wire((gate, "GCLK"), (JOIN, pin))
-    arc = sdf.arc(JOIN, pin, "Y")
-    return rise + wire[0] + arc[0], fall + wire[1] + arc[1]
+    source = (gate, "GCLK")
+    inverted = False
+    for name, pin, out_pin in join_chain(netlist, gate):
+        wire = by_port_edge(sdf.wire(source, (name, pin)), inverted)
+        if is_inverting(netlist.cells[name]):
+            inverted = not inverted
+        arc = by_port_edge(sdf.arc(name, pin, out_pin), inverted)
+        rise, fall = rise + wire[0] + arc[0], fall + wire[1] + arc[1]
+        source = (name, out_pin)
+    if inverted:
+        raise CutError(f"the join inverts the clock from {gate}")
+    return rise, fall
 
 
 def verilog_name(name):

@@ -53,6 +53,11 @@ module core_clock_mux (
 
   clock_gate u_leg_s (.clk(scan_clk), .enable(enable_s_q), .test_enable(1'b0), .gated_clk(gated_s));
 
-  OR3x1_ASAP7_75t_R u_join (.A(gated_w), .B(gated_n), .C(gated_s), .Y(clk_core));
+  logic legs_low;
+  logic scan_low;
+
+  NOR2x1_ASAP7_75t_R u_join_legs (.A(gated_w), .B(gated_n), .Y(legs_low));
+  INVx1_ASAP7_75t_R u_join_scan (.A(gated_s), .Y(scan_low));
+  NAND2x1_ASAP7_75t_R u_join (.A(legs_low), .B(scan_low), .Y(clk_core));
 
 endmodule
