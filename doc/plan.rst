@@ -284,8 +284,12 @@ The core clock is the output of an on-block glitch-free mux with three legs:
 ``clk_w`` and ``clk_n`` legs are cross-coupled: each leg's enable is
 synchronized into the other leg, and a leg opens only after it has seen the
 other one closed. The ``scan_clk`` leg opens only with ``test_mode``, which
-also holds the other two shut. One OR3 cell joins the legs, so there is no
-separate test mux in the path. ``pclk`` has a two-leg mux of the same kind with
+also holds the other two shut. A NOR2 joins the two functional legs and a
+NAND2 adds the inverted scan leg, so there is no separate test mux in the
+path. An OR3 would do the same with one cell, but its falling edge is about
+10 ps slower than its rising edge at SS, and every tree buffer adds 0.5 to
+2 ps more. The NAND2's fall is faster than its rise, which makes up for most
+of the tree's. ``pclk`` has a two-leg mux of the same kind with
 ``scan_clk``.
 
 The rate select comes from the core register ``CTRL.rate``, which runs on the
@@ -295,8 +299,11 @@ edges of the new clock to open the new one, after its synchronizer has seen the
 old enable low. That is about five ``clk_n`` cycles, and up to about seven
 when the two clocks meet at the worst phase. The netlist simulation of the mux
 measured at most 6.8 cycles, within the specification's eight. Every phase of
-the core clock is a whole phase of one source clock, so none is shorter than
-the 357 ps half period of ``clk_w``.
+the core clock is a whole phase of one source clock, so no switch makes a
+phase shorter than the 357 ps half period of ``clk_w``. The cells' own
+difference between rise and fall delays still shortens one phase of each
+cycle by a few picoseconds, since the 357 ps of the specification is exactly
+half the ``clk_w`` period and leaves no room for it.
 
 The enable flops of the mux have no reset. ``rst_n`` is synchronized into each
 leg and only forces that leg's select towards ``clk_w``. A reset taken while
@@ -390,7 +397,7 @@ Modes and constraints
 
 No clock is created at the mux. All four source clocks are created on their
 ports in every mode, so the legs' own flops are always clocked. Case analysis
-at the unused legs' gate outputs blocks them from the OR3, so the core
+at the unused legs' gate outputs blocks them from the join, so the core
 registers are timed by one clock under its own name. Without it the timer would
 propagate both sources through the mux and report ``clk_w`` to ``clk_n`` paths
 that cannot occur, and repair would buffer them. The crossings that remain

@@ -54,38 +54,38 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 # mode file sets core_clock, apb_clock and the sample budgets in ps.
 
 # West transmit samples
-# min budget 0 ps, clk_n arrival 182.1 ps
-set_input_delay -clock clk_n -min 182.1 [get_ports {tx_i[*] tx_q[*] tx_valid}]
-# max budget 407 ps, clk_n arrival 182.1 ps
-set_input_delay -clock clk_n -max 589.1 [get_ports {tx_i[*] tx_q[*] tx_valid}]
+# min budget 0 ps, clk_n arrival 187.4 ps
+set_input_delay -clock clk_n -min 187.4 [get_ports {tx_i[*] tx_q[*] tx_valid}]
+# max budget 407 ps, clk_n arrival 187.4 ps
+set_input_delay -clock clk_n -max 594.4 [get_ports {tx_i[*] tx_q[*] tx_valid}]
 
 # East predistorted samples
-# min budget 0 ps, clk_n arrival 182.1 ps
-set_output_delay -clock clk_n -min -182.1 [get_ports {pd_i[*] pd_q[*] pd_valid}]
-# max budget 407 ps, clk_n arrival 182.1 ps
-set_output_delay -clock clk_n -max 224.9 [get_ports {pd_i[*] pd_q[*] pd_valid}]
+# min budget 0 ps, clk_n arrival 187.4 ps
+set_output_delay -clock clk_n -min -187.4 [get_ports {pd_i[*] pd_q[*] pd_valid}]
+# max budget 407 ps, clk_n arrival 187.4 ps
+set_output_delay -clock clk_n -max 219.6 [get_ports {pd_i[*] pd_q[*] pd_valid}]
 
 # South observation captures
-# min budget 0 ps, clk_n arrival 182.1 ps
-set_input_delay -clock clk_n -min 182.1 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
-# max budget 509 ps, clk_n arrival 182.1 ps
-set_input_delay -clock clk_n -max 691.1 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
+# min budget 0 ps, clk_n arrival 187.4 ps
+set_input_delay -clock clk_n -min 187.4 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
+# max budget 509 ps, clk_n arrival 187.4 ps
+set_input_delay -clock clk_n -max 696.4 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
 
 # North APB
-# min budget 0 ps, pclk arrival 120.2 ps
-set_input_delay -clock pclk -min 120.2 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-# max budget 5000 ps, pclk arrival 120.2 ps
-set_input_delay -clock pclk -max 5120.2 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-# min budget 0 ps, pclk arrival 120.2 ps
-set_output_delay -clock pclk -min -120.2 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-# max budget 5000 ps, pclk arrival 120.2 ps
-set_output_delay -clock pclk -max 4879.8 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# min budget 0 ps, pclk arrival 126.9 ps
+set_input_delay -clock pclk -min 126.9 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+# max budget 5000 ps, pclk arrival 126.9 ps
+set_input_delay -clock pclk -max 5126.9 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+# min budget 0 ps, pclk arrival 126.9 ps
+set_output_delay -clock pclk -min -126.9 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# max budget 5000 ps, pclk arrival 126.9 ps
+set_output_delay -clock pclk -max 4873.1 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # North scan enable
-# min budget 0 ps, scan_clk arrival 45.5 ps
-set_input_delay -clock scan_clk -min 45.5 [get_ports scan_en]
-# max budget 5000 ps, scan_clk arrival 45.5 ps
-set_input_delay -clock scan_clk -max 5045.5 [get_ports scan_en]
+# min budget 0 ps, scan_clk arrival 41.3 ps
+set_input_delay -clock scan_clk -min 41.3 [get_ports scan_en]
+# max budget 5000 ps, scan_clk arrival 41.3 ps
+set_input_delay -clock scan_clk -max 5041.3 [get_ports scan_en]
 
 # constraints/resets.sdc
 # Raw resets, bounded by one period of the clock that they reach. Both
