@@ -90,9 +90,9 @@ strengthened (see the run record `r5: first whole sign-off`).
        edge: 470 to 525 ps.
      - major
      - Root at the die centre, legs as matched SLVT buffers on M7, one
-       three-leg mux with an OR3, SLVT tree.
-     - ``scripts/clock_report.tcl`` in CI on the final layout: 324.7 ps of
-       insertion and 34.3 ps of skew at SS in run r9 (release 1.0).
+       three-leg mux joined by a NOR2 and a NAND2, SLVT tree.
+     - ``scripts/clock_report.tcl`` in CI on the final layout: 347.3 ps of
+       insertion and 38.3 ps of skew at SS in run r16 (release 1.1).
    * - The unit sizes add up to about 34,000 + 4,500 L synthesized cells, far
        from 84,000 placed cells.
      - major

@@ -293,12 +293,14 @@ as follows:
 
 The old leg closes after its own synchronizer and the new leg opens once it
 has seen the old one closed, so the switch is done within eight ``clk_n``
-cycles and no phase of the core clock is shorter than 357 ps.
-``STATUS.rate`` is a copy of the register, not of the clock, so it cannot
-show that the switch has finished. The netlist simulation of the mux at
-commit 047830a measured at most 6.8 ``clk_n`` cycles over 300 switches each
-way at random phase. It ran without cell delays, so the duty-cycle
-distortion of the mux's own gates is left to timing.
+cycles and no switch makes a phase of the core clock shorter than the
+source's own. ``STATUS.rate`` is a copy of the register, not of the clock,
+so it cannot show that the switch has finished. The netlist simulation of
+the mux measured at most 6.8 ``clk_n`` cycles over 300 switches each way at
+random phase, without cell delays. With the delays of the layout at SS
+(run r16), the worst switch took 7.21 ``clk_n`` cycles, and the rise and
+fall difference of the cells left a shortest phase of 352.2 ps (see Open
+items).
 
 Scan chains
 -----------
@@ -378,8 +380,8 @@ port registers that the budget was measured against.
 
 The context check (``make context-check``) places the tile from its LEF in a
 small top, drives every port at its budget, and times it from the Liberty
-model in each mode and corner. In run r9 (release 1.0) its port slacks agree
-with the tile's own within 2.3 ps, against a tolerance of 5 ps.
+model in each mode and corner. In run r16 (release 1.1) its port slacks agree
+with the tile's own within 1.9 ps, against a tolerance of 5 ps.
 ``make context-check-bad`` removes the setup arc of ``tx_i[0]`` from the
 wideband SS model, and the check must then fail on that port. The abstract
 is read back by ``make handoff-lef-check``, which fails if an M7 obstruction
@@ -388,13 +390,18 @@ covers a reserved band (``make handoff-lef-check-bad``).
 Open items
 ----------
 
-The whole sign-off of run r9, the release run of 1.0 at commit f3a0a63,
+The whole sign-off of run r16, the release run of 1.1 at commit f663a7e,
 passed. One own target is missed and stands in ``signoff/pending``: the
-core clock's low phase is 343.8 ps at the mux output
-and 337.3 ps at a leaf at SS, against 357 ps. 357 ps is exactly half the
-``clk_w`` period, and falls are slower than rises through the join and the
-tree, so the steady clock is as short as any phase around a switch. The top
-should allow for this duty cycle at its boundary.
+core clock's shortest phase is 352.2 ps (a high phase at the mux output) and
+354.7 ps at a leaf at SS, against 357 ps. 357 ps is exactly half the
+``clk_w`` period, so any difference between the cells' rise and fall delays
+misses it, and the steady clock is as short as any phase around a switch.
+The top should allow for this duty cycle at its boundary.
+
+Release 1.1 changes the pin coordinates of 1.0 within each side's region,
+the core clock insertion (347.3 ps from ``clk_w`` at SS, from 324.3 ps) and
+with them the LEF and timing views. A top built on the views of 1.0 must
+take the new ones.
 
 Some checks are weaker than their names suggest:
 
@@ -429,10 +436,10 @@ run on the final layout::
 
 rewrites ``doc/integration_tables.rst``. ``--signoff-commit`` names the
 commit of the sign-off run when it differs from the layout's, and every
-input has its own option. The current tables were written from the clean
-checkout of run r9 with::
+input has its own option. The current tables were written from the
+layout of run r16 with::
 
-   python3 scripts/integration_tables.py --run r9 --commit f3a0a63
+   python3 scripts/integration_tables.py --run r16 --commit f663a7e
 
 The generator stops with exit 2 and writes nothing when an input or a section
 of one is missing or cannot be read. ``make -C tests/cases/integration_tables``

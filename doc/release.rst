@@ -1,33 +1,21 @@
-Release 1.0 of the beam predistortion tile
-==========================================
+Releases of the beam predistortion tile
+=======================================
 
-Release 1.0 is the first delivery of ``dpd_tile`` to the radio top: one flat
-ASAP7 block at 1.40 GHz with six MAC lanes and 36 memories, whose one layout
-serves the wideband, narrowband and scan shift modes. The release is one
-layout and the views built from it, judged by one whole sign-off run. How the
+``dpd_tile`` is delivered to the radio top as one flat ASAP7 block at
+1.40 GHz with six MAC lanes and 36 memories, whose one layout serves the
+wideband, narrowband and scan shift modes. A release is one layout and the
+views built from it, judged by one whole sign-off run. Release 1.1 is the
+current one, and release 1.0 was the first. How the
 top places, connects and drives the tile is in `Integration notes of the beam
 predistortion tile`.
 
-The tables of this document are generated from the release run's layout and
-reports by ``scripts/integration_tables.py``, the same generator as those of
+The tables of this document are generated from the layout and reports of
+the current release's run by ``scripts/integration_tables.py``, the same generator as those of
 the integration notes.
 
 .. include:: integration_tables.rst
    :start-after: .. begin source
    :end-before: .. end source
-
-Judged commit
--------------
-
-Release 1.0 is commit f3a0a63. The release run, r9, built the layout from a
-clean checkout of that commit and an empty build folder with ``make
-signoff``, which runs synthesis, the flow through the ECO stage and the GDS,
-the hand-off views, the whole sign-off and the own checks. ``signoff run
-signoff/dpd_tile.toml --release`` then judged the same checkout. Sign-off
-records the checksum of every file that it judged in its ``report.json``.
-The RTL has not changed since the freeze at commit 047830a, and the layout
-is the one of runs r7 and r8. The run record is `r9: release 1.0` in the run
-records.
 
 Contents
 --------
@@ -63,8 +51,35 @@ Contents
 No netlist, database, GDS, SPEF or log is committed. Every view is rebuilt
 from the release commit by ``make`` and ``make handoff``.
 
+Release 1.1
+-----------
+
+Judged commit
+~~~~~~~~~~~~~
+
+Release 1.1 is commit f663a7e. Run r16 built its layout with ``make`` and
+judged it with ``make signoff``, the whole sign-off and the own checks, and
+``signoff run signoff/dpd_tile.toml --release`` then judged a clean
+checkout of the same commit on that layout. The run record is "r16: the
+core clock join and release 1.1" in the run records.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+The core clock mux joins its legs with a NOR2 and a NAND2 in place of the
+OR3 of 1.0 (commit 114cf80). The OR3's falling edge was about 10 ps slower
+than its rising edge, which shortened every low phase of the core clock,
+and the new join takes the shortest phase from 337.3 ps to 352.2 ps at SS.
+No function seen at the ports or registers changed. With the netlist, the
+layout changed too: the core clock insertion is 347.3 ps from ``clk_w`` at
+SS (324.3 ps in 1.0), the skew 38.3 ps (34.3 ps), and setup at SS in the
+wideband mode +28.5 ps (+18.9 ps). The pins keep their sides, layers and
+regions, but the pin placer placed them afresh within each region, so
+their coordinates differ from those of 1.0. The top must take the new LEF
+and timing views, whose port timing also follows the longer insertion.
+
 Checks and verdicts
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Sign-off judges the tile in all three modes at SS, TT and FF, with its own
 extraction and 5% on-chip variation (10% on the memories). Its verdict and
@@ -120,10 +135,46 @@ the targets that sign-off does not.
      - each proved equal to the RTL at its unit's ports
 
 The insertion and skew of the release layout are in the insertion table of
-the integration notes.
+the integration notes. The own checks' figures of run r16 are in the
+README's table and in the run record "r16: the core clock join and release
+1.1".
 
 Open items
-----------
+~~~~~~~~~~
+
+Both runs of release 1.1 ended SIGNOFF PASS. The two own items of
+``signoff/pending`` stay open in this release, as in 1.0, and the tile is
+therefore not signed off.
+
+* ``clock_duty``: the shortest core clock phase is 352.2 ps (a high phase
+  at the mux output at SS) against 357 ps. 357 ps is exactly half the
+  ``clk_w`` period, so any difference between a cell's rise and fall
+  delays misses it, and the steady clock misses as well. No switch
+  shortens a phase, both legs were never open together, and every switch
+  ended within 7.21 ``clk_n`` cycles.
+* ``mutant_proofs``: the equivalence checker gives no answer on surviving
+  mutants 12 and 107. Both are proved by k-induction on miters and killed
+  by the power intent check, and mutants 27 and 6 are proved by the
+  equivalence checker.
+
+Release 1.0
+-----------
+
+Judged commit
+~~~~~~~~~~~~~
+
+Release 1.0 is commit f3a0a63. The release run, r9, built the layout from a
+clean checkout of that commit and an empty build folder with ``make
+signoff``, which runs synthesis, the flow through the ECO stage and the GDS,
+the hand-off views, the whole sign-off and the own checks. ``signoff run
+signoff/dpd_tile.toml --release`` then judged the same checkout. Sign-off
+records the checksum of every file that it judged in its ``report.json``.
+The RTL has not changed since the freeze at commit 047830a, and the layout
+is the one of runs r7 and r8. The run record is `r9: release 1.0` in the run
+records.
+
+Open items
+~~~~~~~~~~
 
 The release run r9 ended SIGNOFF PASS, both as ``make signoff`` and with
 ``--release``. Two own items stand in ``signoff/pending`` and are open in
@@ -152,7 +203,7 @@ typical views, the DRC deck ran on part of the die, the equivalence check
 does not look for glitches.
 
 After 1.0
----------
+~~~~~~~~~
 
 No RTL, constraint or layout has changed since the release commit. Run
 r10 strengthened the miter of mutant 12 with invariants of the sequencer

@@ -131,6 +131,17 @@ the standard-cell area placed, taps aside.
      - 90,445
      - 13,058
      - `r15: release 1.0 rebuilt on a new host <release.rst>`_
+   * - r16
+     - f663a7e, release 1.1: the core clock join of a NOR2 and a NAND2 (``make``, ``make signoff``, then ``--release``)
+     - sign-off
+     - +28.5
+     - 0
+     - +9.9
+     - 0 edges short
+     - 0
+     - 91,670
+     - 13,200
+     - `r16: the core clock join and release 1.1 <duty.rst>`_
 
 Runs r10 and r11 build no layout: they are the proof runs on surviving
 mutant 12 after release 1.0, recorded in `r10: the proof of mutant 12 after
@@ -145,4 +156,6 @@ kills both with a check of the training units' power intent in `r14:
 surviving mutants 12 and 107 killed by the power intent check
 <proofs.rst>`_. The layout's figures stay those of r9. Run
 r15 rebuilt the release on a new host, from the committed files, and its
-whole sign-off gave the figures of r9.
+whole sign-off gave the figures of r9. Run
+r16 replaced the core clock join, after two trial layouts of its own, and
+is the release run of 1.1.

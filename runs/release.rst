@@ -172,6 +172,6 @@ edges and 374,068 basis memory reads outside their windows. The r14 record
 had first given 93,805 and 374,196. Those counts came from the first
 version of the monitor (commit 09c3f89), which allowed a grace of 32 core
 clock edges after a reset only, where the committed one also allows it
-after each window closes. The totals inside and outside the windows are
-the same in both, and the r14 record now gives the committed monitor's
-counts.
+after each window closes. Inside and outside together, both versions count
+the same edges and reads, and the r14 record now gives the committed
+monitor's counts.
