@@ -216,3 +216,12 @@ with ``"release": true`` in its report, ``lock`` 2 of 2, ``faults`` 6 of 6,
 ``rebuilt`` 19 of 19 and ``record`` 19 of 19. The two rows of
 ``signoff/pending`` are the project's own keys, which sign-off does not
 judge, so release 1.1 goes out with them open and the tile not signed off.
+
+CI and record
+-------------
+
+``make ci`` at commit 13ec6c7, with the build folder of r16 in place,
+passed its 23 steps in 2,541 s. Two of them passed as listed misses: the
+timed clock switch (``clock_duty``) and the mutant proofs
+(``mutant_proofs``). A further whole sign-off with ``--record`` on the same
+layout wrote ``runs/signoff.csv`` with the figures of r16.
