@@ -15,7 +15,7 @@ CLOCK_MODES := wideband narrowband
 # the tree.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
 
-.PHONY: clock-trial clock-report vt-share clock-bad-inputs
+.PHONY: clock-trial clock-report clock-phases vt-share clock-bad-inputs
 
 # Trial of the clock tree stage
 # The stock clock tree step runs with the flow's settings and hooks on a
@@ -57,6 +57,23 @@ clock-report:
 	    || { tail -5 $(CLOCK_BUILD)/clock_$$mode.log; status=1; }; \
 	done; exit $$status
 
+# Core clock phases at every sink
+# One router session for each mode and corner, as in sign-off, because
+# several corners in one session mix their clock latencies.
+CLOCK_PHASE_MODES := wideband narrowband shift
+CLOCK_PHASE_CORNERS := slow fast
+
+clock-phases:
+	@mkdir -p $(CLOCK_BUILD)
+	@status=0; for mode in $(CLOCK_PHASE_MODES); do for corner in $(CLOCK_PHASE_CORNERS); do \
+	  log=$(CLOCK_BUILD)/phases_$${mode}_$$corner.log; \
+	  CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF) \
+	    $(ROUTER_EXE) -no_init -no_splash -threads $(CLOCK_THREADS) -exit scripts/clock_phases.tcl \
+	    > $$log 2>&1 || status=1; \
+	  grep -E '^(clock_phases: shortest|[a-z]+ [a-z]+ shortest_phase_ps)' $$log \
+	    || { tail -5 $$log; status=1; }; \
+	done; done; exit $$status
+
 # SLVT share
 CLOCK_DEF ?= $(CLOCK_TRIAL)/4_1_cts.def
 
@@ -75,6 +92,10 @@ clock-bad-inputs:
 	  $(ROUTER_EXE) -no_init -no_splash -threads $(CLOCK_THREADS) -exit scripts/clock_report.tcl \
 	  > $(CLOCK_BUILD)/bad/no_mux.log 2>&1
 	@grep -H 'clock_report: no core clock mux' $(CLOCK_BUILD)/bad/no_mux.log
+	@! CLOCK_DESIGN=$(CURDIR)/tests/cases/clock_no_mux.def CLOCK_MODE=wideband CLOCK_CORNER=slow \
+	  $(ROUTER_EXE) -no_init -no_splash -threads $(CLOCK_THREADS) -exit scripts/clock_phases.tcl \
+	  > $(CLOCK_BUILD)/bad/phases_no_mux.log 2>&1
+	@grep -H 'clock_phases: no core clock mux' $(CLOCK_BUILD)/bad/phases_no_mux.log
 	@! CLOCK_DESIGN=$(CLOCK_PLACED) CLOCK_MODE=wideband \
 	  $(ROUTER_EXE) -no_init -no_splash -threads $(CLOCK_THREADS) -exit scripts/clock_report.tcl \
 	  > $(CLOCK_BUILD)/bad/no_tree.log 2>&1
