@@ -303,6 +303,7 @@ signoff: final handoff
 	$(MAKE) clock-switch-timed-bad || status=1; \
 	$(MAKE) scan_shift scan_shift_broken SCAN_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) clock-report CLOCK_DESIGN=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef || status=1; \
+	$(MAKE) clock-phases CLOCK_DESIGN=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef || status=1; \
 	$(MAKE) vt-share CLOCK_DEF=$(BUILD)/final.def || status=1; \
 	$(MAKE) flow-check || status=1; \
 	$(MAKE) context-check context-check-bad handoff-lef-check-bad || status=1; \

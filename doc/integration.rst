@@ -393,10 +393,14 @@ Open items
 The whole sign-off of run r16, the release run of 1.1 at commit f663a7e,
 passed. One own target is missed and stands in ``signoff/pending``: the
 core clock's shortest phase is 352.2 ps (a high phase at the mux output) and
-354.7 ps at a leaf at SS, against 357 ps. 357 ps is exactly half the
+354.7 ps at a leaf at SS, against 357 ps. Static timing of every clock pin
+of the tree on the same layout gives 351.5 ps at the worst one at SS and
+352.8 ps at FF (``make clock-phases``, run r17). 357 ps is exactly half the
 ``clk_w`` period, so any difference between the cells' rise and fall delays
 misses it, and the steady clock is as short as any phase around a switch.
-The top should allow for this duty cycle at its boundary.
+The top should allow for this duty cycle at its boundary. Inside the tile,
+every register and memory meets the minimum pulse width of its library
+view in sign-off's slack check (run r16).
 
 Release 1.1 changes the pin coordinates of 1.0 within each side's region,
 the core clock insertion (347.3 ps from ``clk_w`` at SS, from 324.3 ps) and

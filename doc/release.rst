@@ -157,6 +157,21 @@ therefore not signed off.
   by the power intent check, and mutants 27 and 6 are proved by the
   equivalence checker.
 
+After 1.1
+~~~~~~~~~
+
+No RTL, constraint or layout has changed since the release commit. Run r17
+added ``make clock-phases``, which reads the phases of the core clock at
+every clock pin of the tree by static timing. On the release layout it
+gives 351.5 ps at SS and 352.8 ps at FF in the wideband mode, about a
+picosecond under the timed simulation's figure, and passes in the
+narrowband and shift modes. It stands under ``clock_duty`` beside the timed
+check. The third attempt on that item, a clock tree of inverters, cut the
+tree's own mean difference between fall and rise but not its spread over
+the sinks, and missed the insertion and skew limits at the clock tree
+stage, so it was not adopted. See the run record "r17: the core clock
+phase at every sink, and a tree of inverters".
+
 Release 1.0
 -----------
 

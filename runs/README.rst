@@ -142,6 +142,17 @@ the standard-cell area placed, taps aside.
      - 91,670
      - 13,200
      - `r16: the core clock join and release 1.1 <duty.rst>`_
+   * - r17
+     - trial t3 on c50075a: a clock tree of SLVT inverters (not adopted); the phase check of cdbfb5b on the layout of r16
+     - clock tree
+     - +8.1
+     - 0
+     - +10.0 (FF, functional modes)
+     - -
+     - -
+     - 93,017
+     - 13,208
+     - `r17: the core clock phase at every sink, and a tree of inverters <phases.rst>`_
 
 Runs r10 and r11 build no layout: they are the proof runs on surviving
 mutant 12 after release 1.0, recorded in `r10: the proof of mutant 12 after
@@ -158,4 +169,6 @@ surviving mutants 12 and 107 killed by the power intent check
 r15 rebuilt the release on a new host, from the committed files, and its
 whole sign-off gave the figures of r9. Run
 r16 replaced the core clock join, after two trial layouts of its own, and
-is the release run of 1.1.
+is the release run of 1.1. Run r17 checked the phases at every clock pin
+of the release layout and stopped a third trial, a tree of inverters, at
+the clock tree stage.

@@ -73,6 +73,8 @@ step clock-switch-timed-bad make clock-switch-timed-bad
 step scan-shift make scan_shift scan_shift_broken SCAN_DB="$PWD/build/dpd_tile/final.odb"
 own_step clock-tree clock_skew make clock-report CLOCK_DESIGN="$PWD/build/dpd_tile/final.odb" \
   CLOCK_SPEF="$PWD/build/dpd_tile/final.spef"
+own_step clock-phases clock_duty make clock-phases CLOCK_DESIGN="$PWD/build/dpd_tile/final.odb" \
+  CLOCK_SPEF="$PWD/build/dpd_tile/final.spef"
 step slvt-share make vt-share CLOCK_DEF="$PWD/build/dpd_tile/final.def"
 step clock-bad-inputs make clock-bad-inputs
 step floorplan-bad-input make -C tests/cases/floorplan

@@ -19,7 +19,8 @@ PASS**, and so does `signoff run --release` on it. **The tile is not signed
 off**, because that needs the own scripts to pass as well, and two of them
 stay listed as open. The timed clock switch misses the specification's
 357 ps core clock phase: its shortest phase is 352.2 ps at SS, where
-release 1.0 gave 337.3 ps. The equivalence checker gives no answer on two
+release 1.0 gave 337.3 ps, and static timing finds 351.5 ps at the worst
+of the tree's clock pins. The equivalence checker gives no answer on two
 surviving mutants, 12 and 107, for which k-induction proofs stand in and
 which a check of the power intent kills. Release 1.1 differs from 1.0 only
 in the cells that join the core clock mux's legs, and with them the layout,
@@ -29,7 +30,8 @@ the pin coordinates within each side's region, and the hand-off views. See
 ## Targets and results
 
 Figures come from run r16: commit f663a7e built with `make` and judged with
-`make signoff` (see [runs/](runs/README.rst)). The macros have typical
+`make signoff` (see [runs/](runs/README.rst)). The static phase check was
+added after the release and run on the same layout in run r17. The macros have typical
 timing views only, so timing, power and drop through them are estimates.
 
 | target | specification | measured | by | run |
@@ -42,6 +44,7 @@ timing views only, so timing, power and drop through them are estimates.
 | core skew | 60 ps | 38.3 ps | `scripts/clock_report.tcl` | r16 |
 | insertion from `clk_w` / `clk_n` at SS | 380 ps | 347.3 / 345.0 ps | `scripts/clock_report.tcl` | r16 |
 | clock switch on the laid-out mux with SDF, SS and FF | 357 ps, 8 `clk_n` cycles | **352.2 ps high phase at the mux output, 354.7 ps low phase at a leaf (SS); 353.9 and 353.2 ps (FF)**, 7.21 cycles, both legs never open together | `make clock-switch-timed` | r16 |
+| core clock phase at every clock pin of the tree, static timing, SS and FF | 357 ps | **351.5 ps (SS) and 352.8 ps (FF) in wideband**; 503.1 ps in narrowband | `make clock-phases` | r17 (layout of r16) |
 | clock switch on the mux netlist: over 200 each way, phase, time | 357 ps, 8 `clk_n` cycles | 300 and 300 switches (75 of them by reset, and 179 resets inside a switch), 357.0 ps, 6.8 cycles | `make checks` | r16 |
 | hand-off model against the tile's port slacks | 5 ps | 1.9 ps | `make context-check` | r16 |
 | register values after a four-state reset | interface register fields | all 11 readable registers as specified, no X | `make checks` | r16 |
@@ -78,9 +81,18 @@ committed views equal to a fresh build and the figures within 2% of
   the rise, and a NOR2 and a NAND2 in its place took the worst phase from
   337.3 ps (release 1.0) to 352.2 ps. A second trial, with another NAND2
   and a tree without the BUFx4 and BUFx8 buffers, gained about 0.5 ps and
-  was not adopted. With the join set exactly against the tree, about
-  354.6 ps is the best that these cells give
-  ([r16](runs/duty.rst)). It stands in `signoff/pending` as `clock_duty`.
+  was not adopted. The timed check follows one leaf, so `make
+  clock-phases` reads the phases at all 14,594 clock pins of the tree by
+  static timing. On the release layout the worst is 351.5 ps at SS and
+  352.8 ps at FF, because the sinks' differences between fall and rise
+  spread over 8.6 ps at SS. A join can only shift them all alike, and the
+  limit, exactly half the period, leaves them no room. A third trial, a tree of inverters, whose
+  differences alternate from stage to stage, cut the tree's mean difference
+  from +4.4 to -1.3 ps but not the spread, and at the clock tree stage gave
+  340.8 ps with 420.7 ps of insertion and 62.5 ps of skew, over their
+  limits, so it was not adopted ([r16](runs/duty.rst),
+  [r17](runs/phases.rst)). After these three attempts the item stands in
+  `signoff/pending` as `clock_duty`, with the layout of r16 as its best.
 * Closed after release 1.0: each of the four survivors of sign-off's
   mutant check has a proof or a killing test. Mutant 27 is proved by the
   equivalence checker, and mutant 6 too, with hint lines of its own (run
