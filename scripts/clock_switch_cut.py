@@ -15,6 +15,7 @@ LEG_GATES = {"w": "u_core_clk_mux.u_leg_w.u_icg", "n": "u_core_clk_mux.u_leg_n.u
 SCAN_GATE = "u_core_clk_mux.u_leg_s.u_icg"
 SELECT_SYNCS = ("u_core_clk_mux.u_sync_select_w.meta_q", "u_core_clk_mux.u_sync_select_n.meta_q")
 CUT_MODULE = "clock_switch_cut"
+TIE_PORTS = {"hold_low", "hold_high"}
 VTS = ("R", "L", "SL")
 
 INSTANCE_RE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
@@ -495,7 +496,8 @@ def verilog_name(name):
 
 
 def write_netlist(netlist, models, cut, observed, path):
-    module_ports = sorted(set(cut.inputs.values()) | set(cut.tied.values())) + sorted(observed)
+    # Both tie ports always stand, so the bench connects them whichever leaf is cut
+    module_ports = sorted(set(cut.inputs.values()) | set(cut.tied.values()) | TIE_PORTS) + sorted(observed)
     nets = set()
     body = []
     for name in sorted(cut.cells):
@@ -548,6 +550,7 @@ def main():
                         help="SDF of the whole layout at one corner; the first names the leaf")
     parser.add_argument("--models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--leaf", help="register of the core tree; the latest one at the first corner by default")
+    parser.add_argument("--leaf-gate", help="take the latest register behind this clock gate instead")
     parser.add_argument("--out", required=True, help="folder for the cut")
     arguments = parser.parse_args()
 
@@ -568,13 +571,20 @@ def main():
         wanted |= {name for path in registers.values() for name in path}
         sdfs = [(corner, Sdf(path, wanted)) for corner, path in arguments.sdf]
         first = sdfs[0][1]
+        if arguments.leaf and arguments.leaf_gate:
+            raise CutError("--leaf and --leaf-gate exclude each other")
         if arguments.leaf:
             if arguments.leaf not in registers:
                 raise CutError(f"{arguments.leaf} is not a register of the core tree")
             leaf = arguments.leaf
         else:
+            candidates = registers
+            if arguments.leaf_gate:
+                candidates = {name: path for name, path in registers.items() if arguments.leaf_gate in path}
+                if not candidates:
+                    raise CutError(f"no register of the core tree behind {arguments.leaf_gate}")
             # Latest rising arrival at the first corner, ties by name
-            timed = sorted((-arrival(first, netlist, (JOIN, "Y"), path, name)[0], name) for name, path in registers.items())
+            timed = sorted((-arrival(first, netlist, (JOIN, "Y"), path, name)[0], name) for name, path in candidates.items())
             leaf = timed[0][1]
         cut.tree_path(registers[leaf], leaf)
 

@@ -54,6 +54,7 @@ module clock_switch_timed_tb;
     .select_clk (leaf_clock),
     .select_d   (select_q),
     .hold_low   (1'b0),
+    .hold_high  (1'b1),
     .core_clock (core_clock),
     .leaf_clock (leaf_clock),
     .gated_w    (gated_w),
