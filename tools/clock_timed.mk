@@ -6,6 +6,9 @@ CLOCK_TIMED_SPEF ?= $(CURDIR)/build/dpd_tile/final.spef
 CLOCK_TIMED_BUILD ?= $(CURDIR)/build/clock_timed
 CLOCK_TIMED_MODE ?= wideband
 CLOCK_TIMED_SEED ?= 1
+# Leaf of the core tree: the latest register behind this clock gate, or
+# the latest register of the whole tree when empty
+CLOCK_TIMED_LEAF_GATE ?=
 CLOCK_TIMED_THREADS ?= 4
 CLOCK_TIMED_CORNERS := slow fast
 
@@ -19,6 +22,11 @@ CLOCK_TIMED_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 $(CLOCK_TIMED_BUILD)/inputs.sum: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(CLOCK_TIMED_DB) $(CLOCK_TIMED_SPEF) && echo '$(CLOCK_TIMED_MODE)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CLOCK_TIMED_BUILD)/leaf.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(CLOCK_TIMED_LEAF_GATE)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(CLOCK_TIMED_BUILD)/netlist.sum: FORCE
@@ -37,9 +45,9 @@ $(CLOCK_TIMED_BUILD)/layout_%.sdf.gz: $(CLOCK_TIMED_BUILD)/inputs.sum scripts/cl
 
 # Cut of the mux, its legs and one tree path, with its cell models and SDF
 $(CLOCK_TIMED_CUT)/cut.json: $(CLOCK_TIMED_BUILD)/netlist.sum $(CLOCK_TIMED_BUILD)/layout_slow.sdf.gz \
-  $(CLOCK_TIMED_BUILD)/layout_fast.sdf.gz scripts/clock_switch_cut.py
+  $(CLOCK_TIMED_BUILD)/layout_fast.sdf.gz scripts/clock_switch_cut.py $(CLOCK_TIMED_BUILD)/leaf.txt
 	rm -rf $(CLOCK_TIMED_CUT)
-	python3 scripts/clock_switch_cut.py --netlist $(CLOCK_TIMED_NETLIST) \
+	python3 scripts/clock_switch_cut.py --netlist $(CLOCK_TIMED_NETLIST) $(if $(CLOCK_TIMED_LEAF_GATE),--leaf-gate $(CLOCK_TIMED_LEAF_GATE)) \
 	  $(foreach corner,$(CLOCK_TIMED_CORNERS),--sdf $(corner) $(CLOCK_TIMED_BUILD)/layout_$(corner).sdf.gz) \
 	  --models $(CLOCK_TIMED_CELL_MODELS) --out $(CLOCK_TIMED_CUT) > $(CLOCK_TIMED_BUILD)/cut.log \
 	  || { cat $(CLOCK_TIMED_BUILD)/cut.log; rm -f $@; exit 1; }
@@ -74,7 +82,7 @@ clock_timed_check = mkdir -p $(2) && python3 scripts/clock_switch_timed.py --cut
   | tee $(2)/check.txt; status=$${PIPESTATUS[0]}; \
   $(call clock_timed_annotated,$(2)); exit $$status
 
-.PHONY: clock-switch-timed clock-switch-timed-switching clock-switch-timed-bad
+.PHONY: clock-switch-timed clock-switch-timed-switching clock-switch-timed-gated clock-switch-timed-bad
 
 # Switch, phases and switch time of the laid-out mux
 clock-switch-timed: SHELL := /bin/bash
@@ -86,6 +94,13 @@ clock-switch-timed: $(CLOCK_TIMED_CUT)/cut.json
 clock-switch-timed-switching: SHELL := /bin/bash
 clock-switch-timed-switching: $(CLOCK_TIMED_CUT)/cut.json
 	@$(call clock_timed_check,$(CLOCK_TIMED_CUT),$(CLOCK_TIMED_BUILD)/switching,--switching-only)
+
+# The switches judged at a leaf behind the capture unit's clock gate, whose
+# enable the cut holds high
+clock-switch-timed-gated:
+	$(MAKE) clock-switch-timed-switching CLOCK_TIMED_LEAF_GATE=u_cg_capture.u_icg \
+	  CLOCK_TIMED_BUILD=$(CLOCK_TIMED_BUILD)_gated
+	grep -H -E '^clock switch cut: .* leaf u_capture\.' $(CLOCK_TIMED_BUILD)_gated/cut.log
 
 # Must fail: the laid-out mux without its feedback opens both legs
 clock-switch-timed-bad: SHELL := /bin/bash
