@@ -301,6 +301,7 @@ signoff: final handoff
 	$(MAKE) checks || status=1; \
 	$(MAKE) clock-switch-timed || status=1; \
 	$(MAKE) clock-switch-timed-bad || status=1; \
+	$(MAKE) clock-switch-timed-gated || status=1; \
 	$(MAKE) scan_shift scan_shift_broken SCAN_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) clock-report CLOCK_DESIGN=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef || status=1; \
 	$(MAKE) clock-phases CLOCK_DESIGN=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef || status=1; \

@@ -5,7 +5,9 @@ Run r17 builds no new release layout. It adds a static check of the core
 clock phases at every sink of the tree, runs it on the layout of release
 1.1 (run r16, commit f663a7e), and makes the third attempt on the 357 ps
 phase: a trial layout whose clock tree is built from inverters. The trial
-was judged at the clock tree stage and not adopted.
+was judged at the clock tree stage and not adopted. It also lets the timed
+switch check run at a leaf behind a clock gate, where it could not run
+before.
 
 Phases at every sink
 --------------------
@@ -157,6 +159,42 @@ SS. What limits it is the limit itself. 357 ps is exactly half the
 714.0 ps ``clk_w`` period, so every sink would need its rise and fall
 delays equal to within 0.001 ps at both corners, while the sinks of either
 tree differ among themselves by 4 to 11 ps.
+
+A leaf behind a clock gate
+--------------------------
+
+In trial t2 of r16 the timed check's leaf sat behind the capture unit's
+clock gate, and the check could not run. The cause was in the bench: the
+cut holds each gate on the leaf's path open through an input that it
+names ``hold_high``, and the bench never connected it, so the gate's enable
+stayed unknown and the leaf saw no clock. The cut now always has both tie
+inputs and the bench drives ``hold_high`` high. ``make
+clock-switch-timed-gated`` runs the check, switches alone judged, on the
+latest register behind ``u_cg_capture`` (``u_capture.cap_wdata[13]`` on the
+release layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - shortest phase at the mux output / the leaf
+     - worst switch
+     - switches each way, resets inside one
+     - legs open together
+   * - SS
+     - 352.2 / 354.5 ps
+     - 7.21 ``clk_n`` cycles
+     - 346, 163
+     - 0
+   * - FF
+     - 353.9 / 356.1 ps
+     - 6.99 ``clk_n`` cycles
+     - 341, 170
+     - 0
+
+With the bench's connection taken out again, the same target ends
+``did not run: no steady high phase at the leaf clock pin`` at both corners
+and fails, as it did in t2.
 
 Hand-off models
 ---------------

@@ -70,6 +70,9 @@ own_step clock-switch-timed clock_duty make clock-switch-timed \
   CLOCK_TIMED_DB="$PWD/build/dpd_tile/final.odb" CLOCK_TIMED_NETLIST="$PWD/build/dpd_tile/final.v" \
   CLOCK_TIMED_SPEF="$PWD/build/dpd_tile/final.spef"
 step clock-switch-timed-bad make clock-switch-timed-bad
+step clock-switch-timed-gated make clock-switch-timed-gated \
+  CLOCK_TIMED_DB="$PWD/build/dpd_tile/final.odb" CLOCK_TIMED_NETLIST="$PWD/build/dpd_tile/final.v" \
+  CLOCK_TIMED_SPEF="$PWD/build/dpd_tile/final.spef"
 step scan-shift make scan_shift scan_shift_broken SCAN_DB="$PWD/build/dpd_tile/final.odb"
 own_step clock-tree clock_skew make clock-report CLOCK_DESIGN="$PWD/build/dpd_tile/final.odb" \
   CLOCK_SPEF="$PWD/build/dpd_tile/final.spef"

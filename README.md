@@ -126,8 +126,11 @@ committed views equal to a fresh build and the figures within 2% of
 * The timed clock switch check takes the latest register of the tree as its
   leaf. In the second trial of r16 that register sat behind the capture
   unit's clock gate, and the check ended without a result (it failed, as a
-  check that can't run must). The release layout's leaf is on the ungated
-  tree.
+  check that can't run must), because the bench left the gate's enable
+  unconnected. Since run r17 the enable is held high, and `make
+  clock-switch-timed-gated` runs the check on the latest register behind
+  that gate: on the release layout its switches pass and its shortest
+  phase is 354.5 ps at SS ([r17](runs/phases.rst)).
 * The DRC deck of the platform ran on part of the die's windows, the RTL
   match rests on random cycles for the actuator's multiplier stages, and
   timing, power and drop through the memories rest on typical views.
