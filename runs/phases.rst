@@ -54,9 +54,9 @@ The static figures agree with the timed simulation within about 1 ps
 where both look. Read in the same sessions, the mux output's fall is
 5.9 ps early at SS and 3.4 ps at FF (simulated: 4.8 and 3.1 ps), and the
 timed check's leaf (``u_actuator.mem_wdata_q[5][0]``) is 1.7 ps late at SS
-and 4.2 ps at FF (simulated: 2.3 and 3.8 ps). The worst sink is thus about
-a picosecond worse than the leaf that the simulation follows: 351.5 ps at
-SS against 352.2 ps at the mux output.
+and 4.2 ps at FF (simulated: 2.3 and 3.8 ps). The worst sink, at 351.5 ps at
+SS, thus lies 0.7 ps under the shortest simulated phase (352.2 ps at the
+mux output) and 3.2 ps under the simulated leaf.
 
 The fall minus rise over all sinks spans 8.6 ps at SS (-5.5 to +3.1 ps
 from the source's edges) and 3.9 ps at FF. A change in the join shifts
@@ -139,9 +139,9 @@ spread between the sinks, which comes from the leaves' different loads and
 input slews, and it grew at FF. The tree builder put its first inverter
 28 um from the join, where the first buffer of r16 stands beside it, so
 the NAND2 of the join drives a longer wire, its rise slowed, and the mux
-output's fall came 12 ps early. Even with the join
-resized to centre the sinks, the spread would leave the shortest phase
-near 357 - 9.4 / 2 = 352.3 ps at SS and 351.4 ps at FF, below r16. Inverters
+output's fall came 12 ps early. Even with the join resized to centre the
+sinks, the spread would leave the shortest phase near 357 - 9.4 / 2 =
+352.3 ps at SS and 351.4 ps at FF, no better than r16. Inverters
 of equal drive carry far more input load than buffers, so the tree needed
 almost three times the cells and eight more levels, and it missed the
 insertion and skew limits. The trial was stopped at this stage and not
@@ -202,8 +202,8 @@ Hand-off models
 Each committed timing model is written in a router session with one
 corner's libraries loaded (``flow/handoff_model.tcl``), so the fast model
 holds the fast delays. In the wideband models, the clock-to-output of
-``pd_valid`` at the smallest load and slew is 464 ps at SS, 338 ps at TT
-and 269 ps at FF.
+``pd_valid`` at the smallest load and slew of its table is 460 ps at SS,
+335 ps at TT and 266 ps at FF.
 
 Not run
 -------
