@@ -205,6 +205,16 @@ holds the fast delays. In the wideband models, the clock-to-output of
 ``pd_valid`` at the smallest load and slew of its table is 460 ps at SS,
 335 ps at TT and 266 ps at FF.
 
+CI
+--
+
+``make ci`` at commit d3b8fbc passed its 25 steps in 2,936 s, with the
+timed clock switch, the static phase check and the mutant proofs as misses
+listed in ``signoff/pending``, and the timed check at the gated leaf
+passing. Its flow step built the clock tree and every later stage again,
+because the make file that holds the tree builder's settings had changed,
+and the final DEF came out equal to that of r16 (``md5sum`` 2d91e783...).
+
 Not run
 -------
 

@@ -155,9 +155,9 @@ findings with the tests that cover them in
 floorplan, placement, clock tree, routing, the ECO stage and the GDS, under
 `build/`. `make ci` is the test command. It is what continuous integration
 runs; its last run on the CI host took 79 minutes (4,746 s, at commit
-722736d), and on this host its 23 steps passed in 42 minutes (2,541 s) with the build
-folder in place, the timed clock switch and the mutant proofs as listed
-misses (run r16). It holds the function
+722736d), and on this host its 25 steps passed in 49 minutes (2,936 s, at commit
+d3b8fbc) with the build folder in place, the timed clock switch, the static
+phase check and the mutant proofs as listed misses (run r17). It holds the function
 checks of sign-off with mutants and coverage, the flow at full size through detailed routing and the ECO with
 its checks, the early sign-off, equivalence of the final netlist, the own
 checks, the mutant proofs with the probe of the equivalence checker's reading
