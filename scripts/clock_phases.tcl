@@ -96,6 +96,7 @@ if {$clock eq ""} {
   fail "the constraints of $mode define no clock $source_port"
 }
 set period [get_property $clock period]
+
 # Parasitics
 set spef [setting CLOCK_SPEF none]
 if {$spef ne "none"} {
