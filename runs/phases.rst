@@ -205,6 +205,26 @@ holds the fast delays. In the wideband models, the clock-to-output of
 ``pd_valid`` at the smallest load and slew of its table is 460 ps at SS,
 335 ps at TT and 266 ps at FF.
 
+Whole sign-off
+--------------
+
+``make signoff`` at commit 5299777 took 60 minutes. It rebuilt the same
+layout (the clock tree and every later stage, as in CI) and the command
+ended::
+
+   SIGNOFF PASS dpd_tile: 31 passed; not applicable: frozen, antenna, levels
+
+with ``faults`` 6 of 6, ``rebuilt`` 19 of 19 and ``record`` 19 of 19. Of the
+own checks, the timed clock switch and the static phase check failed on the
+357 ps phase (``clock_duty``), and the equivalence checker ended with exit 2
+on mutants 12 and 107 and on the broken variant of 107 after about 525 s
+each (``mutant_proofs``). Everything else passed: the timed check at the
+gated leaf, the netlist switch check, the scan shift through all eight
+chains, insertion and skew, the SLVT share, the floorplan and flow
+conditions, the context check, the k-induction miters (107 after 190 s, 12
+after 440 s), the gate probe, and the power intent check with its mutants
+and planted faults failing as they must.
+
 CI
 --
 

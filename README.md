@@ -66,6 +66,9 @@ The whole sign-off of run r16 ended `SIGNOFF PASS dpd_tile: 31 passed; not
 applicable: frozen, antenna, levels`, with the six own faults caught, the
 committed views equal to a fresh build and the figures within 2% of
 `runs/signoff.csv` ([r16: the core clock join and release 1.1](runs/duty.rst)).
+`make signoff` at commit 5299777 (run r17), with the two new own checks,
+rebuilt the same layout and ended the same way, its own checks failing only
+on the two listed items ([r17](runs/phases.rst)).
 
 * Closed: every sign-off check, and the own checks for skew, insertion, the
   clock switch without delays, the four-state reset with the specified
