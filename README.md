@@ -31,7 +31,8 @@ the pin coordinates within each side's region, and the hand-off views. See
 
 Figures come from run r16: commit f663a7e built with `make` and judged with
 `make signoff` (see [runs/](runs/README.rst)). The static phase check was
-added after the release and run on the same layout in run r17. The macros have typical
+added after the release and run on the same layout in run r17 (`make
+signoff` at commit 5299777). The macros have typical
 timing views only, so timing, power and drop through them are estimates.
 
 | target | specification | measured | by | run |
