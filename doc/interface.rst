@@ -377,6 +377,19 @@ a window with any ``apb_pstrb`` bit low is ignored and ends with
 ignores writes. The APB domain answers it without wait states, also while the
 core is in reset.
 
+``apb_prdata`` is zero in every ``pclk`` cycle but the last cycle of a read,
+the one in which ``apb_psel``, ``apb_penable`` and ``apb_pready`` are high and
+``apb_pwrite`` is low: it is zero while the slave is idle, while a transfer
+waits, and at the end of a write. There is one exception: the slave's flops
+take ``presetn`` at the first ``pclk`` edge after it falls (the APB domain's
+resets are synchronous, from its reset synchronizer), so a read that
+``presetn`` cuts off may still complete at that edge, and its data and
+``apb_pready`` then stand for one cycle, whatever the bus does meanwhile. From
+the next edge until the reset is released, ``apb_prdata`` is zero. A bus that
+joins the read data of its slaves by OR needs no gating for this one, but
+where ``presetn`` of the tile alone falls during another slave's read, that
+read can take the tile's data in this one cycle.
+
 ``ID`` and ``BUS_STATUS`` belong to the APB domain and complete without wait
 states. All other registers and the memory windows belong to the core; a
 transfer to them is passed to the core domain, and ``apb_pready`` is low until

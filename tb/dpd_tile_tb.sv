@@ -409,6 +409,34 @@ module dpd_tile_tb;
     end
   end
 
+  // Read data outside a read (interface specification, APB transfers):
+  // zero in every pclk cycle but the last cycle of a read, once the APB
+  // domain has been reset, since the flops hold any value before that. A
+  // read that presetn cuts off may complete at the first edge after presetn
+  // falls, so the cycle after that edge is not judged.
+  bit apb_reset_seen = 1'b0;
+  int prdata_faults = 0;
+  realtime presetn_fall = -1.0e9;
+
+  always @(negedge presetn) begin
+    presetn_fall = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    if (apb_reset_seen && presetn === 1'b1 && $realtime - presetn_fall > 10.001 &&
+        !(apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1 && apb_pwrite === 1'b0) &&
+        apb_prdata !== 32'h0) begin
+      prdata_faults++;
+      if (prdata_faults <= 4) begin
+        fail($sformatf("apb_prdata is %h outside the last cycle of a read (psel %b, penable %b, pwrite %b, paddr %h)",
+                       apb_prdata, apb_psel, apb_penable, apb_pwrite, apb_paddr));
+      end
+    end
+    if (presetn === 1'b0) begin
+      apb_reset_seen = 1'b1;
+    end
+  end
+
   // APB master
   bit apb_lock = 1'b0;
   bit restored = 1'b0;
@@ -792,6 +820,10 @@ module dpd_tile_tb;
                      error, rdata, waits + 1));
     end
     read_expect(ADDR_BUS_STATUS, 32'h6, 32'h6, 1'b0);
+    // The bus idles after a read of nonzero data, with the address and
+    // direction of that read still driven; the read data monitor wants
+    // apb_prdata at zero meanwhile.
+    repeat (3) @(posedge pclk);
     apb_transfer(1'b1, address, value, 4'hF, rdata, error, waits);
     if (!error || waits + 1 < TIMEOUT_CYCLES || waits + 1 > TIMEOUT_CYCLES + 4) begin
       fail($sformatf("second access with the core clock stopped: pslverr %b after %0d cycles",
