@@ -22,6 +22,7 @@ module dpd_tile_tb;
   localparam logic [7:0] OP_TIMEOUT    = 8'h0F;
   localparam logic [7:0] OP_LATE_ACK   = 8'h10;
   localparam logic [7:0] OP_APB_SWEEP  = 8'h11;
+  localparam logic [7:0] OP_TRAIN_BANK = 8'h12;
 
   localparam logic [15:0] ADDR_ID           = 16'h0000;
   localparam logic [15:0] ADDR_BUS_STATUS   = 16'h0004;
@@ -30,6 +31,8 @@ module dpd_tile_tb;
   localparam logic [15:0] ADDR_TRAIN        = 16'h0114;
   localparam logic [15:0] ADDR_TRAIN_CYCLES = 16'h0120;
   localparam logic [15:0] ADDR_PARAMS       = 16'h0124;
+  localparam logic [15:0] ADDR_GRAM_BANK    = 16'h0118;
+  localparam logic [15:0] ADDR_LAST_WORD    = 16'h4970;
   localparam logic [31:0] TILE_ID           = 32'h4450_5401;
   localparam logic [31:0] CTRL_RESET        = 32'h0000_0004;
   localparam logic [15:0] SLOW_ADDRESS      = 16'h13FC;
@@ -632,6 +635,104 @@ module dpd_tile_tb;
     end
   endtask
 
+  // Training set with a GRAM_BANK write placed margin core cycles past the
+  // end that TRAIN_CYCLES of the set before gives. Both writes set up on the
+  // same pclk phase and cross into the core on the same path, so they land
+  // about as many core cycles apart as the bench counts between them. A bank
+  // write that still lands in the set is refused, and it is written again
+  // once training is idle. Either way the last Gram word, which is written
+  // last, must be in the bank that the readout then names.
+  task automatic train_bank(input logic [31:0] bank, input int margin,
+                            input logic [31:0] last_real, input logic [31:0] last_imag);
+    logic [31:0] status;
+    logic [31:0] reported;
+    logic [31:0] cycles;
+    logic [31:0] word_real;
+    logic [31:0] word_imag;
+    logic error;
+    logic error_imag;
+    int start_cycle;
+    int bank_cycle;
+    int idle_end;
+    int limit;
+    bit refused;
+    string outcome;
+    if (lanes == 0) begin
+      fail("training before PARAMS was read");
+      return;
+    end
+    limit = 168 * 1024 / lanes + 100;
+    apb_read(ADDR_TRAIN_CYCLES, reported, error);
+    if (error || reported == 0 || int'(reported) > limit) begin
+      fail($sformatf("TRAIN_CYCLES of the set before read %0d with pslverr %b", reported, error));
+      return;
+    end
+
+    // Start
+    @(negedge pclk);
+    start_cycle = core_cycle;
+    apb_write(ADDR_TRAIN, 32'h1, 4'hF, 1'b0, 1'b0);
+    apb_read(ADDR_STATUS, status, error);
+    if (error || !status[4] || status[31]) begin
+      fail($sformatf("training start not taken: STATUS %h, pslverr %b", status, error));
+      return;
+    end
+
+    // Bank write on the first pclk phase past the aim
+    forever begin
+      @(negedge pclk);
+      if (core_cycle - start_cycle >= int'(reported) + margin) begin
+        break;
+      end
+    end
+    bank_cycle = core_cycle - start_cycle;
+    apb_write(ADDR_GRAM_BANK, bank, 4'hF, 1'b0, 1'b0);
+
+    // Idle, then the refused case
+    forever begin
+      apb_read(ADDR_STATUS, status, error);
+      if (error) begin
+        fail("STATUS read failed during training");
+        return;
+      end
+      if (!status[4]) begin
+        break;
+      end
+      if (core_cycle - start_cycle > 4 * limit) begin
+        fail("training never finished");
+        return;
+      end
+    end
+    idle_end = core_cycle - start_cycle;
+    refused = status[31];
+    if (refused) begin
+      apb_write(ADDR_STATUS, 32'h8000_0000, 4'hF, 1'b0, 1'b0);
+      apb_write(ADDR_GRAM_BANK, bank, 4'hF, 1'b0, 1'b0);
+      read_expect(ADDR_STATUS, 32'h0, 32'h8000_0010, 1'b0);
+    end
+
+    apb_read(ADDR_TRAIN_CYCLES, cycles, error);
+    if (error || cycles == 0 || int'(cycles) > idle_end || int'(cycles) > limit) begin
+      fail($sformatf("TRAIN_CYCLES read %0d with pslverr %b, polled window %0d, limit %0d",
+                     cycles, error, idle_end, limit));
+    end
+
+    outcome = $sformatf("%0d cycles, GRAM_BANK write placed %0d cycles after the start and accepted",
+                        cycles, bank_cycle);
+    if (refused) begin
+      outcome = $sformatf("%0d cycles, GRAM_BANK write placed %0d cycles after the start, refused and written again",
+                          cycles, bank_cycle);
+    end
+    $display("training set: %s", outcome);
+
+    apb_read(ADDR_LAST_WORD, word_real, error);
+    apb_read(ADDR_LAST_WORD + 16'h8, word_imag, error_imag);
+    if (error || error_imag || word_real !== last_real || word_imag !== last_imag) begin
+      fail($sformatf("last Gram word read %h %h, expected %h %h: the bank changed before the last Gram write (%s)",
+                     word_real, word_imag, last_real, last_imag, outcome));
+    end
+  endtask
+
   task automatic read_lanes(input bit report);
     logic [31:0] params;
     logic error;
@@ -1160,6 +1261,7 @@ module dpd_tile_tb;
         OP_TIMEOUT: stopped_clock(a[0], b[0], b[1], c[15:0], d);
         OP_LATE_ACK: late_sweep(a[15:0], b, c[15:0], d);
         OP_APB_SWEEP: apb_reset_sweep(a[15:0], b, c[15:0], d);
+        OP_TRAIN_BANK: train_bank(a, int'(b), c, d);
         default: begin
           fail($sformatf("unknown command %h at %0d", op, index));
           return;

@@ -31,6 +31,7 @@ OP_APB_RESET = 0x0E
 OP_TIMEOUT = 0x0F
 OP_LATE_ACK = 0x10
 OP_APB_SWEEP = 0x11
+OP_TRAIN_BANK = 0x12
 
 LATENCY = 9
 ALL = 0xFFFFFFFF
@@ -92,6 +93,16 @@ class Case:
         self.poll(m.STATUS, 0, 0x0E)
         self.tile.write(m.TRAIN, 1)
         self.command(OP_TRAIN, 1 if report else 0)
+
+    def train_bank(self, bank, margin):
+        """Training set, then a GRAM_BANK write placed margin cycles past the end of the set before."""
+        assert not self.tile.refused, "the bench clears STATUS.refused if the bank write lands early"
+        self.poll(m.STATUS, 0, 0x0E)
+        self.tile.write(m.TRAIN, 1)
+        self.tile.write(m.GRAM_BANK, bank)
+        last = m.TERMS * (m.TERMS + 1) // 2 + m.TERMS - 1
+        self.command(OP_TRAIN_BANK, bank, margin, self.tile.read(m.gram_address(last, 0)),
+                     self.tile.read(m.gram_address(last, 2)))
 
     def poll(self, address, value, mask, limit=2000):
         self.command(OP_POLL, address, value, mask, limit)
@@ -384,8 +395,7 @@ def accumulate():
     frame = case.near_basis_steps(1100, 9000)
     frame[::4] = case.near_steps(len(frame[::4]), 1 << 15, 64, 9000)
     case.stream(case.training_frames(1100, 1, [2], 12, frame=frame))
-    case.train()
-    case.write(m.GRAM_BANK, 1)
+    case.train_bank(1, 4)
     case.read(m.GRAM_BANK)
     case.read_gram(range(152))
 
