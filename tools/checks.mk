@@ -64,10 +64,10 @@ XCHECK_SIM = poppy sim tb/xcheck_tb.sv \
 # Targets
 
 .PHONY: checks clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk xcheck xcheck-bad \
-  xcheck-reset-values-bad
+  xcheck-reset-values-bad bench-mutants
 
-checks: clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk xcheck xcheck-bad \
-  xcheck-reset-values-bad
+checks: clock-switch clock-switch-bad clock-switch-mutants clock-switch-reset-race clock-switch-scan-clk xcheck xcheck-bad \
+  xcheck-reset-values-bad bench-mutants
 
 # Clock switch at random phase, netlist of the core clock mux
 clock-switch: $(CLOCK_SWITCH_NETLIST)
@@ -78,6 +78,31 @@ clock-switch-bad: $(CLOCK_SWITCH_BAD_NETLIST)
 	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_bad/simulation.log -- $(CLOCK_SWITCH_SIM) $<; \
 	  test $$? -eq 1
 	@echo "clock switch: the mux without feedback failed as it must"
+
+# Must fail: patched muxes, mutants 6 and 11 of sign-off's mutant check drawn
+# with --seed 2, which the testbench's runs do not see
+CLOCK_SWITCH_MUTANTS = s2_6_open_n_sync s2_11_closed_n
+
+define clock_switch_mutant
+$(CHECKS_DIR)/clock_switch_$(1)/core_clock_mux.v: tests/cases/mutants/$(1).patch rtl/core_clock_mux.sv $(CLOCK_MUX_SUPPORT)
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp -r rtl $$(@D)/rtl
+	patch -p1 -s -d $$(@D) < $$<
+	gatesyn --top core_clock_mux $$(addprefix --lib ,$$(CHECK_SS_LIBS)) \
+	  --keep-cells --same-polarity --registers keep --threads $$(CHECK_THREADS) \
+	  --stat $$(@D)/cells.txt -o $$@ $$(@D)/rtl/core_clock_mux.sv $$(CLOCK_MUX_SUPPORT) > $$(@D)/synthesis.log 2>&1 \
+	  || { tail -20 $$(@D)/synthesis.log; rm -f $$@; exit 1; }
+
+.PHONY: clock-switch-mutant-$(1)
+clock-switch-mutant-$(1): $(CHECKS_DIR)/clock_switch_$(1)/core_clock_mux.v
+	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_$(1)/simulation.log -- $$(CLOCK_SWITCH_SIM) $$<; \
+	  test $$$$? -eq 1
+	@echo "clock switch: mutant $(1) failed as it must"
+endef
+$(foreach mutant,$(CLOCK_SWITCH_MUTANTS),$(eval $(call clock_switch_mutant,$(mutant))))
+
+.PHONY: clock-switch-mutants
+clock-switch-mutants: $(addprefix clock-switch-mutant-,$(CLOCK_SWITCH_MUTANTS))
 
 # Resets that land inside a switch to clk_n
 clock-switch-reset-race: $(CLOCK_SWITCH_NETLIST)
@@ -109,3 +134,33 @@ xcheck-reset-values-bad:
 	  status=$$?; cat $(XCHECK_RESET_VALUES_BAD_DIR)/judge.txt; test $$status -eq 1
 	grep -q '0x010c LOOP_DELAY.delay read 0x010, expected 0x000$$' $(XCHECK_RESET_VALUES_BAD_DIR)/judge.txt
 	@echo "four-state reset check: LOOP_DELAY out of reset at 16 failed as it must"
+
+# Must fail: testbench runs on patched RTL, surviving mutants of sign-off's
+# mutant check drawn with other seeds, each in the run whose test kills it
+BENCH_MUTANTS_DIR = $(CHECKS_DIR)/bench_mutants
+BENCH_MUTANTS = s1_98_status_psel s1_25_writeback_busy
+BENCH_MUTANT_RUN_s1_98_status_psel = timeout
+BENCH_MUTANT_SAYS_s1_98_status_psel = apb_prdata is 00000006 outside the last cycle of a read
+BENCH_MUTANT_RUN_s1_25_writeback_busy = accumulate
+BENCH_MUTANT_SAYS_s1_25_writeback_busy = last Gram word read
+
+BENCH_MUTANT_SIM = poppy sim --top dpd_tile_tb -nospecify --threads 2 --build-threads $(CHECK_THREADS) \
+  --seed 1 --two-state=random:1 --two-state-module dpd_tile $(CHECK_CELL_MODELS) $(CURDIR)/tb/dpd_tile_tb.sv
+
+define bench_mutant
+.PHONY: bench-mutant-$(1)
+bench-mutant-$(1):
+	rm -rf $(BENCH_MUTANTS_DIR)/$(1) && mkdir -p $(BENCH_MUTANTS_DIR)/$(1)
+	cp -r rtl $(BENCH_MUTANTS_DIR)/$(1)/rtl
+	patch -p1 -s -d $(BENCH_MUTANTS_DIR)/$(1) < tests/cases/mutants/$(1).patch
+	$$(BENCH_MUTANT_SIM) $$(patsubst rtl/%,$(BENCH_MUTANTS_DIR)/$(1)/rtl/%,$$(XCHECK_RTL)) \
+	  +test=$(BENCH_MUTANT_RUN_$(1)) +period_ns=0.714 > $(BENCH_MUTANTS_DIR)/$(1)/simulation.log 2>&1; \
+	  grep -m3 'BENCH' $(BENCH_MUTANTS_DIR)/$(1)/simulation.log
+	@grep -q 'BENCH FAIL $(BENCH_MUTANT_SAYS_$(1))' $(BENCH_MUTANTS_DIR)/$(1)/simulation.log \
+	  || { echo "bench: mutant $(1) was not killed in test=$(BENCH_MUTANT_RUN_$(1))" >&2; exit 1; }
+	@echo "bench: mutant $(1) failed test=$(BENCH_MUTANT_RUN_$(1)), as it must"
+endef
+$(foreach mutant,$(BENCH_MUTANTS),$(eval $(call bench_mutant,$(mutant))))
+
+.PHONY: bench-mutants
+bench-mutants: $(addprefix bench-mutant-,$(BENCH_MUTANTS))

@@ -21,8 +21,9 @@ MUTANT_LIBERTY = $(subst ' ','$(MUTANT_COMMA) ',$(strip $(foreach lib,$(MUTANT_C
 
 # Units
 # apb: the APB slave alone. gram: the Gram store behind its clock gate with
-# its two bank memories. tile: the whole tile with the clock muxes as free
-# clocks and every unit off the mutant's path as a box.
+# its two bank memories. seq: the training sequencer alone. tile: the whole
+# tile with the clock muxes as free clocks and every unit off the mutant's
+# path as a box.
 MUTANT_TILE_BOXES = apb_regs core_regs actuator capture_ctrl basis_gen gram_store weight_window \
   sram_256x32 ram_port_256x128
 
@@ -41,6 +42,14 @@ MUTANT_gram_BOXES = ram_port_256x128
 MUTANT_gram_CLOCKS = 'clk'
 MUTANT_gram_RESET = rst_n: 0, enable: 1
 MUTANT_gram_RESET_CYCLES = 4
+
+MUTANT_seq_TOP = train_seq
+MUTANT_seq_FILES = dpd_pkg.sv train_seq.sv
+MUTANT_seq_VIEWS =
+MUTANT_seq_BOXES =
+MUTANT_seq_CLOCKS = 'clk'
+MUTANT_seq_RESET = rst_n: 0
+MUTANT_seq_RESET_CYCLES = 4
 
 MUTANT_tile_TOP = dpd_tile
 MUTANT_tile_FILES = dpd_pkg.sv $(filter-out dpd_pkg.sv core_clock_mux.sv apb_clock_mux.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
@@ -89,12 +98,15 @@ endef
 # not believe but proves.
 MUTANT_HINTS_6_bank_wdata = tools/mutant_hints/6_bank_wdata.lec
 MUTANT_HINTS_6_bank_wdata_bad = tools/mutant_hints/6_bank_wdata.lec
+MUTANT_HINTS_s1_106_busy_seen_low = tools/mutant_hints/s1_106_busy_seen_low.lec
 
 # Surviving mutants, each proved equal to the RTL at its unit's ports
-MUTANT_PROOFS = 27_ack_idle_decode:apb 6_bank_wdata:gram 12_enable_mac:tile 107_basis_read:tile
+MUTANT_PROOFS = 27_ack_idle_decode:apb 6_bank_wdata:gram 12_enable_mac:tile 107_basis_read:tile \
+  s1_106_busy_seen_low:apb s1_10_lane_i_default:gram s2_101_waiting_kept:seq
 
 # Must fail: one broken patch for each kind of unit
-MUTANT_BAD_PROOFS = 27_ack_idle_first:apb 6_bank_wdata_bad:gram 107_basis_read_bad:tile
+MUTANT_BAD_PROOFS = 27_ack_idle_first:apb 6_bank_wdata_bad:gram 107_basis_read_bad:tile \
+  s2_101_waiting_kept_bad:seq
 
 mutant_name = $(word 1,$(subst :, ,$(1)))
 mutant_unit = $(word 2,$(subst :, ,$(1)))

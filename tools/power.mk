@@ -23,17 +23,20 @@ power-intent:
 	python3 scripts/power_intent.py --log-dir $(POWER_DIR)/rtl -- $(POWER_SIM) $(call power_rtl,rtl)
 
 # Patched copies that must fail in the workload run, each on its own kind of
-# miss: sign-off's surviving mutants 12 and 107, and planted faults
-POWER_MUTANTS = 12_enable_mac 107_basis_read
+# miss: sign-off's surviving mutants 12 and 107, mutant 7 of its draw with
+# --seed 2, and planted faults
+POWER_MUTANTS = 12_enable_mac 107_basis_read s2_7_capture_busy
 POWER_BAD = capture_gate_open basis_gate_open gram_gate_open ref_always_read weight_always_read \
   gram_always_enabled
 
 POWER_PATCH_12_enable_mac = tests/cases/mutants/12_enable_mac.patch
 POWER_PATCH_107_basis_read = tests/cases/mutants/107_basis_read.patch
+POWER_PATCH_s2_7_capture_busy = tests/cases/mutants/s2_7_capture_busy.patch
 $(foreach bad,$(POWER_BAD),$(eval POWER_PATCH_$(bad) = tests/cases/power_intent/$(bad).patch))
 
 POWER_MISS_12_enable_mac = mac clock edge
 POWER_MISS_107_basis_read = basis memory
+POWER_MISS_s2_7_capture_busy = capture clock edge
 POWER_MISS_capture_gate_open = capture clock edge
 POWER_MISS_basis_gate_open = basis clock edge
 POWER_MISS_gram_gate_open = gram clock edge
