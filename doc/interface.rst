@@ -155,7 +155,8 @@ core clock is at least 357 ps. No transmit or observation sample is taken
 while the clock is stopped, so the radio holds both streams idle
 (``tx_valid`` and ``obs_valid`` low) from the mute until the switch is done.
 A reset of the core domain returns the core clock to ``clk_w`` in the same
-way, whatever the rate was.
+way, whatever the rate was. A reset taken while the core already runs on
+``clk_w`` leaves the core clock running without a gap.
 
 Resets
 ------

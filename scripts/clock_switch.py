@@ -24,6 +24,7 @@ LINE_PATTERNS = {
     "SELECT": re.compile(r"(w2n|n2w|x) ([\d.]+)$"),
     "RESET": re.compile(r"(fall|rise) ([\d.]+)$"),
     "TIMEOUT": re.compile(r"([\d.]+)$"),
+    "RESETS_ON_W": re.compile(r"(\d+) ([\d.]+)$"),
     "END": re.compile(r"w2n (\d+) n2w (\d+) resets (\d+) ([\d.]+)$"),
 }
 
@@ -81,8 +82,10 @@ class Switch:
 
 
 class Judge:
-    def __init__(self, period_n):
-        self.period_n = period_n
+    def __init__(self, periods):
+        self.periods = periods
+        self.period_n = periods["n"]
+        self.resets_on_w = 0
         self.source = "w"
         self.switch = None
         self.in_reset = False
@@ -129,6 +132,9 @@ class Judge:
                 self.min_low[window] = min(self.min_low[window], phase)
             if phase < MIN_PHASE_PS - TOLERANCE_PS:
                 self.fault(time, f"{'high' if direction == 'f' else 'low'} phase of {phase:.3f} ps")
+            # Outside a switch the core clock follows its source edge for edge
+            if self.switch is None and phase > self.periods[self.source] / 2.0 + TOLERANCE_PS:
+                self.fault(time, f"core clock stopped for {phase:.3f} ps while it runs on clk_{self.source}")
         self.last_edge = (direction, source, time)
 
         if self.switch is not None and self.switch.direction == "aborted":
@@ -196,7 +202,8 @@ def judge(records):
     start = dict(zip(("seed", "offset_w", "offset_n", "period_w", "period_n"), records[kinds.index("START")][1]))
     offsets = {"w": float(start["offset_w"]), "n": float(start["offset_n"])}
     periods = {"w": float(start["period_w"]), "n": float(start["period_n"])}
-    state = Judge(periods["n"])
+    state = Judge(periods)
+    resets_on_w_counted = None
     ready = False
     end_counts = None
 
@@ -232,12 +239,16 @@ def judge(records):
                 state.switch = None
             elif state.switch is not None:
                 state.close_switch()
+            if state.source == "w" and name == "reset":
+                state.resets_on_w += 1
             if state.source == "n" or name == "aborted":
                 state.open_switch(name, time, "w")
                 bins = state.phase_bins[name]
                 bins[int(target_phase(time, offsets["w"], periods["w"]) * PHASE_BINS)] += 1
         elif kind == "TIMEOUT":
             state.fault(time, "a switch was not done within the time-out of the testbench")
+        elif kind == "RESETS_ON_W":
+            resets_on_w_counted = int(fields[0])
         elif kind == "END":
             end_counts = [int(value) for value in fields[:3]]
 
@@ -252,10 +263,12 @@ def judge(records):
         counts = state.counts
         if counts["n2w"] != n2w or counts["w2n"] < w2n or counts["reset"] + counts["aborted"] > resets:
             state.fault(0.0, f"testbench counted w2n {w2n} n2w {n2w} resets {resets}, the log shows {counts}")
+    if resets_on_w_counted is not None and state.resets_on_w < resets_on_w_counted:
+        state.fault(0.0, f"testbench took {resets_on_w_counted} resets on clk_w, the log shows {state.resets_on_w}")
     return start, state
 
 
-def report(start, state, min_switches, min_resets, min_aborted):
+def report(start, state, min_switches, min_resets, min_aborted, min_resets_on_w):
     print(f"clock switch check, seed {start['seed']}, clk_w {start['period_w']} ps, clk_n {start['period_n']} ps")
     header = f"{'direction':26} {'switches':>8} {'faulty':>7} {'min high ps':>12} {'min low ps':>11} {'worst clk_n cycles':>19} {'phase bins hit':>15}"
     print(header)
@@ -283,6 +296,9 @@ def report(start, state, min_switches, min_resets, min_aborted):
             failed.append(f"{label}: target clock phase covers {hit} of {PHASE_BINS} bins")
         if math.isinf(high) or math.isinf(low):
             failed.append(f"{label}: no phase measured")
+    print(f"{'resets taken on clk_w':26} {state.resets_on_w:8d}")
+    if state.resets_on_w < min_resets_on_w:
+        failed.append(f"resets taken on clk_w: {state.resets_on_w}, {min_resets_on_w} needed")
     print(f"faults {len(state.faults)}")
     for line in failed[:20]:
         print(f"  {line}")
@@ -299,6 +315,7 @@ def main():
     parser.add_argument("--min-switches", type=int, default=201)
     parser.add_argument("--min-resets", type=int, default=50)
     parser.add_argument("--min-aborted", type=int, default=0)
+    parser.add_argument("--min-resets-on-w", type=int, default=50)
     parser.add_argument("command", nargs=argparse.REMAINDER, help="simulation command after --")
     arguments = parser.parse_args()
     command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
@@ -312,7 +329,8 @@ def main():
         print(f"clock switch check did not run: {error}")
         print("FAIL")
         return EXIT_NO_RUN
-    return report(start, state, arguments.min_switches, arguments.min_resets, arguments.min_aborted)
+    return report(start, state, arguments.min_switches, arguments.min_resets, arguments.min_aborted,
+                  arguments.min_resets_on_w)
 
 
 if __name__ == "__main__":

@@ -42,6 +42,7 @@ module clock_switch_tb;
   int count_w2n;
   int count_n2w;
   int count_reset;
+  int count_reset_w;
 
   core_clock_mux dut (
     .clk_w     (clk_w),
@@ -212,6 +213,7 @@ module clock_switch_tb;
     count_w2n = 0;
     count_n2w = 0;
     count_reset = 0;
+    count_reset_w = 0;
     $display("CSW START seed %0d offset_w %0.3f offset_n %0.3f period_w %0.3f period_n %0.3f",
              seed, offset_w, offset_n, PERIOD_W, PERIOD_N);
 
@@ -234,6 +236,13 @@ module clock_switch_tb;
         select_d = 1'b0;
         wait_switch_done(1'b0);
         count_n2w++;
+
+        // Now and then a reset taken on clk_w, which must not stop the clock
+        if (i % reset_every == 1) begin
+          #(random_ps(2.0 * PERIOD_N, 30.0 * PERIOD_N));
+          hold_reset();
+          count_reset_w++;
+        end
       end
     end
 
@@ -246,6 +255,7 @@ module clock_switch_tb;
     end
 
     #(10.0 * PERIOD_N);
+    $display("CSW RESETS_ON_W %0d %0.3f", count_reset_w, $realtime);
     $display("CSW END w2n %0d n2w %0d resets %0d %0.3f", count_w2n, count_n2w, count_reset, $realtime);
     $finish;
   end
