@@ -81,7 +81,7 @@ clock-switch-bad: $(CLOCK_SWITCH_BAD_NETLIST)
 
 # Must fail: patched muxes, mutants 6 and 11 of sign-off's mutant check drawn
 # with --seed 2, which the testbench's runs do not see
-CLOCK_SWITCH_MUTANTS = s2_6_open_n_sync s2_11_closed_n
+CLOCK_SWITCH_MUTANTS = s2_6_open_n_sync s2_11_closed_n s3_8_reset_hold_w
 
 define clock_switch_mutant
 $(CHECKS_DIR)/clock_switch_$(1)/core_clock_mux.v: tests/cases/mutants/$(1).patch rtl/core_clock_mux.sv $(CLOCK_MUX_SUPPORT)
@@ -107,7 +107,7 @@ clock-switch-mutants: $(addprefix clock-switch-mutant-,$(CLOCK_SWITCH_MUTANTS))
 # Resets that land inside a switch to clk_n
 clock-switch-reset-race: $(CLOCK_SWITCH_NETLIST)
 	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_race/simulation.log \
-	  --min-switches 0 --min-resets 0 --min-aborted 150 -- $(CLOCK_SWITCH_SIM) +switches=0 +aborted=250 $<
+	  --min-switches 0 --min-resets 0 --min-resets-on-w 0 --min-aborted 150 -- $(CLOCK_SWITCH_SIM) +switches=0 +aborted=250 $<
 
 # scan_clk running from power-up with test_mode low
 clock-switch-scan-clk: $(CLOCK_SWITCH_NETLIST)
