@@ -575,11 +575,11 @@ def resets():
     # APB reset in mid-traffic while captures run
     case.swap_in_bypass()
     case.write(m.CTRL, 0)
-    case.steering(9, [2])
+    case.steering(9, [2, 14])
     case.write(m.LOOP_DELAY, 10)
-    case.write(m.CAPTURE, 0x10004)
+    case.write(m.CAPTURE, 0x14004)
     tx = [(1, s) for s in case.gaussian(3000, 4000, small)]
-    first_position = case.stream(case.with_pa(tx, {200: 2}, 1), background=True)
+    first_position = case.stream(case.with_pa(tx, {200: 2, 1300: 14}, 1), background=True)
     case.sync(first_position + 400)
     case.command(OP_APB_RESET, m.BEAM, 9)
     case.tile.write(m.BEAM, 9)
@@ -591,7 +591,12 @@ def resets():
     case.write(m.LOOP_DELAY, 0x3C5)
     case.command(OP_APB_SWEEP, m.LOOP_DELAY, 0x3C5, m.BEAM, 9)
 
-    # The captures taken across the APB reset train to the model's sums
+    # Core reset once every capture is done. The reset keeps the capture
+    # memories but clears BEAM, so the beam is written again before training.
+    case.reset_core_in_stream([])
+    case.write(m.BEAM, 9)
+
+    # The captures taken across both resets train to the model's sums
     case.write(m.GRAM_BANK, 1)
     case.write(m.TRAIN, 2)
     case.poll(m.STATUS, 0, 0x20)
