@@ -48,6 +48,7 @@ MITER_TAKE_miter_mac = /^  \/\/ Training unit clocks/,/^  clock_gate u_cg_gram/p
 # Lanes whose products a miter takes abstract, as file:count (count is the
 # number of products that abstract_products.py must replace)
 MITER_ABSTRACT_miter_mac = mac_lane:8
+MITER_ABSTRACT_miter_comb = mac_lane:8
 
 # $(1) patch, $(2) miter
 define miter_abstract
@@ -71,10 +72,15 @@ define miter_take
 endef
 
 # Surviving mutants
-MITER_PROOFS = 6_bank_wdata:miter_gram:gram_store 107_basis_read:miter_basis:train_seq 12_enable_mac:miter_mac:dpd_tile
+MITER_PROOFS = 6_bank_wdata:miter_gram:gram_store 107_basis_read:miter_basis:train_seq 12_enable_mac:miter_mac:dpd_tile \
+  s1_106_busy_seen_low:miter_apb:apb_regs s3_11_comb_valid:miter_comb:mac_array \
+  s2_100_lane_valid:miter_writeback:gram_store s1_11_cap_read_issued:miter_capture:sram_256x128
 
 # Must fail
-MITER_BAD_PROOFS = 6_bank_wdata_bad:miter_gram:gram_store 107_basis_read_bad:miter_basis:train_seq 12_enable_mac_bad:miter_mac:dpd_tile
+MITER_BAD_PROOFS = 6_bank_wdata_bad:miter_gram:gram_store 107_basis_read_bad:miter_basis:train_seq 12_enable_mac_bad:miter_mac:dpd_tile \
+  s1_106_busy_seen_low_bad:miter_apb:apb_regs s3_11_comb_valid_bad:miter_comb:mac_array \
+  s2_100_lane_valid_bad:miter_writeback:gram_store s1_11_cap_read_issued_bad:miter_capture:sram_256x128 \
+  s1_11_no_spacing:miter_capture:sram_256x128
 
 # Must not pass: mutant 12 with the copies' products free of each other (the
 # agreement of the abstract products taken out). Its data assertions must
@@ -83,6 +89,41 @@ MITER_PATCH_12_products_free = 12_enable_mac
 MITER_EDIT_12_products_free = -e 's/^    assume (!(original\.g_lane\[l\]\.u_lane\.name``_a /    assume (1'"'"'b1 || !(original.g_lane[l].u_lane.name``_a /' \
   -e 's/^depth 12$$/depth 4/'
 MITER_UNKNOWN_PROOFS = 12_products_free:miter_mac:dpd_tile
+
+# The broken variant of mutant 106 runs with the ports' assertions alone,
+# since it breaks the inner relation of req_seen_low_q long before a port
+# shows it. The ports part only after a request is withdrawn over both
+# synchronizers and a new one is raised, each edge two steps of the free
+# clocks, so its base case runs deeper than the proof's 4 steps.
+MITER_EDIT_s1_106_busy_seen_low_bad = -e '/^  \/\/ Inner state/,/^  end$$/d' -e 's/^depth 4$$/depth 16/'
+
+# The broken variant of mutant 11 parts five edges after the reset, so its
+# base case runs a little deeper than the proof
+MITER_EDIT_s3_11_comb_valid_bad = -e 's/^depth 4$$/depth 8/'
+
+# The clear of the broken variant of mutant 100 writes after both resets
+# and three store edges, two steps each
+MITER_EDIT_s2_100_lane_valid_bad = -e 's/^depth 4$$/depth 12/'
+
+# The broken variant of mutant 11 (seed 1) runs with the lanes' assertions
+# and no relation between the memories, so that its failure shows where a
+# lane takes a sample. That needs a reset, a start over the command flops
+# and five sequencer edges, two steps each.
+MITER_EDIT_s1_11_cap_read_issued_bad = -e '/|| !running || (pass/d' -e '/`SAME(read_issued_q) || !seq_busy/d' -e 's/^depth 4$$/depth 24/'
+
+# Must fail: mutant 11 (seed 1) with requests allowed in two cycles
+# running, which the crossing never issues. A second start or an arm can
+# then follow a start in the next cycle, before train_busy rises, and the
+# relations between the commands and the sequencer fail.
+MITER_PATCH_s1_11_no_spacing = s1_11_cap_read_issued
+MITER_EDIT_s1_11_no_spacing = -e '/assume (!(cb_req && cb_req_prev));/d' -e 's/^depth 4$$/depth 16/'
+
+# Must not pass: mutant 100 without the sequencer's schedule, so that
+# nothing keeps lane 4's flag set while the store writes back. The store's
+# assertions must then fail in the induction step.
+MITER_PATCH_s2_100_no_schedule = s2_100_lane_valid
+MITER_EDIT_s2_100_no_schedule = -e '/^  \/\/ Lane 4 has a job/,/^  end$$/d'
+MITER_UNKNOWN_PROOFS += s2_100_no_schedule:miter_writeback:gram_store
 
 miter_field = $(word $(2),$(subst :, ,$(1)))
 
