@@ -30,7 +30,7 @@ include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 include tests/cases/mutants/miters.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route eco final layout-picture routed-picture early ci ci-flow flow-check signoff lanes-check clean power-intent-judge-bad FORCE
+.PHONY: drc-draws all synth floorplan place cts route eco final layout-picture routed-picture early ci ci-flow flow-check signoff lanes-check clean power-intent-judge-bad FORCE
 .DELETE_ON_ERROR:
 
 all: place cts route final
@@ -312,6 +312,23 @@ signoff: final handoff
 	$(MAKE) mutant-miters mutant-miters-bad || status=1; \
 	$(MAKE) mutant-gate-probe mutant-gate-probe-bad || status=1; \
 	$(MAKE) power-intent power-intent-mutants power-intent-bad power-intent-judge-bad || status=1; \
+	exit $$status
+
+# Sign-off's DRC on more windows
+# The whole sign-off runs the deck on a fifth of the die's windows; each seed
+# draws another fifth. Each run takes about 22 minutes on 4 cores, and two
+# run at a time. The tally places every clip on the window grid.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+
+drc-draws: final
+	@status=0; \
+	printf '%s\n' $(DRC_SEEDS) | xargs -P 2 -I SEED sh -c \
+	  'signoff run signoff/dpd_tile.toml --only drc --seed SEED -j 4 --out build/signoff/drc-seedSEED \
+	  > build/signoff/drc-seedSEED.log 2>&1' || status=1; \
+	for seed in $(DRC_SEEDS); do grep -h '^SIGNOFF' build/signoff/drc-seed$$seed.log || status=1; \
+	  grep -q '^PASS  drc' build/signoff/drc-seed$$seed.log || status=1; done; \
+	$(PYTHON_EXE) scripts/drc_windows.py --csv build/drc_windows.csv build/signoff/dpd_tile \
+	  $(addprefix build/signoff/drc-seed,$(DRC_SEEDS)) || status=1; \
 	exit $$status
 
 clean:
