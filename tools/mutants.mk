@@ -20,10 +20,10 @@ MUTANT_COMMA := ,
 MUTANT_LIBERTY = $(subst ' ','$(MUTANT_COMMA) ',$(strip $(foreach lib,$(MUTANT_CELL_LIBS),'$(lib)')))
 
 # Units
-# apb: the APB slave alone. gram: the Gram store behind its clock gate with
-# its two bank memories. seq: the training sequencer alone. tile: the whole
-# tile with the clock muxes as free clocks and every unit off the mutant's
-# path as a box.
+# apb: the APB slave alone. basis: the basis generator alone. gram: the
+# Gram store behind its clock gate with its two bank memories. seq: the
+# training sequencer alone. tile: the whole tile with the clock muxes as free
+# clocks and every unit off the mutant's path as a box.
 MUTANT_TILE_BOXES = apb_regs core_regs actuator capture_ctrl basis_gen gram_store weight_window \
   sram_256x32 ram_port_256x128
 
@@ -34,6 +34,14 @@ MUTANT_apb_BOXES =
 MUTANT_apb_CLOCKS = 'clk_apb', 'clk_core'
 MUTANT_apb_RESET = apb_rst_n: 0, core_rst_n: 0
 MUTANT_apb_RESET_CYCLES = 4
+
+MUTANT_basis_TOP = basis_gen
+MUTANT_basis_FILES = dpd_pkg.sv basis_gen.sv
+MUTANT_basis_VIEWS =
+MUTANT_basis_BOXES =
+MUTANT_basis_CLOCKS = 'clk'
+MUTANT_basis_RESET = rst_n: 0
+MUTANT_basis_RESET_CYCLES = 4
 
 MUTANT_gram_TOP = gram_banks
 MUTANT_gram_FILES = dpd_pkg.sv gram_store.sv sram_256x128.sv clock_gate.sv
@@ -102,11 +110,17 @@ MUTANT_HINTS_s1_106_busy_seen_low = tools/mutant_hints/s1_106_busy_seen_low.lec
 
 # Surviving mutants, each proved equal to the RTL at its unit's ports
 MUTANT_PROOFS = 27_ack_idle_decode:apb 6_bank_wdata:gram 12_enable_mac:tile 107_basis_read:tile \
-  s1_106_busy_seen_low:apb s1_10_lane_i_default:gram s2_101_waiting_kept:seq
+  s1_106_busy_seen_low:apb s1_10_lane_i_default:gram s2_101_waiting_kept:seq \
+  s3_29_power_multiply:basis
 
 # Must fail: one broken patch for each kind of unit
 MUTANT_BAD_PROOFS = 27_ack_idle_first:apb 6_bank_wdata_bad:gram 107_basis_read_bad:tile \
-  s2_101_waiting_kept_bad:seq
+  s2_101_waiting_kept_bad:seq s3_29_power_multiply_bad:basis
+
+# Survivors that do differ at their unit's ports, where the testbench is what
+# misses them: the checker must show the difference (exit 1). No aggregate
+# target runs them.
+MUTANT_DIFFERENT = s3_98_seen_low_inverted:apb
 
 mutant_name = $(word 1,$(subst :, ,$(1)))
 mutant_unit = $(word 2,$(subst :, ,$(1)))
@@ -119,6 +133,7 @@ endef
 
 $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_target,$(proof),0)))
 $(foreach proof,$(MUTANT_BAD_PROOFS),$(eval $(call mutant_target,$(proof),1)))
+$(foreach proof,$(MUTANT_DIFFERENT),$(eval $(call mutant_target,$(proof),1)))
 
 mutant-proofs: $(foreach proof,$(MUTANT_PROOFS),mutant-proof-$(call mutant_name,$(proof)))
 
