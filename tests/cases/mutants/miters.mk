@@ -40,10 +40,11 @@ define miter_proof
 	$(if $(filter UNKNOWN,$(4)),test -s $(MITER_DIR)/$(1)/$(2)/engine_0/trace_induct.vcd)
 endef
 
-# Lines that a miter takes from both copies of its unit, as a sed range. The
-# mutant's part must hold every line that the patch adds, and the two parts
-# must differ.
+# Lines that a miter takes from both copies of its unit, as a script for
+# sed -n (a range that prints). The mutant's part must hold every line that
+# the patch adds, and the two parts must differ.
 MITER_TAKE_miter_mac = /^  \/\/ Training unit clocks/,/^  clock_gate u_cg_gram/p
+MITER_TAKE_miter_basis_addr = /^  \/\/ Pack and write orders/,/^endmodule/{/^endmodule/!p}
 
 # Lanes whose products a miter takes abstract, as file:count (count is the
 # number of products that abstract_products.py must replace)
@@ -74,13 +75,14 @@ endef
 # Surviving mutants
 MITER_PROOFS = 6_bank_wdata:miter_gram:gram_store 107_basis_read:miter_basis:train_seq 12_enable_mac:miter_mac:dpd_tile \
   s1_106_busy_seen_low:miter_apb:apb_regs s3_11_comb_valid:miter_comb:mac_array \
-  s2_100_lane_valid:miter_writeback:gram_store s1_11_cap_read_issued:miter_capture:sram_256x128
+  s2_100_lane_valid:miter_writeback:gram_store s1_11_cap_read_issued:miter_capture:sram_256x128 \
+  s3_22_basis_addr_reset:miter_basis_addr:basis_gen
 
 # Must fail
 MITER_BAD_PROOFS = 6_bank_wdata_bad:miter_gram:gram_store 107_basis_read_bad:miter_basis:train_seq 12_enable_mac_bad:miter_mac:dpd_tile \
   s1_106_busy_seen_low_bad:miter_apb:apb_regs s3_11_comb_valid_bad:miter_comb:mac_array \
   s2_100_lane_valid_bad:miter_writeback:gram_store s1_11_cap_read_issued_bad:miter_capture:sram_256x128 \
-  s1_11_no_spacing:miter_capture:sram_256x128
+  s1_11_no_spacing:miter_capture:sram_256x128 s3_22_basis_addr_reset_bad:miter_basis_addr:basis_gen
 
 # Must not pass: mutant 12 with the copies' products free of each other (the
 # agreement of the abstract products taken out). Its data assertions must
@@ -124,6 +126,12 @@ MITER_EDIT_s1_11_no_spacing = -e '/assume (!(cb_req && cb_req_prev));/d' -e 's/^
 MITER_PATCH_s2_100_no_schedule = s2_100_lane_valid
 MITER_EDIT_s2_100_no_schedule = -e '/^  \/\/ Lane 4 has a job/,/^  end$$/d'
 MITER_UNKNOWN_PROOFS += s2_100_no_schedule:miter_writeback:gram_store
+
+# The broken variant of mutant 22 (seed 3) runs with the memory pins'
+# assertions and no relation of the pack state, so that its failure shows
+# at a basis read of a training set. That needs a reset, a start over the
+# command flops and two sequencer edges, two steps each.
+MITER_EDIT_s3_22_basis_addr_reset_bad = -e '/^  \/\/ Pack state/,/^  end$$/d' -e 's/^depth 4$$/depth 12/'
 
 miter_field = $(word $(2),$(subst :, ,$(1)))
 
