@@ -93,11 +93,20 @@ RTL, as follows. Mutants are named by seed and number.
        valid in the write-back; the combining valid pipe fills with ones
      - proved by k-induction (1 s, 1 s, 221 s)
      - ``make mutant-miters``
-   * - s3_22, s3_29, s3_98
-     - the basis write address at 8 in reset and start; a dead bit of the
-       last basis power stage; the APB request flag stored inverted
-     - see below
-     -
+   * - s3_29
+     - a bit of the basis generator's last power stage, which nothing reads
+     - proved, exit 0 (4 s)
+     - equivalence checker, ``make mutant-proofs``
+   * - s3_22
+     - the basis write address at 8 in reset and in the start cycle
+     - proved by k-induction (3 s)
+     - ``make mutant-miters``
+   * - s3_98
+     - the APB slave's request flag read inverted
+     - differs at the slave's ports (exit 1): a request is taken one core
+       cycle late, and one left high across a core reset would be taken at
+       once
+     - not killed by the testbench (see below)
 
 The tests and proofs that each case needed:
 
@@ -119,6 +128,13 @@ The tests and proofs that each case needed:
 * ``s1_106``: on the two-clock APB unit the equivalence checker's reset
   counts no clock tick, so it cannot show the start of the relation (see
   tools/README.rst). The miter proves it with both clocks free.
+* ``s3_22``: the basis memories' ports join the generator's address and
+  the sequencer's by OR, so the mutant could change only a read in a reset
+  or start cycle of the generator. The miter shares one generator front and
+  compares the two pack stages, because two whole generators left the
+  solver at step 2 of the base case for 45 minutes. It proves that training
+  and basis generation exclude each other, with the same one assumption as
+  ``s1_11``.
 * ``s1_11``: the miter holds the command registers, the capture unit, the
   sequencer and the gate flops around capture memory 3, and proves that
   captures and training exclude each other. It takes one assumption, that
@@ -175,6 +191,9 @@ deck.
 
 What was not run
 ----------------
+
+* A test that kills mutant ``s3_98``. It is listed: the testbench does not
+  see a core request taken one cycle late.
 
 * Mutant draws with seeds beyond 3.
 * The DRC deck on the 338 windows that no draw reached.

@@ -114,7 +114,8 @@ on the two listed items ([r17](runs/phases.rst)).
   capture unit idle.
 * Listed: the equivalence checker gives no answer (exit 2) on mutants 12
   and 107, and none on the unmutated unit that holds them, so `make
-  mutant-proofs` fails on them. It stands in `signoff/pending` as
+  mutant-proofs` fails on them; it gives none on mutant 106 of the seed-1
+  draw either, which a miter proves (run r18). It stands in `signoff/pending` as
   `mutant_proofs`. The cause, found in run r13: the checker proves no hint
   relation that crosses a clock gate, and 107 needs one (the sequencer's
   load pipe behind its gate against the memories' read registers), while
@@ -135,9 +136,24 @@ on the two listed items ([r17](runs/phases.rst)).
   clock-switch-timed-gated` runs the check on the latest register behind
   that gate: on the release layout its switches pass and its shortest
   phase is 354.5 ps at SS ([r17](runs/phases.rst)).
-* The DRC deck of the platform ran on part of the die's windows, the RTL
-  match rests on random cycles for the actuator's multiplier stages, and
-  timing, power and drop through the memories rest on typical views.
+* Other draws of sign-off's random checks, run r18 ([r18](runs/review.rst)):
+  the mutant check drawn with seeds 1, 2 and 3 passed its bars and left
+  sixteen survivors. All but one have since got a killing test or a proof: the
+  testbench now checks that `apb_prdata` is zero outside a read's last
+  cycle, places a `GRAM_BANK` write at the end of a training set, and
+  trains after a core reset that follows a capture; the clock switch check
+  takes resets on `clk_w`; the power intent check, the equivalence checker
+  and k-induction miters take the rest, as the record lists. With the new
+  tests the draw of seed 1 gives 28 of 30 and 19 of 20. Mutant 98 of the
+  seed-3 draw, the APB slave's request flag read inverted, is listed: it
+  takes a core request one cycle late, which the testbench does not see. The DRC deck ran on
+  ten more draws of windows (`make drc-draws`), all clean.
+* The DRC deck of the platform runs on a fifth of the die's windows in a
+  sign-off run. With the ten further draws of r18 it has covered 490 of the
+  828 windows (59.2%); the 338 that no draw reached lie mostly over the
+  memories. The RTL match rests on random cycles for the actuator's
+  multiplier stages, and timing, power and drop through the memories rest on
+  typical views.
 * The tile is one level, so there is no flat timing across a hierarchy to
   run. Sign-off's `levels` check is not applicable.
 * RTL freeze is declared at commit 047830a. The RTL has changed once since,
