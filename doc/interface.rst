@@ -404,7 +404,10 @@ read data 0 in these cases:
   ``apb_pslverr`` in the 65th cycle of the access phase, and
   ``BUS_STATUS.timeout`` is set.
 
-A write that timed out may still take effect in the core. After a timeout or
+A write that timed out may still take effect in the core. A write that ends
+with ``apb_pslverr`` because the core went into reset while it waited may have
+taken effect before the reset, but it is never performed after it, so a core
+register reads its reset value once the core has left reset. After a timeout or
 an error in reset the slave starts no new core request until the old
 handshake has returned to idle, and it discards the old acknowledge. A core
 transfer that arrives meanwhile waits with ``apb_pready`` low (and times out

@@ -23,6 +23,7 @@ module dpd_tile_tb;
   localparam logic [7:0] OP_LATE_ACK   = 8'h10;
   localparam logic [7:0] OP_APB_SWEEP  = 8'h11;
   localparam logic [7:0] OP_TRAIN_BANK = 8'h12;
+  localparam logic [7:0] OP_RESET_WRITE = 8'h13;
 
   localparam logic [15:0] ADDR_ID           = 16'h0000;
   localparam logic [15:0] ADDR_BUS_STATUS   = 16'h0004;
@@ -1209,6 +1210,77 @@ module dpd_tile_tb;
     end
   endtask
 
+  // A core write cut off by a core reset, with the reset released while the
+  // write's request is still high in the crossing
+  task automatic reset_write_point(input real hold, input logic [15:0] address,
+                                   input logic [31:0] data, input logic [31:0] reset_value);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    int attempts;
+    narrow = 1'b0;
+    ctrl_changing = 1'b0;
+    ctrl_end = -100;
+    mute = 1'b0;
+    bypass = 1'b1;
+    restored = 1'b0;
+
+    // The request rises after the core has gone into reset, so the core never
+    // performs it before the reset
+    fork
+      begin
+        @(access_phase);
+        #0.3;
+        rst_n = 1'b0;
+        in_reset = 1'b1;
+        reset_quiet = 8;
+        #(hold);
+        rst_n = 1'b1;
+        in_reset = 1'b0;
+        restored = 1'b1;
+      end
+    join_none
+    apb_transfer(1'b1, address, data, 4'hF, rdata, error, waits);
+    if (error !== 1'b1) begin
+      fail($sformatf("reset write %0.1f: write %h to %h across the core reset ended with pslverr %b",
+                     hold, data, address, error));
+    end
+    wait (restored);
+
+    attempts = 0;
+    forever begin
+      apb_read(address, rdata, error);
+      attempts++;
+      if (!error) begin
+        if (rdata !== reset_value) begin
+          fail($sformatf("reset write %0.1f: write %h to %h cut off by the core reset took effect after it, read %h instead of the reset value %h",
+                         hold, data, address, rdata, reset_value));
+        end
+        break;
+      end
+      if (rdata !== 32'h0) begin
+        fail($sformatf("reset write %0.1f: read of %h with pslverr gave %h", hold, address, rdata));
+      end
+      if (attempts > 8) begin
+        fail($sformatf("reset write %0.1f: reads of %h still end with pslverr", hold, address));
+        break;
+      end
+    end
+    read_expect(ADDR_BUS_STATUS, 32'h0, 32'h7, 1'b0);
+    $display("reset write %0.1f ns at %h: first read completed at attempt %0d", hold, address, attempts);
+  endtask
+
+  // rst_n is held for 17 to 22 ns, at least 16 clk_n cycles, and rises in
+  // the pclk cycle before the slave answers with pslverr and drops the request
+  task automatic reset_write_sweep(input logic [15:0] address, input logic [31:0] data,
+                                   input logic [31:0] reset_value);
+    real holds[3] = '{17.0, 19.5, 22.0};
+    int first_cycle;
+    first_cycle = core_cycle;
+    foreach (holds[k]) reset_write_point(holds[k], address, data, reset_value);
+    $display("reset writes at %h took %0d core cycles", address, core_cycle - first_cycle);
+  endtask
+
   // Command interpreter
   task automatic run_commands();
     logic [135:0] command;
@@ -1262,6 +1334,7 @@ module dpd_tile_tb;
         OP_LATE_ACK: late_sweep(a[15:0], b, c[15:0], d);
         OP_APB_SWEEP: apb_reset_sweep(a[15:0], b, c[15:0], d);
         OP_TRAIN_BANK: train_bank(a, int'(b), c, d);
+        OP_RESET_WRITE: reset_write_sweep(a[15:0], b, c);
         default: begin
           fail($sformatf("unknown command %h at %0d", op, index));
           return;

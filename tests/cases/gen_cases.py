@@ -32,6 +32,7 @@ OP_TIMEOUT = 0x0F
 OP_LATE_ACK = 0x10
 OP_APB_SWEEP = 0x11
 OP_TRAIN_BANK = 0x12
+OP_RESET_WRITE = 0x13
 
 LATENCY = 9
 ALL = 0xFFFFFFFF
@@ -641,6 +642,10 @@ def late_ack():
     case.read(address_b)
     case.command(OP_LATE_ACK, address_a, case.tile.read(address_a), address_b, case.tile.read(address_b))
     case.tile.reset_core()
+
+    # Core writes cut off by a core reset, each followed by a read of the reset value
+    for address, data in [(m.LOOP_DELAY, 0x2A7), (m.BEAM, 0x2B)]:
+        case.command(OP_RESET_WRITE, address, data, case.tile.read(address))
     case.read(address_a)
     case.read(address_b)
     case.read(m.BUS_STATUS, 0, 0x7)
