@@ -138,13 +138,15 @@ xcheck-reset-values-bad:
 # Must fail: testbench runs on patched RTL, surviving mutants of sign-off's
 # mutant check drawn with other seeds, each in the run whose test kills it
 BENCH_MUTANTS_DIR = $(CHECKS_DIR)/bench_mutants
-BENCH_MUTANTS = s1_98_status_psel s1_25_writeback_busy s3_0_capture_write_reset
+BENCH_MUTANTS = s1_98_status_psel s1_25_writeback_busy s3_0_capture_write_reset s3_98_seen_low_inverted
 BENCH_MUTANT_RUN_s1_98_status_psel = timeout
 BENCH_MUTANT_SAYS_s1_98_status_psel = apb_prdata is 00000006 outside the last cycle of a read
 BENCH_MUTANT_RUN_s1_25_writeback_busy = accumulate
 BENCH_MUTANT_SAYS_s1_25_writeback_busy = last Gram word read
 BENCH_MUTANT_RUN_s3_0_capture_write_reset = resets
 BENCH_MUTANT_SAYS_s3_0_capture_write_reset = read of 4880 gave
+BENCH_MUTANT_RUN_s3_98_seen_low_inverted = late_ack
+BENCH_MUTANT_SAYS_s3_98_seen_low_inverted = reset write 17.0
 
 BENCH_MUTANT_SIM = poppy sim --top dpd_tile_tb -nospecify --threads 2 --build-threads $(CHECK_THREADS) \
   --seed 1 --two-state=random:1 --two-state-module dpd_tile $(CHECK_CELL_MODELS) $(CURDIR)/tb/dpd_tile_tb.sv
