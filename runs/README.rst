@@ -154,6 +154,10 @@ the standard-cell area placed, taps aside.
      - 13,208
      - `r17: the core clock phase at every sink, and a tree of inverters <phases.rst>`_
 
+Run r18 builds no layout either: `r18: other draws of sign-off's mutants
+and DRC windows <review.rst>`_ runs the mutant check with seeds 1 to 3 and
+the DRC check with seeds 1 to 10 on the layout of r16.
+
 Runs r10 and r11 build no layout: they are the proof runs on surviving
 mutant 12 after release 1.0, recorded in `r10: the proof of mutant 12 after
 release 1.0 <proofs.rst>`_ (no answer) and `r11: mutant 12 proved with

@@ -106,7 +106,8 @@ RTL, as follows. Mutants are named by seed and number.
      - differs at the slave's ports (exit 1): a request is taken one core
        cycle late, and one left high across a core reset would be taken at
        once
-     - not killed by the testbench (see below)
+     - killed: a write cut off by a core reset is performed after it
+     - testbench, ``test=late_ack`` (commit f2b4c70, after the whole sign-off)
 
 The tests and proofs that each case needed:
 
@@ -192,8 +193,12 @@ deck.
 What was not run
 ----------------
 
-* A test that kills mutant ``s3_98``. It is listed: the testbench does not
-  see a core request taken one cycle late.
+* A check of mutant ``s3_98``'s other effect, a core request taken one
+  cycle late; the specification states no such timing.
+* ``make signoff`` after the ``s3_98`` test: the whole sign-off of this run
+  is at commit 67b3e61 (``SIGNOFF PASS``, 31 passed; own checks failing only
+  on ``clock_duty`` and ``mutant_proofs``, and the mutant miters all as
+  expected).
 
 * Mutant draws with seeds beyond 3.
 * The DRC deck on the 338 windows that no draw reached.

@@ -138,15 +138,20 @@ on the two listed items ([r17](runs/phases.rst)).
   phase is 354.5 ps at SS ([r17](runs/phases.rst)).
 * Other draws of sign-off's random checks, run r18 ([r18](runs/review.rst)):
   the mutant check drawn with seeds 1, 2 and 3 passed its bars and left
-  sixteen survivors. All but one have since got a killing test or a proof: the
+  sixteen survivors. Each has since got a killing test or a proof: the
   testbench now checks that `apb_prdata` is zero outside a read's last
   cycle, places a `GRAM_BANK` write at the end of a training set, and
   trains after a core reset that follows a capture; the clock switch check
   takes resets on `clk_w`; the power intent check, the equivalence checker
   and k-induction miters take the rest, as the record lists. With the new
   tests the draw of seed 1 gives 28 of 30 and 19 of 20. Mutant 98 of the
-  seed-3 draw, the APB slave's request flag read inverted, is listed: it
-  takes a core request one cycle late, which the testbench does not see. The DRC deck ran on
+  seed-3 draw (the APB slave's request flag read inverted) is killed by a
+  write cut off by a core reset in the late_ack run; its other effect, a
+  core request taken one cycle late, is not checked. `make signoff` at
+  commit 67b3e61 (run r18) ended `SIGNOFF PASS`, 31 passed, with its own
+  checks failing only on `clock_duty` and `mutant_proofs`; the s3_98 test
+  came after it. `make ci` at commit 05b13ac passed its 25 steps in 4,098 s
+  with the same three listed misses. The DRC deck ran on
   ten more draws of windows (`make drc-draws`), all clean.
 * The DRC deck of the platform runs on a fifth of the die's windows in a
   sign-off run. With the ten further draws of r18 it has covered 490 of the
