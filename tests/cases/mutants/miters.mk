@@ -76,13 +76,14 @@ endef
 MITER_PROOFS = 6_bank_wdata:miter_gram:gram_store 107_basis_read:miter_basis:train_seq 12_enable_mac:miter_mac:dpd_tile \
   s1_106_busy_seen_low:miter_apb:apb_regs s3_11_comb_valid:miter_comb:mac_array \
   s2_100_lane_valid:miter_writeback:gram_store s1_11_cap_read_issued:miter_capture:sram_256x128 \
-  s3_22_basis_addr_reset:miter_basis_addr:basis_gen
+  s3_22_basis_addr_reset:miter_basis_addr:basis_gen s5_16_cap_read_issued:miter_capture:sram_256x128
 
 # Must fail
 MITER_BAD_PROOFS = 6_bank_wdata_bad:miter_gram:gram_store 107_basis_read_bad:miter_basis:train_seq 12_enable_mac_bad:miter_mac:dpd_tile \
   s1_106_busy_seen_low_bad:miter_apb:apb_regs s3_11_comb_valid_bad:miter_comb:mac_array \
   s2_100_lane_valid_bad:miter_writeback:gram_store s1_11_cap_read_issued_bad:miter_capture:sram_256x128 \
-  s1_11_no_spacing:miter_capture:sram_256x128 s3_22_basis_addr_reset_bad:miter_basis_addr:basis_gen
+  s1_11_no_spacing:miter_capture:sram_256x128 s3_22_basis_addr_reset_bad:miter_basis_addr:basis_gen \
+  s5_16_no_spacing:miter_capture:sram_256x128
 
 # Must not pass: mutant 12 with the copies' products free of each other (the
 # agreement of the abstract products taken out). Its data assertions must
@@ -119,6 +120,11 @@ MITER_EDIT_s1_11_cap_read_issued_bad = -e '/|| !running || (pass/d' -e '/`SAME(r
 # relations between the commands and the sequencer fail.
 MITER_PATCH_s1_11_no_spacing = s1_11_cap_read_issued
 MITER_EDIT_s1_11_no_spacing = -e '/assume (!(cb_req && cb_req_prev));/d' -e 's/^depth 4$$/depth 16/'
+
+# Mutant 16 (seed 5) is the change of mutant 11 (seed 1), and fails the same
+# way without the spacing of requests
+MITER_PATCH_s5_16_no_spacing = s5_16_cap_read_issued
+MITER_EDIT_s5_16_no_spacing = $(MITER_EDIT_s1_11_no_spacing)
 
 # Must not pass: mutant 100 without the sequencer's schedule, so that
 # nothing keeps lane 4's flag set while the store writes back. The store's
