@@ -18,7 +18,7 @@ MISS = re.compile(r"^POWER MISS (.+) outside its window at ([\d.]+) ns$")
 
 # Summary fields
 CLOCKS = ["mac", "seq", "gram", "capture", "basis"]
-GROUPS = ["cap", "obs", "basis", "gram", "ref", "weight"]
+GROUPS = ["cap", "obs", "basis", "gram", "ref", "weight", "gain"]
 FIELDS = (["trainings"]
           + [f"{name}_edges_{side}" for name in CLOCKS for side in ("in", "out")]
           + [f"{name}_reads_{side}" for name in GROUPS for side in ("in", "out")])

@@ -10,13 +10,14 @@ module power_intent;
   localparam int CHAINS = 16;
   localparam int ORDERS = 4;
   localparam int GRACE_EDGES = 32;
+  localparam int STREAM_EDGES = 8;
   localparam int REPORT_LIMIT = 10;
 
   // Watched signals
   localparam int CLOCKS = 5;
-  localparam int GROUPS = 6;
+  localparam int GROUPS = 7;
   localparam string CLOCK_NAMES[CLOCKS] = '{"mac", "seq", "gram", "capture", "basis"};
-  localparam string GROUP_NAMES[GROUPS] = '{"cap", "obs", "basis", "gram", "ref", "weight"};
+  localparam string GROUP_NAMES[GROUPS] = '{"cap", "obs", "basis", "gram", "ref", "weight", "gain"};
 
   int trainings = 0;
   int misses = 0;
@@ -44,6 +45,7 @@ module power_intent;
   wire        read_ok = done && !pwrite && dpd_tile_tb.apb_pslverr === 1'b0;
   wire        gram_access = psel && paddr >= 16'h4000 && paddr <= 16'h4FFC;
   wire        weight_access = psel && paddr >= 16'h2000 && paddr <= 16'h2FFC;
+  wire        gain_access = psel && paddr >= 16'h1000 && paddr <= 16'h13FC;
 
   // Work windows
   // The core takes a command before its APB transfer completes, so a window
@@ -60,6 +62,10 @@ module power_intent;
   int capture_grace = 0;
   int gram_grace = 0;
   int weight_grace = 0;
+  int gain_grace = 0;
+  int gain_cycles = 0;
+  int gain_cycles_seen = 0;
+  int stream_grace = 0;
   int reset_grace = GRACE_EDGES;
 
   wire always_ok = reset_grace > 0 || rst_n !== 1'b1 || scan_en !== 1'b0;
@@ -69,7 +75,18 @@ module power_intent;
   wire gram_ok = train_ok || clear_ok || gram_open || gram_grace > 0;
   wire weight_ok = train_ok || weight_open || weight_grace > 0;
   wire [CLOCKS-1:0] clock_ok = {capture_ok, capture_ok, gram_ok, train_ok, train_ok};
-  wire [GROUPS-1:0] group_ok = {weight_ok, capture_ok, gram_ok, train_ok, train_ok, train_ok};
+  wire [5:0] group_ok = {weight_ok, capture_ok, gram_ok, train_ok, train_ok, train_ok};
+
+  // Gain tables
+  // The active bank of a table is read only for a sample in flight and the
+  // staging bank only in an APB access to the tables. Reset gives no grace
+  // here, because these enables clear at the first core edge in reset. A
+  // scan shift leaves them at random, so the watch waits for a core reset
+  // after it.
+  bit gain_armed = 1'b0;
+  wire gain_exempt = !gain_armed || scan_en !== 1'b0;
+  wire stream_ok = gain_exempt || stream_grace > 0;
+  wire table_ok = gain_exempt || gain_access || gain_grace > 0;
 
   // The capture window closes only once a CAPTURE read has shown nothing
   // armed and a later STATUS read no capture or basis generation under way.
@@ -95,6 +112,7 @@ module power_intent;
     end
     gram_open <= gram_access && !done;
     weight_open <= weight_access && !done;
+    if (gain_access) gain_cycles++;
   end
 
   // Grace after each window and after reset
@@ -111,6 +129,22 @@ module power_intent;
     weight_grace <= weight_open || weight_access ? GRACE_EDGES : (weight_grace > 0 ? weight_grace - 1 : 0);
   end
 
+  // A table access that times out while the core clock is stopped leaves its
+  // request in the core, which reads the table once the clock is back. The
+  // grace therefore also starts at the first core edge after any APB cycle of
+  // a table access, however long the clock was stopped.
+  always @(posedge clk_core) begin
+    gain_grace <= gain_access || gain_cycles != gain_cycles_seen ? GRACE_EDGES
+                  : (gain_grace > 0 ? gain_grace - 1 : 0);
+    gain_cycles_seen <= gain_cycles;
+    if (scan_en !== 1'b0) begin
+      gain_armed <= 1'b0;
+    end else if (dpd_tile_tb.dut.core_rst_n === 1'b0) begin
+      gain_armed <= 1'b1;
+    end
+    stream_grace <= dpd_tile_tb.dut.tx_valid === 1'b1 ? STREAM_EDGES : (stream_grace > 0 ? stream_grace - 1 : 0);
+  end
+
   // Memory reads
   logic [CHAINS-1:0] cap_read;
   logic [ORDERS-1:0] basis_read;
@@ -118,6 +152,8 @@ module power_intent;
   logic [3:0]        weight_read;
   logic              obs_read;
   logic              ref_read;
+  logic [7:0]        gain_read;
+  logic [3:0]        gain_bank;
 
   for (genvar c = 0; c < CHAINS; c++) begin : g_cap
     assign cap_read[c] = dpd_tile_tb.dut.g_cap[c].u_cap_mem.ce === 1'b1
@@ -135,6 +171,11 @@ module power_intent;
     assign weight_read[m] = dpd_tile_tb.dut.g_weight[m].u_weight_mem.ce === 1'b1
                             && dpd_tile_tb.dut.g_weight[m].u_weight_mem.we !== 1'b1;
   end
+  for (genvar k = 0; k < 8; k++) begin : g_gain
+    assign gain_read[k] = dpd_tile_tb.dut.u_actuator.g_gain[k].u_gain_mem.ce === 1'b1
+                          && dpd_tile_tb.dut.u_actuator.g_gain[k].u_gain_mem.we !== 1'b1;
+  end
+  assign gain_bank = dpd_tile_tb.dut.u_actuator.table_bank;
   assign obs_read = dpd_tile_tb.dut.u_obs_mem.ce === 1'b1 && dpd_tile_tb.dut.u_obs_mem.we !== 1'b1;
   assign ref_read = dpd_tile_tb.dut.u_ref_mem.ce === 1'b1 && dpd_tile_tb.dut.u_ref_mem.we !== 1'b1;
 
@@ -174,6 +215,16 @@ module power_intent;
     count_reads(3, 0, 2, CHAINS'(gram_read));
     count_reads(4, 0, 1, CHAINS'(ref_read));
     count_reads(5, 0, 4, CHAINS'(weight_read));
+    // Memory k holds bank k / 4 of table k % 4
+    for (int k = 0; k < 8; k++) begin
+      if (gain_read[k]) begin
+        if ((gain_bank[k % 4] === (k >= 4)) ? stream_ok : table_ok) reads_in[6]++;
+        else begin
+          reads_out[6]++;
+          miss($sformatf("gain memory %0d read", k));
+        end
+      end
+    end
   end
 
   initial begin
