@@ -24,25 +24,35 @@ power-intent:
 
 # Patched copies that must fail in the workload run, each on its own kind of
 # miss: sign-off's surviving mutants 12 and 107, mutant 7 of its draw with
-# --seed 2, and planted faults
-POWER_MUTANTS = 12_enable_mac 107_basis_read s2_7_capture_busy
+# --seed 2, mutants 13 and 106 with --seed 4, mutant 105 with --seed 5, and
+# planted faults
+POWER_MUTANTS = 12_enable_mac 107_basis_read s2_7_capture_busy s4_13_mac_test_enable \
+  s4_106_gain_enable s5_105_enable_seq
 POWER_BAD = capture_gate_open basis_gate_open gram_gate_open ref_always_read weight_always_read \
-  gram_always_enabled
+  gram_always_enabled gain_reset_read gain_staging_read
 
 POWER_PATCH_12_enable_mac = tests/cases/mutants/12_enable_mac.patch
 POWER_PATCH_107_basis_read = tests/cases/mutants/107_basis_read.patch
 POWER_PATCH_s2_7_capture_busy = tests/cases/mutants/s2_7_capture_busy.patch
+POWER_PATCH_s4_13_mac_test_enable = tests/cases/mutants/s4_13_mac_test_enable.patch
+POWER_PATCH_s4_106_gain_enable = tests/cases/mutants/s4_106_gain_enable.patch
+POWER_PATCH_s5_105_enable_seq = tests/cases/mutants/s5_105_enable_seq.patch
 $(foreach bad,$(POWER_BAD),$(eval POWER_PATCH_$(bad) = tests/cases/power_intent/$(bad).patch))
 
 POWER_MISS_12_enable_mac = mac clock edge
 POWER_MISS_107_basis_read = basis memory
 POWER_MISS_s2_7_capture_busy = capture clock edge
+POWER_MISS_s4_13_mac_test_enable = mac clock edge
+POWER_MISS_s4_106_gain_enable = gain memory
+POWER_MISS_s5_105_enable_seq = seq clock edge
 POWER_MISS_capture_gate_open = capture clock edge
 POWER_MISS_basis_gate_open = basis clock edge
 POWER_MISS_gram_gate_open = gram clock edge
 POWER_MISS_ref_always_read = ref memory
 POWER_MISS_weight_always_read = weight memory
 POWER_MISS_gram_always_enabled = gram memory
+POWER_MISS_gain_reset_read = gain memory
+POWER_MISS_gain_staging_read = gain memory
 
 define power_bad_target
 .PHONY: power-intent-bad-$(1)
