@@ -543,10 +543,12 @@ The clock gates and memory enables save power without changing any output,
 so the testbench, which sees only the ports, cannot tell whether they work.
 A monitor (``tb/power_intent.sv``) runs beside the testbench in each of its
 runs and counts the edges of the five gated clocks and the reads of every
-memory but the gain tables outside the windows in which the rules above
-allow them, which it follows from the APB transfers (training, clear,
-capture with the basis generation after it, Gram readout and steering
-weight access); any is a miss (``make power-intent``). It must fail on
-sign-off's surviving mutants 12 (the MAC array's gate held open) and 107
-(the basis memories read in every cycle), which no output shows, and on one
-planted fault for each other gate and memory group.
+memory outside the windows in which the rules above allow them, which it
+follows from the APB transfers (training, clear, capture with the basis
+generation after it, Gram readout, steering weight and gain table access)
+and, for a gain table's active bank, from the samples in flight; any is a
+miss (``make power-intent``). It must fail on the surviving mutants of
+sign-off's draws that hold a gate open or read a memory in every cycle
+(mutants 12 and 107, and 7, 13, 105 and 106 of other draws), which no
+output shows, and on one planted fault for each other gate and memory
+group.
