@@ -329,7 +329,11 @@ Each result is added, modulo 2^48 for I and for Q, to its word in the active
 Gram bank, so successive training sets accumulate until the bank is cleared.
 A training set takes at most ``168 * 1024 / MAC_LANES + 100`` cycles, from
 the cycle that accepts the start to the cycle after the last Gram write;
-``TRAIN_CYCLES`` gives the count of the last set.
+``TRAIN_CYCLES`` gives the count of the last set. The count does not depend
+on the data: it is 28,711 at six lanes, 43,039 at four, 57,371 at three and
+86,039 at two. A core reset ends a training set at once. Results that were
+added before the reset stay in the Gram bank, and nothing of the set is added
+after it, also not when the next set starts.
 
 A write of 1 to ``TRAIN.clear`` writes zero to all 256 words of the active
 Gram bank. It takes at most 300 cycles.
