@@ -24,6 +24,7 @@ module dpd_tile_tb;
   localparam logic [7:0] OP_APB_SWEEP  = 8'h11;
   localparam logic [7:0] OP_TRAIN_BANK = 8'h12;
   localparam logic [7:0] OP_RESET_WRITE = 8'h13;
+  localparam logic [7:0] OP_CUT_TRAIN  = 8'h14;
 
   localparam logic [15:0] ADDR_ID           = 16'h0000;
   localparam logic [15:0] ADDR_BUS_STATUS   = 16'h0004;
@@ -575,6 +576,25 @@ module dpd_tile_tb;
     core_wait(LATENCY + 2);
   endtask
 
+  // Length of a training set by lane count (interface specification, Training)
+  function automatic int set_cycles(input int lane_count);
+    case (lane_count)
+      2: return 86039;
+      3: return 57371;
+      4: return 43039;
+      6: return 28711;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic check_set_cycles(input logic [31:0] cycles);
+    if (set_cycles(lanes) == 0) begin
+      fail($sformatf("no training set length is given for %0d lanes", lanes));
+    end else if (int'(cycles) != set_cycles(lanes)) begin
+      fail($sformatf("TRAIN_CYCLES %0d, expected %0d at %0d lanes", cycles, set_cycles(lanes), lanes));
+    end
+  endtask
+
   // Training set with its own measurement window
   task automatic train(input bit report);
     logic [31:0] status;
@@ -629,6 +649,7 @@ module dpd_tile_tb;
     if (int'(cycles) > limit) begin
       fail($sformatf("training took %0d cycles, over the limit of %0d", cycles, limit));
     end
+    check_set_cycles(cycles);
     $display("training set: %0d cycles, polled window %0d to %0d", cycles,
              last_busy >= 0 ? last_busy - start_end : 0, idle_end - start_begin);
     if (report) begin
@@ -717,6 +738,7 @@ module dpd_tile_tb;
       fail($sformatf("TRAIN_CYCLES read %0d with pslverr %b, polled window %0d, limit %0d",
                      cycles, error, idle_end, limit));
     end
+    check_set_cycles(cycles);
 
     outcome = $sformatf("%0d cycles, GRAM_BANK write placed %0d cycles after the start and accepted",
                         cycles, bank_cycle);
@@ -1281,6 +1303,103 @@ module dpd_tile_tb;
     $display("reset writes at %h took %0d core cycles", address, core_cycle - first_cycle);
   endtask
 
+  // Core reset as short as the interface specification allows, from the
+  // falling core clock edge after the call
+  task automatic shortest_reset();
+    if (scan_core) begin
+      @(negedge scan_clk);
+    end else if (narrow) begin
+      @(negedge clk_n);
+    end else begin
+      @(negedge clk_w);
+    end
+    #0.1;
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    reset_quiet = 8;
+    pending.delete();
+    narrow = 1'b0;
+    ctrl_changing = 1'b0;
+    ctrl_end = -100;
+    mute = 1'b0;
+    bypass = 1'b1;
+    // rst_n falls between clk_n edges, so 17 edges make 16 whole cycles
+    fork
+      repeat (17) @(posedge clk_n);
+      if (test_mode) begin
+        repeat (6) @(posedge scan_clk);
+      end
+    join
+    if (scan_core) begin
+      @(negedge scan_clk);
+    end else begin
+      @(negedge clk_w);
+    end
+    #0.1;
+    rst_n = 1'b1;
+    in_reset = 1'b0;
+  endtask
+
+  // Training start after a core reset, repeated while the slave still sees the reset
+  task automatic start_after_reset(output int start_cycle);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    int attempts;
+    attempts = 0;
+    forever begin
+      apb_transfer(1'b1, ADDR_TRAIN, 32'h1, 4'hF, rdata, error, waits);
+      attempts++;
+      if (!error) begin
+        break;
+      end
+      if (attempts > 8) begin
+        fail("TRAIN writes still end with pslverr after the core reset");
+        break;
+      end
+    end
+    start_cycle = core_cycle;
+    read_expect(ADDR_STATUS, 32'h10, 32'h8000_0010, 1'b0);
+  endtask
+
+  // Two training sets on a cleared Gram bank 0, cut off by short core
+  // resets, the first when its second pass has ended and the second soon
+  // after its start. Neither may add to the bank after its reset (interface
+  // specification, Training), so the words from first_word on, which no
+  // pass wrote back before a reset, must still be zero.
+  task automatic cut_training(input int first_cut, input int second_cut,
+                              input int first_word, input int words);
+    logic [31:0] rdata;
+    logic error;
+    int start_cycle;
+    start_after_reset(start_cycle);
+    if (core_cycle - start_cycle > first_cut) begin
+      fail($sformatf("training start took past the cut at %0d core cycles", first_cut));
+    end
+    core_wait(first_cut - (core_cycle - start_cycle));
+    shortest_reset();
+    start_after_reset(start_cycle);
+    if (core_cycle - start_cycle > second_cut) begin
+      fail($sformatf("training start took past the cut at %0d core cycles", second_cut));
+    end
+    core_wait(second_cut - (core_cycle - start_cycle));
+    shortest_reset();
+    poll(ADDR_BUS_STATUS, 32'h0, 32'h1, 40);
+    $display("training cut off %0d and %0d core cycles after the start", first_cut, second_cut);
+
+    // Bank 0 to the readout
+    apb_write(ADDR_GRAM_BANK, 32'h1, 4'hF, 1'b0, 1'b0);
+    for (int word = first_word; word < first_word + words; word++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        apb_read(16'h4000 + 16'(16 * word + 4 * slice), rdata, error);
+        if (error || rdata !== 32'h0) begin
+          fail($sformatf("Gram word %0d slice %0d read %h with pslverr %b after the training sets cut off by core resets, not the 0 of the clear",
+                         word, slice, rdata, error));
+        end
+      end
+    end
+  endtask
+
   // Command interpreter
   task automatic run_commands();
     logic [135:0] command;
@@ -1335,6 +1454,7 @@ module dpd_tile_tb;
         OP_APB_SWEEP: apb_reset_sweep(a[15:0], b, c[15:0], d);
         OP_TRAIN_BANK: train_bank(a, int'(b), c, d);
         OP_RESET_WRITE: reset_write_sweep(a[15:0], b, c);
+        OP_CUT_TRAIN: cut_training(int'(a), int'(b), int'(c), int'(d));
         default: begin
           fail($sformatf("unknown command %h at %0d", op, index));
           return;

@@ -33,6 +33,7 @@ OP_LATE_ACK = 0x10
 OP_APB_SWEEP = 0x11
 OP_TRAIN_BANK = 0x12
 OP_RESET_WRITE = 0x13
+OP_CUT_TRAIN = 0x14
 
 LATENCY = 9
 ALL = 0xFFFFFFFF
@@ -755,6 +756,28 @@ def scan_mode():
     case.write(m.BEAM, 0x15)
     case.command(OP_APB_SWEEP, m.LOOP_DELAY, 0x2A5, m.BEAM, 0x15)
     case.read(m.LOOP_DELAY)
+
+    # Training sets cut off by the shortest core reset, on a reference of
+    # its own so that the lanes hold nonzero sums. With test_mode set that
+    # reset spans eight core edges, fewer than the twelve cycles that the
+    # write-back of a pass waits in the sequencer. The first reset falls
+    # just after the end of the second pass, whose write-back of words 2 and
+    # 3 is then still waiting: in simulation a cut at 2,044 cycles puts the
+    # reset's first edge on the pass end, and 2,046 sits in the middle of
+    # the cuts (2,044 to 2,048) that leave that write-back waiting.
+    case.write(m.CTRL, 0xC)
+    case.write(m.CAPTURE, 0x10000)
+    case.stream(case.plain(case.gaussian(1100, 7000), {40: 0}))
+    case.poll(m.STATUS, 0, 0x0E)
+    case.write(m.TRAIN, 2)
+    case.poll(m.STATUS, 0, 0x20)
+    case.command(OP_CUT_TRAIN, 2046, 200, 2, 2)
+    case.tile.reset_core()
+    case.tile.write(m.GRAM_BANK, 1)
+
+    # The first pass was written back before the reset
+    case.tile.gram[0][0] = case.tile.gram[0][1] = None
+    case.read(m.GRAM_BANK)
     case.save()
 
 

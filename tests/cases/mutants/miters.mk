@@ -24,7 +24,8 @@ define miter_proof
 	patch -p2 -s -d $(MITER_DIR)/$(1)/mutant < $(call miter_patch,$(1))
 	sed 's/^module $(3)\b/module $(3)_mutant/' $(MITER_DIR)/$(1)/mutant/$(3).sv > $(MITER_DIR)/$(1)/mutant/$(3)_mutant.sv
 	grep -q '^module $(3)_mutant\b' $(MITER_DIR)/$(1)/mutant/$(3)_mutant.sv
-	cp $(MITER_CASES)/$(2).sv $(MITER_CASES)/$(2).sby $(MITER_CASES)/formal_clock.v $(MITER_DIR)/$(1)/
+	cp $(MITER_CASES)/$(2).sv $(MITER_CASES)/$(2).sby $(MITER_CASES)/formal_clock.v \
+	  $(addprefix $(MITER_CASES)/,$(MITER_FILES_$(2))) $(MITER_DIR)/$(1)/
 	$(if $(MITER_EDIT_$(1)),sed -i $(MITER_EDIT_$(1)) $(MITER_DIR)/$(1)/$(2).sv $(MITER_DIR)/$(1)/$(2).sby && \
 	  ! { cmp -s $(MITER_CASES)/$(2).sv $(MITER_DIR)/$(1)/$(2).sv && cmp -s $(MITER_CASES)/$(2).sby $(MITER_DIR)/$(1)/$(2).sby; })
 	$(if $(MITER_TAKE_$(2)),$(call miter_take,$(1),$(2),$(3)))
@@ -40,11 +41,16 @@ define miter_proof
 	$(if $(filter UNKNOWN,$(4)),test -s $(MITER_DIR)/$(1)/$(2)/engine_0/trace_induct.vcd)
 endef
 
+# Formal views that a miter reads beside its own files
+MITER_FILES_miter_output = formal_gain_ram.v
+MITER_FILES_miter_window = formal_gain_ram.v
+
 # Lines that a miter takes from both copies of its unit, as a script for
 # sed -n (a range that prints). The mutant's part must hold every line that
 # the patch adds, and the two parts must differ.
 MITER_TAKE_miter_mac = /^  \/\/ Training unit clocks/,/^  clock_gate u_cg_gram/p
 MITER_TAKE_miter_basis_addr = /^  \/\/ Pack and write orders/,/^endmodule/{/^endmodule/!p}
+MITER_TAKE_miter_output = /^  \/\/ Output select, mute and bypass/,/^  \/\/ East output register/{/East output register/!p}
 
 # Lanes whose products a miter takes abstract, as file:count (count is the
 # number of products that abstract_products.py must replace)
@@ -76,14 +82,17 @@ endef
 MITER_PROOFS = 6_bank_wdata:miter_gram:gram_store 107_basis_read:miter_basis:train_seq 12_enable_mac:miter_mac:dpd_tile \
   s1_106_busy_seen_low:miter_apb:apb_regs s3_11_comb_valid:miter_comb:mac_array \
   s2_100_lane_valid:miter_writeback:gram_store s1_11_cap_read_issued:miter_capture:sram_256x128 \
-  s3_22_basis_addr_reset:miter_basis_addr:basis_gen s5_16_cap_read_issued:miter_capture:sram_256x128
+  s3_22_basis_addr_reset:miter_basis_addr:basis_gen s5_16_cap_read_issued:miter_capture:sram_256x128 \
+  s5_27_bypass_reset:miter_output:actuator s5_103_read_pipe_reset:miter_weight:weight_window \
+  s4_91_window_wait_gram:miter_window:core_regs
 
 # Must fail
 MITER_BAD_PROOFS = 6_bank_wdata_bad:miter_gram:gram_store 107_basis_read_bad:miter_basis:train_seq 12_enable_mac_bad:miter_mac:dpd_tile \
   s1_106_busy_seen_low_bad:miter_apb:apb_regs s3_11_comb_valid_bad:miter_comb:mac_array \
   s2_100_lane_valid_bad:miter_writeback:gram_store s1_11_cap_read_issued_bad:miter_capture:sram_256x128 \
   s1_11_no_spacing:miter_capture:sram_256x128 s3_22_basis_addr_reset_bad:miter_basis_addr:basis_gen \
-  s5_16_no_spacing:miter_capture:sram_256x128
+  s5_16_no_spacing:miter_capture:sram_256x128 s5_27_bypass_reset_bad:miter_output:actuator \
+  s5_103_read_pipe_reset_bad:miter_weight:weight_window s4_91_window_wait_gram_bad:miter_window:core_regs
 
 # Must not pass: mutant 12 with the copies' products free of each other (the
 # agreement of the abstract products taken out). Its data assertions must
@@ -138,6 +147,32 @@ MITER_UNKNOWN_PROOFS += s2_100_no_schedule:miter_writeback:gram_store
 # at a basis read of a training set. That needs a reset, a start over the
 # command flops and two sequencer edges, two steps each.
 MITER_EDIT_s3_22_basis_addr_reset_bad = -e '/^  \/\/ Pack state/,/^  end$$/d' -e 's/^depth 4$$/depth 12/'
+
+# The broken variant of mutant 27 (seed 5) runs with the stage's outputs
+# alone, without the relation of the two bypass flags, so that its failure
+# shows at the output of the first valid sample after a reset: a reset and
+# nine edges of the valid pipeline, two steps each (step 19).
+MITER_EDIT_s5_27_bypass_reset_bad = -e '/^  \/\/ The copies of CTRL.bypass differ only/,/^  end$$/d' -e 's/^depth 4$$/depth 20/'
+
+# The broken variant of mutant 103 (seed 5) runs with the ports' assertions
+# alone, so that its failure shows at the acknowledge of a weight read: a
+# reset, a request over the crossing and four register edges, two steps each
+MITER_EDIT_s5_103_read_pipe_reset_bad = -e '/^  \/\/ Inner state/,/^  end$$/d' -e 's/^depth 8$$/depth 28/'
+
+# Must fail: mutant 103 (seed 5) with requests free of the crossing, which
+# then can come in the cycle after a reset edge. The weight read that was
+# in the pipe before the reset then completes that request at once.
+MITER_PATCH_s5_103_free_request = s5_103_read_pipe_reset
+MITER_EDIT_s5_103_free_request = -e 's/^    \.cb_req         (cb_req),$$/    .cb_req         (),/' \
+  -e 's/^  \/\/ Core registers and weight window of both copies$$/  assign cb_req = request_free;\n\n&/' \
+  -e '/^  \/\/ Inner state/,/^  end$$/d' -e 's/^depth 8$$/depth 16/'
+MITER_BAD_PROOFS += s5_103_free_request:miter_weight:weight_window
+
+# The broken variant of mutant 91 (seed 4) runs with the ports' assertions
+# alone, so that its failure shows at a Gram read that is never
+# acknowledged: a reset, a request over the crossing and the read's seven
+# edges, two steps each
+MITER_EDIT_s4_91_window_wait_gram_bad = -e '/^  \/\/ Inner state/,/^  end$$/d' -e 's/^depth 8$$/depth 28/'
 
 miter_field = $(word $(2),$(subst :, ,$(1)))
 
