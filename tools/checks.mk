@@ -138,7 +138,8 @@ xcheck-reset-values-bad:
 # Must fail: testbench runs on patched RTL, surviving mutants of sign-off's
 # mutant check drawn with other seeds, each in the run whose test kills it
 BENCH_MUTANTS_DIR = $(CHECKS_DIR)/bench_mutants
-BENCH_MUTANTS = s1_98_status_psel s1_25_writeback_busy s3_0_capture_write_reset s3_98_seen_low_inverted
+BENCH_MUTANTS = s1_98_status_psel s1_25_writeback_busy s3_0_capture_write_reset s3_98_seen_low_inverted \
+  s5_108_writeback_tail s5_29_writeback_pipe_reset
 BENCH_MUTANT_RUN_s1_98_status_psel = timeout
 BENCH_MUTANT_SAYS_s1_98_status_psel = apb_prdata is 00000006 outside the last cycle of a read
 BENCH_MUTANT_RUN_s1_25_writeback_busy = accumulate
@@ -147,6 +148,10 @@ BENCH_MUTANT_RUN_s3_0_capture_write_reset = resets
 BENCH_MUTANT_SAYS_s3_0_capture_write_reset = read of 4880 gave
 BENCH_MUTANT_RUN_s3_98_seen_low_inverted = late_ack
 BENCH_MUTANT_SAYS_s3_98_seen_low_inverted = reset write 17.0
+BENCH_MUTANT_RUN_s5_108_writeback_tail = accumulate
+BENCH_MUTANT_SAYS_s5_108_writeback_tail = TRAIN_CYCLES 28710, expected 28711 at 6 lanes
+BENCH_MUTANT_RUN_s5_29_writeback_pipe_reset = scan_mode
+BENCH_MUTANT_SAYS_s5_29_writeback_pipe_reset = Gram word 2 slice 0 read
 
 BENCH_MUTANT_SIM = poppy sim --top dpd_tile_tb -nospecify --threads 2 --build-threads $(CHECK_THREADS) \
   --seed 1 --two-state=random:1 --two-state-module dpd_tile $(CHECK_CELL_MODELS) $(CURDIR)/tb/dpd_tile_tb.sv
