@@ -98,6 +98,9 @@ class Judge:
         self.phase_bins = {name: [0] * PHASE_BINS for name, _ in DIRECTIONS}
         self.faults = []
         self.edges = 0
+        self.last_rise = None
+        self.report_gap = periods["n"] + 3.0 * periods["w"]
+        self.min_report_gap = math.inf
 
     def fault(self, time, text):
         self.faults.append(f"{time:.3f} ps: {text}")
@@ -136,6 +139,9 @@ class Judge:
             if self.switch is None and phase > self.periods[self.source] / 2.0 + TOLERANCE_PS:
                 self.fault(time, f"core clock stopped for {phase:.3f} ps while it runs on clk_{self.source}")
         self.last_edge = (direction, source, time)
+        if direction == "r":
+            self.check_report_gap(source, time)
+            self.last_rise = (source, time)
 
         if self.switch is not None and self.switch.direction == "aborted":
             self.follow_aborted(direction, source, time)
@@ -161,6 +167,23 @@ class Judge:
             self.fault(time, f"edge from clk_{source} after the switch to clk_{self.switch.target}")
         if direction == "r":
             self.close_switch()
+
+    # Under reset the clk_w leg opens on the clk_n leg's closed report, which
+    # comes one clk_n cycle after the last clk_n pulse and then crosses two
+    # synchronizer stages and the enable flop. A quicker return means the
+    # report was sent while the clk_n leg still passed its last pulse.
+    def check_report_gap(self, source, time):
+        if source != "w" or self.last_rise is None or self.last_rise[0] != "n":
+            return
+        if self.switch is None or self.switch.direction not in ("reset", "aborted"):
+            return
+        if self.last_rise[1] < self.switch.start:
+            return
+        gap = time - self.last_rise[1]
+        self.min_report_gap = min(self.min_report_gap, gap)
+        if gap < self.report_gap - TOLERANCE_PS:
+            self.fault(time, f"clk_w returned {gap:.3f} ps after the last clk_n rising edge under reset, "
+                             f"{self.report_gap:.3f} ps needed for the closed report of the clk_n leg")
 
     # A reset that lands in a switch to clk_n may let clk_n run for a few
     # cycles before clk_w returns. Any order of whole phases is accepted
@@ -297,6 +320,9 @@ def report(start, state, min_switches, min_resets, min_aborted, min_resets_on_w)
         if math.isinf(high) or math.isinf(low):
             failed.append(f"{label}: no phase measured")
     print(f"{'resets taken on clk_w':26} {state.resets_on_w:8d}")
+    if not math.isinf(state.min_report_gap):
+        print(f"{'clk_n to clk_w under reset':26} shortest gap {state.min_report_gap:.3f} ps, "
+              f"{state.report_gap:.3f} ps needed")
     if state.resets_on_w < min_resets_on_w:
         failed.append(f"resets taken on clk_w: {state.resets_on_w}, {min_resets_on_w} needed")
     print(f"faults {len(state.faults)}")
