@@ -144,8 +144,11 @@ for at least 16 ``clk_n`` cycles, and with ``test_mode`` set for at least 6
 ``scan_clk`` cycles as well, because the core clock then comes from
 ``scan_clk`` and its leg opens only after three of its edges. ``test_mode`` is static: it is set before
 ``rst_n`` and ``presetn`` are released and is never changed while either
-clock is in use. With ``test_mode`` low, ``scan_clk`` must either run or be
-held low, and ``scan_en`` must be low.
+clock is in use. While both resets are low, it may change with ``pclk`` and
+``scan_clk`` running, and the APB clock then passes from one to the other
+without a phase shorter than half a period of the faster one. With
+``test_mode`` low, ``scan_clk`` must either run or be held low, and
+``scan_en`` must be low.
 
 The rate is selected by ``CTRL.rate``. A rate change takes effect only while
 the stream is muted (see ``CTRL``). After the write, the core clock stops
