@@ -49,6 +49,14 @@ CLOCK_SWITCH_SIM = poppy sim tb/clock_switch_tb.sv $(CHECK_CELL_MODELS) \
   -nospecify --top clock_switch_tb --threads 1 --build-threads $(CHECK_THREADS) \
   --seed $(CHECK_SEED) +seed=$(CHECK_SEED) $(CHECK_SIM_ARGS)
 
+# RTL simulation of the APB clock mux
+# The mux is built from cells of the kit, so its RTL runs on their models.
+APB_CLOCK_MUX_SUPPORT = rtl/clock_gate.sv rtl/sync_2ff.sv
+
+TEST_MODE_SWITCH_SIM = poppy sim tb/test_mode_switch_tb.sv $(CHECK_CELL_MODELS) \
+  -nospecify --top test_mode_switch_tb --threads 1 --build-threads $(CHECK_THREADS) \
+  --seed $(CHECK_SEED) +seed=$(CHECK_SEED) $(CHECK_SIM_ARGS)
+
 # RTL simulation of the tile from X
 XCHECK_RTL = rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.sv))
 XCHECK_BAD_RTL = $(filter-out rtl/reset_sync.sv,$(XCHECK_RTL)) tests/cases/reset_sync_no_reset.sv
@@ -63,11 +71,12 @@ XCHECK_SIM = poppy sim tb/xcheck_tb.sv \
 
 # Targets
 
-.PHONY: checks clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk xcheck xcheck-bad \
-  xcheck-reset-values-bad bench-mutants
+.PHONY: checks clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk test-mode-switch \
+  test-mode-switch-bad xcheck xcheck-bad xcheck-reset-values-bad bench-mutants
 
-checks: clock-switch clock-switch-bad clock-switch-mutants clock-switch-reset-race clock-switch-scan-clk xcheck xcheck-bad \
-  xcheck-reset-values-bad bench-mutants
+checks: clock-switch clock-switch-bad clock-switch-mutants clock-switch-reset-race clock-switch-scan-clk \
+  test-mode-switch test-mode-switch-bad test-mode-switch-mutants xcheck xcheck-bad xcheck-reset-values-bad \
+  bench-mutants
 
 # Clock switch at random phase, netlist of the core clock mux
 clock-switch: $(CLOCK_SWITCH_NETLIST)
@@ -79,9 +88,10 @@ clock-switch-bad: $(CLOCK_SWITCH_BAD_NETLIST)
 	  test $$? -eq 1
 	@echo "clock switch: the mux without feedback failed as it must"
 
-# Must fail: patched muxes, mutants 6 and 11 of sign-off's mutant check drawn
-# with --seed 2, which the testbench's runs do not see
-CLOCK_SWITCH_MUTANTS = s2_6_open_n_sync s2_11_closed_n s3_8_reset_hold_w
+# Must fail: patched muxes, surviving mutants of sign-off's mutant check,
+# which the testbench's runs do not see
+CLOCK_SWITCH_MUTANTS = s2_6_open_n_sync s2_11_closed_n s3_8_reset_hold_w s4_8_closed_n_enable \
+  s5_13_closed_n_meta
 
 define clock_switch_mutant
 $(CHECKS_DIR)/clock_switch_$(1)/core_clock_mux.v: tests/cases/mutants/$(1).patch rtl/core_clock_mux.sv $(CLOCK_MUX_SUPPORT)
@@ -113,6 +123,39 @@ clock-switch-reset-race: $(CLOCK_SWITCH_NETLIST)
 clock-switch-scan-clk: $(CLOCK_SWITCH_NETLIST)
 	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_scan_clk/simulation.log \
 	  -- $(CLOCK_SWITCH_SIM) +scan_clk_running $<
+
+# test_mode up and down at random phase with pclk and scan_clk running,
+# RTL of the APB clock mux
+test-mode-switch:
+	python3 scripts/test_mode_switch.py --log $(CHECKS_DIR)/test_mode_switch/simulation.log \
+	  -- $(TEST_MODE_SWITCH_SIM) rtl/apb_clock_mux.sv $(APB_CLOCK_MUX_SUPPORT)
+
+# Must fail: legs that are plain AND gates on test_mode
+test-mode-switch-bad:
+	python3 scripts/test_mode_switch.py --log $(CHECKS_DIR)/test_mode_switch_bad/simulation.log \
+	  -- $(TEST_MODE_SWITCH_SIM) tests/cases/apb_clock_mux_plain.sv; \
+	  test $$? -eq 1
+	@echo "test_mode switch: the mux without clock gates failed as it must"
+
+# Must fail: patched muxes, surviving mutants of sign-off's mutant check,
+# whose change shows only when test_mode moves with the clocks running
+TEST_MODE_SWITCH_MUTANTS = s4_19_enable_s_direct s5_90_test_mode_p
+
+define test_mode_switch_mutant
+.PHONY: test-mode-switch-mutant-$(1)
+test-mode-switch-mutant-$(1):
+	rm -rf $(CHECKS_DIR)/test_mode_switch_$(1) && mkdir -p $(CHECKS_DIR)/test_mode_switch_$(1)
+	cp -r rtl $(CHECKS_DIR)/test_mode_switch_$(1)/rtl
+	patch -p1 -s -d $(CHECKS_DIR)/test_mode_switch_$(1) < tests/cases/mutants/$(1).patch
+	python3 scripts/test_mode_switch.py --log $(CHECKS_DIR)/test_mode_switch_$(1)/simulation.log \
+	  -- $$(TEST_MODE_SWITCH_SIM) $(CHECKS_DIR)/test_mode_switch_$(1)/rtl/apb_clock_mux.sv $$(APB_CLOCK_MUX_SUPPORT); \
+	  test $$$$? -eq 1
+	@echo "test_mode switch: mutant $(1) failed as it must"
+endef
+$(foreach mutant,$(TEST_MODE_SWITCH_MUTANTS),$(eval $(call test_mode_switch_mutant,$(mutant))))
+
+.PHONY: test-mode-switch-mutants
+test-mode-switch-mutants: $(addprefix test-mode-switch-mutant-,$(TEST_MODE_SWITCH_MUTANTS))
 
 # Four-state reset of the whole tile
 xcheck:
