@@ -146,9 +146,12 @@ for at least 16 ``clk_n`` cycles, and with ``test_mode`` set for at least 6
 ``rst_n`` and ``presetn`` are released and is never changed while either
 clock is in use. While both resets are low, it may change with ``pclk`` and
 ``scan_clk`` running, and the APB clock then passes from one to the other
-without a phase shorter than half a period of the faster one. With
-``test_mode`` low, ``scan_clk`` must either run or be held low, and
-``scan_en`` must be low.
+without a phase shorter than half a period of the faster one. It may fall
+only in a low phase of ``scan_clk``, however, and that low phase must last
+for at least two more ``clk_w`` cycles (1.43 ns), because the ``clk_w`` leg
+of the core clock reopens within that time without waiting for the scan leg
+to close. With ``test_mode`` low, ``scan_clk`` must either run or be held
+low, and ``scan_en`` must be low.
 
 The rate is selected by ``CTRL.rate``. A rate change takes effect only while
 the stream is muted (see ``CTRL``). After the write, the core clock stops
