@@ -10,6 +10,7 @@ import sys
 
 MIN_PHASE_PS = 357.0
 MAX_SWITCH_CYCLES = 8.0
+MAX_ENTER_SCAN_CYCLES = 6.0
 PHASE_BINS = 8
 TOLERANCE_PS = 0.001
 
@@ -20,12 +21,17 @@ EXIT_NO_RUN = 2
 LINE_PATTERNS = {
     "START": re.compile(r"seed (\d+) offset_w ([\d.]+) offset_n ([\d.]+) period_w ([\d.]+) period_n ([\d.]+)$"),
     "READY": re.compile(r"([\d.]+)$"),
-    "EDGE": re.compile(r"([rfx]) ([wn?x]) ([\d.]+)$"),
+    "EDGE": re.compile(r"([rfx]) ([wns?x]) ([\d.]+)$"),
     "SELECT": re.compile(r"(w2n|n2w|x) ([\d.]+)$"),
     "RESET": re.compile(r"(fall|rise) ([\d.]+)$"),
     "TIMEOUT": re.compile(r"([\d.]+)$"),
     "RESETS_ON_W": re.compile(r"(\d+) ([\d.]+)$"),
     "END": re.compile(r"w2n (\d+) n2w (\d+) resets (\d+) ([\d.]+)$"),
+    "SCAN_PERIOD": re.compile(r"([\d.]+)$"),
+    "LEG": re.compile(r"([wns]) ([01xz]) ([\d.]+)$"),
+    "SCAN_CLK": re.compile(r"([rf]) ([\d.]+)$"),
+    "MODE": re.compile(r"(enter|leave) ([\d.]+)$"),
+    "MODES": re.compile(r"enter (\d+) leave (\d+) ([\d.]+)$"),
 }
 
 DIRECTIONS = [
@@ -33,7 +39,13 @@ DIRECTIONS = [
     ("n2w", "clk_n to clk_w"),
     ("reset", "clk_n to clk_w by reset"),
     ("aborted", "reset during a switch"),
+    ("enter", "clk_w to scan_clk"),
+    ("leave", "scan_clk to clk_w"),
 ]
+
+
+def clock_name(source):
+    return "scan_clk" if source == "s" else f"clk_{source}"
 
 
 class NoResult(Exception):
@@ -101,6 +113,15 @@ class Judge:
         self.last_rise = None
         self.report_gap = periods["n"] + 3.0 * periods["w"]
         self.min_report_gap = math.inf
+        self.legs = {"w": None, "n": None, "s": None}
+        self.legs_time = None
+        self.overlap = False
+        self.scan = {"level": None, "rise": None, "fall": None}
+        self.leave_time = None
+        self.leaves_scan_high = 0
+        self.min_scan_low_before = math.inf
+        self.min_scan_low_after = math.inf
+        self.mode_bins = {(name, clock): [0] * PHASE_BINS for name in ("enter", "leave") for clock in "wns"}
 
     def fault(self, time, text):
         self.faults.append(f"{time:.3f} ps: {text}")
@@ -130,14 +151,14 @@ class Judge:
             if direction == "f" and last_direction == "r":
                 self.min_high[window] = min(self.min_high[window], phase)
                 if source != last_source:
-                    self.fault(time, f"glitch: high phase starts on clk_{last_source} and ends on clk_{source}")
+                    self.fault(time, f"glitch: high phase starts on {clock_name(last_source)} and ends on {clock_name(source)}")
             elif direction == "r" and last_direction == "f":
                 self.min_low[window] = min(self.min_low[window], phase)
             if phase < MIN_PHASE_PS - TOLERANCE_PS:
                 self.fault(time, f"{'high' if direction == 'f' else 'low'} phase of {phase:.3f} ps")
             # Outside a switch the core clock follows its source edge for edge
             if self.switch is None and phase > self.periods[self.source] / 2.0 + TOLERANCE_PS:
-                self.fault(time, f"core clock stopped for {phase:.3f} ps while it runs on clk_{self.source}")
+                self.fault(time, f"core clock stopped for {phase:.3f} ps while it runs on {clock_name(self.source)}")
         self.last_edge = (direction, source, time)
         if direction == "r":
             self.check_report_gap(source, time)
@@ -149,7 +170,7 @@ class Judge:
 
         if self.switch is None:
             if source != self.source:
-                self.fault(time, f"edge from clk_{source} while the core runs on clk_{self.source}")
+                self.fault(time, f"edge from {clock_name(source)} while the core runs on {clock_name(self.source)}")
             return
 
         if self.switch.done_time is None:
@@ -160,11 +181,11 @@ class Judge:
                 self.worst[name] = max(self.worst[name], cycles)
                 self.source = self.switch.target
             elif source != self.source:
-                self.fault(time, f"edge from clk_{source} before its first rising edge at the output")
+                self.fault(time, f"edge from {clock_name(source)} before its first rising edge at the output")
             return
 
         if source != self.switch.target:
-            self.fault(time, f"edge from clk_{source} after the switch to clk_{self.switch.target}")
+            self.fault(time, f"edge from {clock_name(source)} after the switch to {clock_name(self.switch.target)}")
         if direction == "r":
             self.close_switch()
 
@@ -209,6 +230,53 @@ class Judge:
         self.faulty[self.switch.direction] += self.switch.faulty
         self.switch = None
 
+    # Legs are judged once every event of an instant is in, because two
+    # legs that hand over at the same instant are not open together.
+    def settle_legs(self, time):
+        if self.legs_time is None or time == self.legs_time:
+            return
+        values = self.legs
+        if "x" in values.values() or "z" in values.values():
+            legs = ", ".join(f"{clock_name(name)} leg {value}" for name, value in values.items())
+            self.fault(self.legs_time, f"leg unknown: {legs}")
+        open_legs = [name for name, value in values.items() if value == "1"]
+        if len(open_legs) > 1 and not self.overlap:
+            self.fault(self.legs_time, f"{' and '.join(clock_name(name) for name in open_legs)} legs open together")
+        self.overlap = len(open_legs) > 1
+        self.legs_time = None
+
+    def leg(self, name, value, time, ready):
+        self.settle_legs(time)
+        self.legs[name] = value
+        if ready:
+            self.legs_time = time
+
+    # scan_clk is followed from its own log, because it stops and restarts
+    # around an exit from test mode.
+    def scan_clk(self, direction, time):
+        self.scan["level"] = direction
+        if direction == "r":
+            self.scan["rise"] = time
+            if self.leave_time is not None:
+                self.min_scan_low_after = min(self.min_scan_low_after, time - self.leave_time)
+                self.leave_time = None
+        else:
+            self.scan["fall"] = time
+
+    def mode(self, direction, time, offsets):
+        self.open_switch(direction, time, "s" if direction == "enter" else "w")
+        for clock in "wn":
+            self.mode_bins[(direction, clock)][int(target_phase(time, offsets[clock], self.periods[clock]) * PHASE_BINS)] += 1
+        rise = self.scan["rise"]
+        if rise is not None and time - rise < self.periods["s"]:
+            self.mode_bins[(direction, "s")][int((time - rise) / self.periods["s"] * PHASE_BINS)] += 1
+        if direction == "leave":
+            if self.scan["level"] == "r":
+                self.leaves_scan_high += 1
+            elif self.scan["fall"] is not None:
+                self.min_scan_low_before = min(self.min_scan_low_before, time - self.scan["fall"])
+                self.leave_time = time
+
 
 def target_phase(time, offset, period):
     return ((time - offset) % period) / period
@@ -225,20 +293,32 @@ def judge(records):
     start = dict(zip(("seed", "offset_w", "offset_n", "period_w", "period_n"), records[kinds.index("START")][1]))
     offsets = {"w": float(start["offset_w"]), "n": float(start["offset_n"])}
     periods = {"w": float(start["period_w"]), "n": float(start["period_n"])}
+    for kind, fields in records:
+        if kind == "SCAN_PERIOD":
+            periods["s"] = float(fields[0])
     state = Judge(periods)
     resets_on_w_counted = None
     ready = False
     end_counts = None
+    mode_counts = None
 
     for kind, fields in records:
+        if kind == "LEG":
+            state.leg(fields[0], fields[1], float(fields[2]), ready)
+            continue
+        if kind == "SCAN_CLK":
+            state.scan_clk(fields[0], float(fields[1]))
+            continue
         if kind == "READY":
             ready = True
+            state.legs_time = float(fields[0])
             continue
         if kind == "RESET":
             state.in_reset = fields[0] == "fall"
         if not ready:
             continue
         time = float(fields[-1])
+        state.settle_legs(time)
 
         if kind == "RESET" and fields[0] == "rise" and state.switch is not None and state.switch.direction == "aborted":
             state.close_aborted(time)
@@ -274,6 +354,13 @@ def judge(records):
             resets_on_w_counted = int(fields[0])
         elif kind == "END":
             end_counts = [int(value) for value in fields[:3]]
+        elif kind == "MODE":
+            if "s" not in periods or "LEG" not in kinds or "SCAN_CLK" not in kinds:
+                raise NoResult("test_mode changes, but the log gives no scan_clk period, legs or scan_clk edges")
+            state.mode(fields[0], time, offsets)
+        elif kind == "MODES":
+            mode_counts = [int(value) for value in fields[:2]]
+    state.settle_legs(math.inf)
 
     if state.edges == 0:
         raise NoResult("no core clock edge after the start of measurement")
@@ -286,12 +373,15 @@ def judge(records):
         counts = state.counts
         if counts["n2w"] != n2w or counts["w2n"] < w2n or counts["reset"] + counts["aborted"] > resets:
             state.fault(0.0, f"testbench counted w2n {w2n} n2w {n2w} resets {resets}, the log shows {counts}")
+    if mode_counts is not None and mode_counts != [state.counts["enter"], state.counts["leave"]]:
+        state.fault(0.0, f"testbench counted enter {mode_counts[0]} leave {mode_counts[1]}, "
+                         f"the log shows enter {state.counts['enter']} leave {state.counts['leave']}")
     if resets_on_w_counted is not None and state.resets_on_w < resets_on_w_counted:
         state.fault(0.0, f"testbench took {resets_on_w_counted} resets on clk_w, the log shows {state.resets_on_w}")
     return start, state
 
 
-def report(start, state, min_switches, min_resets, min_aborted, min_resets_on_w):
+def report(start, state, min_switches, min_resets, min_aborted, min_resets_on_w, min_exits):
     print(f"clock switch check, seed {start['seed']}, clk_w {start['period_w']} ps, clk_n {start['period_n']} ps")
     header = f"{'direction':26} {'switches':>8} {'faulty':>7} {'min high ps':>12} {'min low ps':>11} {'worst clk_n cycles':>19} {'phase bins hit':>15}"
     print(header)
@@ -303,18 +393,24 @@ def report(start, state, min_switches, min_resets, min_aborted, min_resets_on_w)
             print(f"{label:26} {'':>8} {'':>7} {high:12.3f} {low:11.3f}")
             continue
         bins = state.phase_bins[name]
+        if name in ("enter", "leave"):
+            bins = state.mode_bins[(name, "s" if name == "enter" else "w")]
         hit = sum(1 for count in bins if count)
-        needed = {"w2n": min_switches, "n2w": min_switches, "reset": min_resets}.get(name, min_aborted)
+        needed = {"w2n": min_switches, "n2w": min_switches, "reset": min_resets,
+                  "enter": min_exits, "leave": min_exits}.get(name, min_aborted)
         if needed == 0 and state.counts[name] == 0:
             continue
+        limit = MAX_SWITCH_CYCLES
+        if name == "enter":
+            limit = MAX_ENTER_SCAN_CYCLES * state.periods["s"] / state.period_n
         if state.counts[name]:
             print(f"{label:26} {state.counts[name]:8d} {state.faulty[name]:7d} {high:12.3f} {low:11.3f} {state.worst[name]:19.3f} {hit:>10d} of {PHASE_BINS}")
         else:
             print(f"{label:26} {0:8d}")
         if state.counts[name] < needed:
             failed.append(f"{label}: {state.counts[name]} switches, {needed} needed")
-        if state.worst[name] > MAX_SWITCH_CYCLES:
-            failed.append(f"{label}: worst switch {state.worst[name]:.3f} clk_n cycles")
+        if state.worst[name] > limit:
+            failed.append(f"{label}: worst switch {state.worst[name]:.3f} clk_n cycles, {limit:.3f} allowed")
         if hit < PHASE_BINS:
             failed.append(f"{label}: target clock phase covers {hit} of {PHASE_BINS} bins")
         if math.isinf(high) or math.isinf(low):
@@ -323,6 +419,18 @@ def report(start, state, min_switches, min_resets, min_aborted, min_resets_on_w)
     if not math.isinf(state.min_report_gap):
         print(f"{'clk_n to clk_w under reset':26} shortest gap {state.min_report_gap:.3f} ps, "
               f"{state.report_gap:.3f} ps needed")
+    if state.counts["enter"] or state.counts["leave"] or min_exits:
+        for name in ("enter", "leave"):
+            hits = {clock: sum(1 for count in state.mode_bins[(name, clock)] if count) for clock in "wns"}
+            print(f"{'test_mode ' + name:26} phase bins hit clk_w {hits['w']} of {PHASE_BINS}, "
+                  f"clk_n {hits['n']} of {PHASE_BINS}, scan_clk {hits['s']} of {PHASE_BINS}")
+            for clock in "wn":
+                if hits[clock] < PHASE_BINS:
+                    failed.append(f"test_mode {name}: {clock_name(clock)} phase covers {hits[clock]} of {PHASE_BINS} bins")
+        lows = [f"{low:.3f} ps" if not math.isinf(low) else "-"
+                for low in (state.min_scan_low_before, state.min_scan_low_after)]
+        print(f"{'test_mode leave':26} scan_clk high {state.leaves_scan_high} times, "
+              f"low for at least {lows[0]} before and {lows[1]} after")
     if state.resets_on_w < min_resets_on_w:
         failed.append(f"resets taken on clk_w: {state.resets_on_w}, {min_resets_on_w} needed")
     print(f"faults {len(state.faults)}")
@@ -342,6 +450,7 @@ def main():
     parser.add_argument("--min-resets", type=int, default=50)
     parser.add_argument("--min-aborted", type=int, default=0)
     parser.add_argument("--min-resets-on-w", type=int, default=50)
+    parser.add_argument("--min-exits", type=int, default=0)
     parser.add_argument("command", nargs=argparse.REMAINDER, help="simulation command after --")
     arguments = parser.parse_args()
     command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
@@ -356,7 +465,7 @@ def main():
         print("FAIL")
         return EXIT_NO_RUN
     return report(start, state, arguments.min_switches, arguments.min_resets, arguments.min_aborted,
-                  arguments.min_resets_on_w)
+                  arguments.min_resets_on_w, arguments.min_exits)
 
 
 if __name__ == "__main__":

@@ -9,11 +9,14 @@ module clock_switch_tb;
   localparam real PERIOD_S = 10000.0;
   localparam real SELECT_CLK_TO_Q = 50.0;
   localparam int  SWITCH_TIMEOUT_N = 40;
+  localparam int  SCAN_TIMEOUT_S = 8;
 
   int unsigned seed;
   int switches;
   int reset_every;
   int aborted;
+  int exits;
+  logic exit_scan_clk_running;
 
   logic clk_w;
   logic clk_n;
@@ -27,6 +30,7 @@ module clock_switch_tb;
   logic reset_clears_select;
   logic clk_core;
   logic clocks_armed = 1'b0;
+  logic scan_clk_hold = 1'b0;
 
   real offset_w;
   real offset_n;
@@ -35,14 +39,21 @@ module clock_switch_tb;
   real last_fall_w;
   real last_rise_n;
   real last_fall_n;
+  real last_rise_s;
+  real last_fall_s;
+  real scan_clk_hold_for;
 
   event core_rise_w;
   event core_rise_n;
+  event core_rise_s;
+  event scan_clk_held;
 
   int count_w2n;
   int count_n2w;
   int count_reset;
   int count_reset_w;
+  int count_enter;
+  int count_leave;
 
   core_clock_mux dut (
     .clk_w     (clk_w),
@@ -80,13 +91,17 @@ module clock_switch_tb;
   end
 
   // scan_clk is held low unless asked for, which the specification allows
-  // with test_mode low.
+  // with test_mode low. scan_clk_hold stretches a low phase until released.
   initial begin
     scan_clk = 1'b0;
     wait (clocks_armed);
-    if ($test$plusargs("scan_clk_running")) begin
+    if ($test$plusargs("scan_clk_running") || exits > 0) begin
       #(offset_s);
-      forever #(PERIOD_S / 2.0) scan_clk = ~scan_clk;
+      forever begin
+        #(PERIOD_S / 2.0);
+        if (scan_clk === 1'b0 && scan_clk_hold) wait (!scan_clk_hold);
+        scan_clk = ~scan_clk;
+      end
     end
   end
 
@@ -94,6 +109,8 @@ module clock_switch_tb;
   always @(negedge clk_w) last_fall_w = $realtime;
   always @(posedge clk_n) last_rise_n = $realtime;
   always @(negedge clk_n) last_fall_n = $realtime;
+  always @(posedge scan_clk) last_rise_s = $realtime;
+  always @(negedge scan_clk) last_fall_s = $realtime;
 
   // Core-domain select register and its reset
   // The select launches from the mux output, as rate_n does in the tile.
@@ -125,11 +142,13 @@ module clock_switch_tb;
       direction = "r";
       if (last_rise_w == $realtime) source = "w";
       else if (last_rise_n == $realtime) source = "n";
+      else if (last_rise_s == $realtime) source = "s";
       else source = "?";
     end else if (clk_core === 1'b0) begin
       direction = "f";
       if (last_fall_w == $realtime) source = "w";
       else if (last_fall_n == $realtime) source = "n";
+      else if (last_fall_s == $realtime) source = "s";
       else source = "?";
     end else begin
       direction = "x";
@@ -149,6 +168,26 @@ module clock_switch_tb;
     else $display("CSW RESET rise %0.3f", $realtime);
   end
 
+  // Legs ahead of the join, scan_clk and test_mode, logged in test mode runs
+  always @(dut.u_join_legs.A) if (exits > 0) $display("CSW LEG w %b %0.3f", dut.u_join_legs.A, $realtime);
+  always @(dut.u_join_legs.B) if (exits > 0) $display("CSW LEG n %b %0.3f", dut.u_join_legs.B, $realtime);
+  always @(dut.u_join_scan.A) if (exits > 0) $display("CSW LEG s %b %0.3f", dut.u_join_scan.A, $realtime);
+
+  always @(scan_clk) begin
+    if (exits > 0) $display("CSW SCAN_CLK %s %0.3f", scan_clk ? "r" : "f", $realtime);
+  end
+
+  always @(test_mode) begin
+    if (exits > 0) $display("CSW MODE %s %0.3f", test_mode ? "enter" : "leave", $realtime);
+  end
+
+  // scan_clk release after an exit, apart from the stimulus so that the
+  // reset may be released first
+  always @(scan_clk_held) begin
+    #(scan_clk_hold_for);
+    scan_clk_hold = 1'b0;
+  end
+
   // Random wait in ps, at femtosecond resolution
   function automatic real random_ps(real low, real high);
     return low + (high - low) * ($urandom() / 4294967295.0);
@@ -158,6 +197,7 @@ module clock_switch_tb;
   always @(posedge clk_core) begin
     if (last_rise_n == $realtime) ->core_rise_n;
     if (last_rise_w == $realtime) ->core_rise_w;
+    if (last_rise_s == $realtime) ->core_rise_s;
   end
 
   task automatic wait_switch_done(input logic to_n);
@@ -168,6 +208,18 @@ module clock_switch_tb;
       end
       begin
         #(SWITCH_TIMEOUT_N * PERIOD_N);
+        $display("CSW TIMEOUT %0.3f", $realtime);
+        $finish;
+      end
+    join_any
+    disable fork;
+  endtask
+
+  task automatic wait_scan_leg();
+    fork
+      @(core_rise_s);
+      begin
+        #(SCAN_TIMEOUT_S * PERIOD_S);
         $display("CSW TIMEOUT %0.3f", $realtime);
         $finish;
       end
@@ -195,6 +247,8 @@ module clock_switch_tb;
     if (!$value$plusargs("switches=%d", switches)) switches = 300;
     if (!$value$plusargs("reset_every=%d", reset_every)) reset_every = 4;
     if (!$value$plusargs("aborted=%d", aborted)) aborted = 0;
+    if (!$value$plusargs("exits=%d", exits)) exits = 0;
+    exit_scan_clk_running = $test$plusargs("exit_scan_clk_running");
     void'($urandom(seed));
 
     offset_w = random_ps(0.0, PERIOD_W);
@@ -214,8 +268,11 @@ module clock_switch_tb;
     count_n2w = 0;
     count_reset = 0;
     count_reset_w = 0;
+    count_enter = 0;
+    count_leave = 0;
     $display("CSW START seed %0d offset_w %0.3f offset_n %0.3f period_w %0.3f period_n %0.3f",
              seed, offset_w, offset_n, PERIOD_W, PERIOD_N);
+    if (exits > 0) $display("CSW SCAN_PERIOD %0.3f", PERIOD_S);
 
     // Start from X under reset
     #(20.0 * PERIOD_N);
@@ -254,7 +311,49 @@ module clock_switch_tb;
       hold_reset();
     end
 
+    // Test mode entered and left under reset, scan_clk running
+    // The scan leg's enable flop has no reset and clears only on scan_clk
+    // edges with test_mode low, so scan_clk runs for six cycles before each
+    // entry.
+    for (int i = 0; i < exits; i++) begin
+      repeat (6) @(posedge scan_clk);
+      #(random_ps(2.0 * PERIOD_N, 30.0 * PERIOD_N));
+      rst_n = 1'b0;
+      #(random_ps(0.0, 8.0 * PERIOD_N));
+      test_mode = 1'b1;
+      wait_scan_leg();
+      count_enter++;
+
+      // A short shift with rst_n released, then the reset for the exit
+      #(random_ps(2.0 * PERIOD_S, 6.0 * PERIOD_S));
+      rst_n = 1'b1;
+      #(random_ps(2.0 * PERIOD_S, 10.0 * PERIOD_S));
+      rst_n = 1'b0;
+      #(random_ps(6.0 * PERIOD_S, 12.0 * PERIOD_S));
+
+      // The clk_w leg reopens one to two clk_w cycles after test_mode
+      // falls without waiting for the scan leg, so scan_clk is held low
+      // from before the fall until two clk_w cycles after it. Half the
+      // exits restart scan_clk within a clk_w cycle of that bound, the
+      // others at up to 40 ns, often after the reset is released.
+      if (exit_scan_clk_running) begin
+        test_mode = 1'b0;
+      end else begin
+        scan_clk_hold = 1'b1;
+        if (scan_clk) @(negedge scan_clk);
+        #(random_ps(0.0, PERIOD_S));
+        test_mode = 1'b0;
+        scan_clk_hold_for = random_ps(2.0 * PERIOD_W, 2.0 * PERIOD_W + (i % 2 ? PERIOD_W : 4.0 * PERIOD_S));
+        ->scan_clk_held;
+      end
+      wait_switch_done(1'b0);
+      count_leave++;
+      #(random_ps(16.0 * PERIOD_N, 24.0 * PERIOD_N));
+      rst_n = 1'b1;
+    end
+
     #(10.0 * PERIOD_N);
+    if (exits > 0) $display("CSW MODES enter %0d leave %0d %0.3f", count_enter, count_leave, $realtime);
     $display("CSW RESETS_ON_W %0d %0.3f", count_reset_w, $realtime);
     $display("CSW END w2n %0d n2w %0d resets %0d %0.3f", count_w2n, count_n2w, count_reset, $realtime);
     $finish;
