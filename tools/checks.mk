@@ -71,12 +71,13 @@ XCHECK_SIM = poppy sim tb/xcheck_tb.sv \
 
 # Targets
 
-.PHONY: checks clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk test-mode-switch \
-  test-mode-switch-bad xcheck xcheck-bad xcheck-reset-values-bad bench-mutants
+.PHONY: checks clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk clock-switch-test-exit \
+  clock-switch-test-exit-running test-mode-switch test-mode-switch-bad xcheck xcheck-bad xcheck-reset-values-bad \
+  bench-mutants
 
 checks: clock-switch clock-switch-bad clock-switch-mutants clock-switch-reset-race clock-switch-scan-clk \
-  test-mode-switch test-mode-switch-bad test-mode-switch-mutants xcheck xcheck-bad xcheck-reset-values-bad \
-  bench-mutants
+  clock-switch-test-exit clock-switch-test-exit-running test-mode-switch test-mode-switch-bad \
+  test-mode-switch-mutants xcheck xcheck-bad xcheck-reset-values-bad bench-mutants
 
 # Clock switch at random phase, netlist of the core clock mux
 clock-switch: $(CLOCK_SWITCH_NETLIST)
@@ -123,6 +124,23 @@ clock-switch-reset-race: $(CLOCK_SWITCH_NETLIST)
 clock-switch-scan-clk: $(CLOCK_SWITCH_NETLIST)
 	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_scan_clk/simulation.log \
 	  -- $(CLOCK_SWITCH_SIM) +scan_clk_running $<
+
+# test_mode up and down under reset, leaving test mode with scan_clk held
+# low from before the fall of test_mode until two clk_w cycles after it
+CLOCK_SWITCH_EXITS = 150
+CLOCK_SWITCH_EXIT_ARGS = --min-switches 0 --min-resets 0 --min-resets-on-w 0 --min-exits $(CLOCK_SWITCH_EXITS)
+
+clock-switch-test-exit: $(CLOCK_SWITCH_NETLIST)
+	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_test_exit/simulation.log $(CLOCK_SWITCH_EXIT_ARGS) \
+	  -- $(CLOCK_SWITCH_SIM) +switches=0 +exits=$(CLOCK_SWITCH_EXITS) $<
+
+# Must fail: test_mode falls with scan_clk running
+clock-switch-test-exit-running: $(CLOCK_SWITCH_NETLIST)
+	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_test_exit_running/simulation.log \
+	  $(CLOCK_SWITCH_EXIT_ARGS) -- $(CLOCK_SWITCH_SIM) +switches=0 +exits=$(CLOCK_SWITCH_EXITS) \
+	  +exit_scan_clk_running $<; \
+	  test $$? -eq 1
+	@echo "clock switch: leaving test mode with scan_clk running failed as it must"
 
 # test_mode up and down at random phase with pclk and scan_clk running,
 # RTL of the APB clock mux
