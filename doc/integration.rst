@@ -328,7 +328,10 @@ netlist runs (``make scan_shift``):
 #. Set ``test_mode`` and ``scan_en`` high, with ``rst_n`` and ``presetn``
    low.
 #. Run ``clk_w`` and ``clk_n`` for at least 16 ``clk_n`` cycles of reset,
-   and ``scan_clk`` for at least 6, then release both resets.
+   and ``scan_clk`` for at least 6, then release both resets. If
+   ``test_mode`` was raised while the other clocks already ran and
+   ``scan_clk`` was held low until then, ``scan_clk`` starts at least 10 ns
+   after the rise (interface specification, Clocks and modes).
 #. Wait 8 ``scan_clk`` cycles for the scan legs to open.
 #. Drive ``scan_in`` and sample ``scan_out`` at the falling edge of
    ``scan_clk``, at up to 100 MHz. A bit driven in cycle t appears on

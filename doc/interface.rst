@@ -150,8 +150,16 @@ without a phase shorter than half a period of the faster one. It may fall
 only in a low phase of ``scan_clk``, however, and that low phase must last
 for at least two more ``clk_w`` cycles (1.43 ns), because the ``clk_w`` leg
 of the core clock reopens within that time without waiting for the scan leg
-to close. With ``test_mode`` low, ``scan_clk`` must either run or be held
-low, and ``scan_en`` must be low.
+to close. After ``test_mode`` rises, ``scan_clk`` must not rise for at least
+one ``pclk`` cycle (10 ns), unless it has run for at least three cycles with
+``test_mode`` low since power-up or since ``test_mode`` last fell. Both scan
+legs can open at its first rising edge, because their enable flops have no
+reset and keep their values while ``scan_clk`` is stopped, whereas the
+``pclk`` leg closes only after its current high phase and the ``clk_w`` or
+``clk_n`` leg only after one more pulse (the core clock alone needs two
+cycles of that clock, 1.43 ns on ``clk_w`` and 2.03 ns on ``clk_n``). With
+``test_mode`` low, ``scan_clk`` must either run or be held low, and
+``scan_en`` must be low.
 
 The rate is selected by ``CTRL.rate``. A rate change takes effect only while
 the stream is muted (see ``CTRL``). After the write, the core clock stops
