@@ -91,6 +91,8 @@ class Switch:
         self.target = target
         self.done_time = None
         self.faulty = False
+        self.origin = None
+        self.first_scan_pulse = False
 
 
 class Judge:
@@ -122,6 +124,14 @@ class Judge:
         self.min_scan_low_before = math.inf
         self.min_scan_low_after = math.inf
         self.mode_bins = {(name, clock): [0] * PHASE_BINS for name in ("enter", "leave") for clock in "wns"}
+        self.scan_rises_since_leave = 0
+        self.scan_leg_known_open = False
+        self.unknown_scan_pulses = 0
+        self.unknown_high = False
+        self.stale_entries = {"w": 0, "n": 0}
+        self.stale_enter_time = None
+        self.min_stale_quiet = math.inf
+        self.min_scan_handover = {"w": math.inf, "n": math.inf}
 
     def fault(self, time, text):
         self.faults.append(f"{time:.3f} ps: {text}")
@@ -135,16 +145,27 @@ class Judge:
 
     def edge(self, direction, source, time):
         self.edges += 1
+        unknown_pulse = False
         if direction == "x":
-            self.fault(time, "core clock is unknown")
-            self.last_edge = None
-            return
+            if source != "s" or not self.scan_unknown_allowed():
+                self.fault(time, "core clock is unknown")
+                self.last_edge = None
+                return
+            self.unknown_scan_pulses += 1
+            direction = "r"
+            unknown_pulse = True
         if source == "?":
             self.fault(time, f"glitch: {'rising' if direction == 'r' else 'falling'} edge not aligned with a source clock edge")
             self.last_edge = None
             return
 
         window = self.switch.direction if self.switch else "steady"
+        if self.switch is not None and self.switch.direction == "enter" and source == "s" and direction == "r" \
+                and not self.switch.first_scan_pulse:
+            self.switch.first_scan_pulse = True
+            if self.last_edge is not None and self.last_edge[0] == "f":
+                origin = self.switch.origin
+                self.min_scan_handover[origin] = min(self.min_scan_handover[origin], time - self.last_edge[2])
         if self.last_edge is not None:
             last_direction, last_source, last_time = self.last_edge
             phase = time - last_time
@@ -160,6 +181,10 @@ class Judge:
             if self.switch is None and phase > self.periods[self.source] / 2.0 + TOLERANCE_PS:
                 self.fault(time, f"core clock stopped for {phase:.3f} ps while it runs on {clock_name(self.source)}")
         self.last_edge = (direction, source, time)
+        if unknown_pulse or (self.unknown_high and source == "s" and direction == "f"):
+            self.unknown_high = unknown_pulse
+            return
+        self.unknown_high = False
         if direction == "r":
             self.check_report_gap(source, time)
             self.last_rise = (source, time)
@@ -236,20 +261,34 @@ class Judge:
         if self.legs_time is None or time == self.legs_time:
             return
         values = self.legs
-        if "x" in values.values() or "z" in values.values():
+        unknown = [name for name, value in values.items() if value in ("x", "z")]
+        if unknown and not (unknown == ["s"] and values["s"] == "x" and self.scan_unknown_allowed()):
             legs = ", ".join(f"{clock_name(name)} leg {value}" for name, value in values.items())
             self.fault(self.legs_time, f"leg unknown: {legs}")
-        open_legs = [name for name, value in values.items() if value == "1"]
+        open_legs = [name for name, value in values.items() if value in ("1", "x")]
         if len(open_legs) > 1 and not self.overlap:
-            self.fault(self.legs_time, f"{' and '.join(clock_name(name) for name in open_legs)} legs open together")
+            text = f"{' and '.join(clock_name(name) for name in open_legs)} legs open together"
+            if unknown:
+                text += f", {' and '.join(clock_name(name) for name in unknown)} leg unknown"
+            self.fault(self.legs_time, text)
         self.overlap = len(open_legs) > 1
         self.legs_time = None
 
     def leg(self, name, value, time, ready):
         self.settle_legs(time)
         self.legs[name] = value
+        if name == "s" and value == "1":
+            self.scan_leg_known_open = True
         if ready:
             self.legs_time = time
+
+    # The scan leg's enable flop powers up unknown and has no reset. Until
+    # the scan leg has once passed a known pulse, an unknown scan leg in an
+    # entry is taken as a pulse that may or may not pass, so it counts as
+    # open for the overlap check and as a pulse for the phase checks.
+    def scan_unknown_allowed(self):
+        return (self.switch is not None and self.switch.direction == "enter"
+                and self.switch.done_time is None and not self.scan_leg_known_open)
 
     # scan_clk is followed from its own log, because it stops and restarts
     # around an exit from test mode.
@@ -257,14 +296,31 @@ class Judge:
         self.scan["level"] = direction
         if direction == "r":
             self.scan["rise"] = time
+            self.scan_rises_since_leave += 1
+            if self.stale_enter_time is not None:
+                self.min_stale_quiet = min(self.min_stale_quiet, time - self.stale_enter_time)
+                self.stale_enter_time = None
             if self.leave_time is not None:
                 self.min_scan_low_after = min(self.min_scan_low_after, time - self.leave_time)
                 self.leave_time = None
         else:
             self.scan["fall"] = time
 
+    # An entry that follows fewer than three scan_clk rises since the last
+    # exit or since power-up finds the scan leg's enable flop stale, so the
+    # scan leg may open at the first scan_clk edge. A reset switch from
+    # clk_n that has not yet brought back clk_w gives way to the entry.
     def mode(self, direction, time, offsets):
+        if direction == "enter" and self.switch is not None and self.switch.direction == "reset" \
+                and self.switch.done_time is None:
+            self.switch = None
         self.open_switch(direction, time, "s" if direction == "enter" else "w")
+        self.switch.origin = self.source
+        if direction == "enter" and self.scan_rises_since_leave < 3:
+            self.stale_entries[self.source] += 1
+            self.stale_enter_time = time
+        if direction == "leave":
+            self.scan_rises_since_leave = 0
         for clock in "wn":
             self.mode_bins[(direction, clock)][int(target_phase(time, offsets[clock], self.periods[clock]) * PHASE_BINS)] += 1
         rise = self.scan["rise"]
@@ -381,7 +437,7 @@ def judge(records):
     return start, state
 
 
-def report(start, state, min_switches, min_resets, min_aborted, min_resets_on_w, min_exits):
+def report(start, state, min_switches, min_resets, min_aborted, min_resets_on_w, min_exits, min_stale_entries):
     print(f"clock switch check, seed {start['seed']}, clk_w {start['period_w']} ps, clk_n {start['period_n']} ps")
     header = f"{'direction':26} {'switches':>8} {'faulty':>7} {'min high ps':>12} {'min low ps':>11} {'worst clk_n cycles':>19} {'phase bins hit':>15}"
     print(header)
@@ -431,6 +487,18 @@ def report(start, state, min_switches, min_resets, min_aborted, min_resets_on_w,
                 for low in (state.min_scan_low_before, state.min_scan_low_after)]
         print(f"{'test_mode leave':26} scan_clk high {state.leaves_scan_high} times, "
               f"low for at least {lows[0]} before and {lows[1]} after")
+        stale = state.stale_entries
+        quiet = f"{state.min_stale_quiet:.3f} ps" if not math.isinf(state.min_stale_quiet) else "-"
+        handover = {origin: f"{low:.3f} ps" if not math.isinf(low) else "-"
+                    for origin, low in state.min_scan_handover.items()}
+        print(f"{'test_mode enter':26} scan_clk held low since the last exit or power-up {stale['w'] + stale['n']} times "
+              f"({stale['n']} on clk_n), first rise at least {quiet} after test_mode")
+        print(f"{'test_mode enter':26} shortest low phase before the first scan_clk pulse "
+              f"{handover['w']} from clk_w, {handover['n']} from clk_n")
+        print(f"{'test_mode enter':26} scan leg unknown for {state.unknown_scan_pulses} pulses after power-up")
+    if state.stale_entries["w"] + state.stale_entries["n"] < min_stale_entries:
+        failed.append(f"test_mode enter: scan_clk held low before {state.stale_entries['w'] + state.stale_entries['n']} "
+                      f"entries, {min_stale_entries} needed")
     if state.resets_on_w < min_resets_on_w:
         failed.append(f"resets taken on clk_w: {state.resets_on_w}, {min_resets_on_w} needed")
     print(f"faults {len(state.faults)}")
@@ -451,6 +519,7 @@ def main():
     parser.add_argument("--min-aborted", type=int, default=0)
     parser.add_argument("--min-resets-on-w", type=int, default=50)
     parser.add_argument("--min-exits", type=int, default=0)
+    parser.add_argument("--min-stale-entries", type=int, default=0)
     parser.add_argument("command", nargs=argparse.REMAINDER, help="simulation command after --")
     arguments = parser.parse_args()
     command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
@@ -465,7 +534,7 @@ def main():
         print("FAIL")
         return EXIT_NO_RUN
     return report(start, state, arguments.min_switches, arguments.min_resets, arguments.min_aborted,
-                  arguments.min_resets_on_w, arguments.min_exits)
+                  arguments.min_resets_on_w, arguments.min_exits, arguments.min_stale_entries)
 
 
 if __name__ == "__main__":

@@ -17,6 +17,10 @@ module clock_switch_tb;
   int aborted;
   int exits;
   logic exit_scan_clk_running;
+  logic entry_scan_clk_early;
+  logic entry_stale;
+  logic entry_from_n;
+  real entry_quiet;
 
   logic clk_w;
   logic clk_n;
@@ -91,7 +95,8 @@ module clock_switch_tb;
   end
 
   // scan_clk is held low unless asked for, which the specification allows
-  // with test_mode low. scan_clk_hold stretches a low phase until released.
+  // with test_mode low. scan_clk_hold stretches a low phase until released,
+  // and in test mode runs holds scan_clk from power-up until the first entry.
   initial begin
     scan_clk = 1'b0;
     wait (clocks_armed);
@@ -152,7 +157,8 @@ module clock_switch_tb;
       else source = "?";
     end else begin
       direction = "x";
-      source = "x";
+      if (last_rise_s == $realtime || last_fall_s == $realtime) source = "s";
+      else source = "x";
     end
     $display("CSW EDGE %s %s %0.3f", direction, source, $realtime);
   end
@@ -194,10 +200,13 @@ module clock_switch_tb;
   endfunction
 
   // Switch completion
+  // A rise to X from the scan leg at power-up is no completion.
   always @(posedge clk_core) begin
-    if (last_rise_n == $realtime) ->core_rise_n;
-    if (last_rise_w == $realtime) ->core_rise_w;
-    if (last_rise_s == $realtime) ->core_rise_s;
+    if (clk_core === 1'b1) begin
+      if (last_rise_n == $realtime) ->core_rise_n;
+      if (last_rise_w == $realtime) ->core_rise_w;
+      if (last_rise_s == $realtime) ->core_rise_s;
+    end
   end
 
   task automatic wait_switch_done(input logic to_n);
@@ -249,6 +258,8 @@ module clock_switch_tb;
     if (!$value$plusargs("aborted=%d", aborted)) aborted = 0;
     if (!$value$plusargs("exits=%d", exits)) exits = 0;
     exit_scan_clk_running = $test$plusargs("exit_scan_clk_running");
+    entry_scan_clk_early = $test$plusargs("entry_scan_clk_early");
+    scan_clk_hold = exits > 0 && !$test$plusargs("scan_clk_running");
     void'($urandom(seed));
 
     offset_w = random_ps(0.0, PERIOD_W);
@@ -311,16 +322,39 @@ module clock_switch_tb;
       hold_reset();
     end
 
-    // Test mode entered and left under reset, scan_clk running
+    // Test mode entered and left under reset
     // The scan leg's enable flop has no reset and clears only on scan_clk
-    // edges with test_mode low, so scan_clk runs for six cycles before each
-    // entry.
+    // edges with test_mode low. The first entry comes from power-up with
+    // scan_clk never run, and about half the others follow an exit after
+    // which scan_clk stayed low, so the scan leg may open at the first
+    // scan_clk edge. That edge comes within a clk_w cycle after two cycles
+    // of the core's clock, the mux's own bound and tighter than the
+    // specified 10 ns, or anywhere in the first two clk_w cycles with
+    // +entry_scan_clk_early. The other entries follow six scan_clk cycles
+    // with test_mode low. About half the entries are taken with the core on
+    // clk_n, and test_mode then rises within four clk_n cycles of the reset,
+    // before the reset can bring back clk_w.
+    entry_stale = 1'b1;
     for (int i = 0; i < exits; i++) begin
-      repeat (6) @(posedge scan_clk);
+      entry_from_n = 1'($urandom_range(1, 0));
+      if (!entry_stale) repeat (6) @(posedge scan_clk);
       #(random_ps(2.0 * PERIOD_N, 30.0 * PERIOD_N));
+      if (entry_from_n) begin
+        select_d = 1'b1;
+        wait_switch_done(1'b1);
+        count_w2n++;
+        #(random_ps(2.0 * PERIOD_N, 8.0 * PERIOD_N));
+      end
       rst_n = 1'b0;
-      #(random_ps(0.0, 8.0 * PERIOD_N));
+      select_d = 1'b0;
+      #(random_ps(0.0, (entry_from_n ? 4.0 : 8.0) * PERIOD_N));
       test_mode = 1'b1;
+      if (entry_stale) begin
+        entry_quiet = 2.0 * (entry_from_n ? PERIOD_N : PERIOD_W);
+        if (entry_scan_clk_early) scan_clk_hold_for = random_ps(0.0, 2.0 * PERIOD_W);
+        else scan_clk_hold_for = random_ps(entry_quiet, entry_quiet + PERIOD_W);
+        ->scan_clk_held;
+      end
       wait_scan_leg();
       count_enter++;
 
@@ -333,18 +367,23 @@ module clock_switch_tb;
 
       // The clk_w leg reopens one to two clk_w cycles after test_mode
       // falls without waiting for the scan leg, so scan_clk is held low
-      // from before the fall until two clk_w cycles after it. Half the
-      // exits restart scan_clk within a clk_w cycle of that bound, the
-      // others at up to 40 ns, often after the reset is released.
+      // from before the fall until two clk_w cycles after it. About half
+      // the exits keep it low until the next entry. Half the others restart
+      // scan_clk within a clk_w cycle of the bound, the rest at up to 40 ns,
+      // often after the reset is released.
       if (exit_scan_clk_running) begin
         test_mode = 1'b0;
+        entry_stale = 1'b0;
       end else begin
         scan_clk_hold = 1'b1;
         if (scan_clk) @(negedge scan_clk);
         #(random_ps(0.0, PERIOD_S));
         test_mode = 1'b0;
-        scan_clk_hold_for = random_ps(2.0 * PERIOD_W, 2.0 * PERIOD_W + (i % 2 ? PERIOD_W : 4.0 * PERIOD_S));
-        ->scan_clk_held;
+        entry_stale = 1'($urandom_range(1, 0));
+        if (!entry_stale) begin
+          scan_clk_hold_for = random_ps(2.0 * PERIOD_W, 2.0 * PERIOD_W + (i % 2 ? PERIOD_W : 4.0 * PERIOD_S));
+          ->scan_clk_held;
+        end
       end
       wait_switch_done(1'b0);
       count_leave++;
