@@ -72,12 +72,12 @@ XCHECK_SIM = poppy sim tb/xcheck_tb.sv \
 # Targets
 
 .PHONY: checks clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk clock-switch-test-exit \
-  clock-switch-test-exit-running test-mode-switch test-mode-switch-bad xcheck xcheck-bad xcheck-reset-values-bad \
-  bench-mutants
+  clock-switch-test-exit-running clock-switch-test-entry-early test-mode-switch test-mode-switch-bad xcheck xcheck-bad \
+  xcheck-reset-values-bad bench-mutants
 
 checks: clock-switch clock-switch-bad clock-switch-mutants clock-switch-reset-race clock-switch-scan-clk \
-  clock-switch-test-exit clock-switch-test-exit-running test-mode-switch test-mode-switch-bad \
-  test-mode-switch-mutants xcheck xcheck-bad xcheck-reset-values-bad bench-mutants
+  clock-switch-test-exit clock-switch-test-exit-running clock-switch-test-entry-early test-mode-switch \
+  test-mode-switch-bad test-mode-switch-mutants xcheck xcheck-bad xcheck-reset-values-bad bench-mutants
 
 # Clock switch at random phase, netlist of the core clock mux
 clock-switch: $(CLOCK_SWITCH_NETLIST)
@@ -130,8 +130,12 @@ clock-switch-scan-clk: $(CLOCK_SWITCH_NETLIST)
 CLOCK_SWITCH_EXITS = 150
 CLOCK_SWITCH_EXIT_ARGS = --min-switches 0 --min-resets 0 --min-resets-on-w 0 --min-exits $(CLOCK_SWITCH_EXITS)
 
+# About half the entries find scan_clk held low since the last exit or
+# power-up. The must-fail runs leave out that minimum, so that they fail on
+# faults alone.
 clock-switch-test-exit: $(CLOCK_SWITCH_NETLIST)
 	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_test_exit/simulation.log $(CLOCK_SWITCH_EXIT_ARGS) \
+	  --min-stale-entries 50 \
 	  -- $(CLOCK_SWITCH_SIM) +switches=0 +exits=$(CLOCK_SWITCH_EXITS) $<
 
 # Must fail: test_mode falls with scan_clk running
@@ -141,6 +145,15 @@ clock-switch-test-exit-running: $(CLOCK_SWITCH_NETLIST)
 	  +exit_scan_clk_running $<; \
 	  test $$? -eq 1
 	@echo "clock switch: leaving test mode with scan_clk running failed as it must"
+
+# Must fail: scan_clk, held low since the last exit, rises within two clk_w
+# cycles after test_mode rises
+clock-switch-test-entry-early: $(CLOCK_SWITCH_NETLIST)
+	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_test_entry_early/simulation.log \
+	  $(CLOCK_SWITCH_EXIT_ARGS) -- $(CLOCK_SWITCH_SIM) +switches=0 +exits=$(CLOCK_SWITCH_EXITS) \
+	  +entry_scan_clk_early $<; \
+	  test $$? -eq 1
+	@echo "clock switch: starting scan_clk early after entering test mode failed as it must"
 
 # test_mode up and down at random phase with pclk and scan_clk running,
 # RTL of the APB clock mux
