@@ -12,6 +12,13 @@ MAX_SWITCH_CYCLES = 6.0
 PHASE_BINS = 8
 TOLERANCE_PS = 0.001
 
+# scan_clk stays low for one pclk cycle after test_mode rises on a stale
+# scan leg, and test_mode falls only with two clk_w cycles of a scan_clk
+# low phase left
+ENTRY_QUIET_PS = 10000.0
+EXIT_LOW_PS = 1430.0
+STALE_RISES = 3
+
 EXIT_PASS = 0
 EXIT_FAIL = 1
 EXIT_NO_RUN = 2
@@ -20,10 +27,11 @@ LINE_PATTERNS = {
     "START": re.compile(r"seed (\d+) offset_p ([\d.]+) offset_s ([\d.]+) period_p ([\d.]+) period_s ([\d.]+)$"),
     "READY": re.compile(r"([\d.]+)$"),
     "EDGE": re.compile(r"([rfx]) ([ps?x]) ([\d.]+)$"),
+    "SCAN": re.compile(r"([rf]) ([\d.]+)$"),
     "LEG": re.compile(r"([ps]) ([01xz]) ([\d.]+)$"),
     "MODE": re.compile(r"(enter|leave) ([\d.]+)$"),
     "TIMEOUT": re.compile(r"([\d.]+)$"),
-    "END": re.compile(r"enter (\d+) leave (\d+) ([\d.]+)$"),
+    "END": re.compile(r"enter (\d+) leave (\d+) stale (\d+) ([\d.]+)$"),
 }
 
 DIRECTIONS = [
@@ -77,6 +85,8 @@ class Switch:
         self.target = target
         self.done = False
         self.faulty = False
+        self.stale = False
+        self.first_scan_pulse = False
 
 
 class Judge:
@@ -98,6 +108,17 @@ class Judge:
         self.bins = {(name, clock): [0] * PHASE_BINS for name, *_ in DIRECTIONS for clock in "ps"}
         self.faults = []
         self.edges = 0
+        self.scan = {"level": None, "rise": None, "fall": None}
+        self.scan_rises_since_leave = 0
+        self.scan_leg_known_open = False
+        self.unknown_scan_pulses = 0
+        self.unknown_high = False
+        self.stale_entries = 0
+        self.stale_enter_time = None
+        self.margins = []
+        self.min_stale_low = math.inf
+        self.leave_time = None
+        self.min_exit_low = math.inf
 
     def fault(self, time, text):
         self.faults.append(f"{time:.3f} ps: {text}")
@@ -110,12 +131,16 @@ class Judge:
         if self.legs_time is None or time == self.legs_time:
             return
         values = self.legs
-        if "x" in values.values() or "z" in values.values():
+        unknown = [name for name, value in values.items() if value in ("x", "z")]
+        if unknown and not (unknown == ["s"] and values["s"] == "x" and self.scan_unknown_allowed()):
             self.fault(self.legs_time, f"leg unknown: pclk leg {values['p']}, scan_clk leg {values['s']}")
-        both = values["p"] == "1" and values["s"] == "1"
+        both = values["p"] in ("1", "x") and values["s"] in ("1", "x")
         if both and self.overlap_start is None:
             self.overlap_start = self.legs_time
-            self.fault(self.legs_time, "pclk and scan_clk legs open together")
+            text = "pclk and scan_clk legs open together"
+            if unknown:
+                text += f", {' and '.join(NAMES[name] for name in unknown)} leg unknown"
+            self.fault(self.legs_time, text)
         elif not both:
             self.overlap_start = None
         self.legs_time = None
@@ -123,21 +148,60 @@ class Judge:
     def leg(self, name, value, time, ready):
         self.settle_legs(time)
         self.legs[name] = value
+        if name == "s" and value == "1":
+            self.scan_leg_known_open = True
         if ready:
             self.legs_time = time
 
+    # The scan leg's enable flop powers up unknown and has no reset. Until
+    # the scan leg has once passed a known pulse, an unknown scan leg in an
+    # entry is taken as a pulse that may or may not pass, so it counts as
+    # open for the overlap check and as a pulse for the phase checks.
+    def scan_unknown_allowed(self):
+        return (self.switch is not None and self.switch.direction == "enter"
+                and not self.switch.done and not self.scan_leg_known_open)
+
+    # scan_clk is followed from its own log, because it stops between an
+    # exit and the next entry.
+    def scan_clk(self, direction, time):
+        self.scan["level"] = direction
+        if direction == "f":
+            self.scan["fall"] = time
+            return
+        self.scan["rise"] = time
+        self.scan_rises_since_leave += 1
+        if self.stale_enter_time is not None:
+            self.margins.append(time - self.stale_enter_time)
+            self.stale_enter_time = None
+        if self.leave_time is not None:
+            low = time - self.leave_time
+            self.min_exit_low = min(self.min_exit_low, low)
+            if low < EXIT_LOW_PS - TOLERANCE_PS:
+                self.fault(time, f"scan_clk rose {low:.3f} ps after test_mode fell, {EXIT_LOW_PS:.3f} ps needed")
+            self.leave_time = None
+
     def edge(self, direction, source, time):
         self.edges += 1
+        unknown_pulse = False
         if direction == "x":
-            self.fault(time, "APB clock is unknown")
-            self.last_edge = None
-            return
+            if source != "s" or not self.scan_unknown_allowed():
+                self.fault(time, "APB clock is unknown")
+                self.last_edge = None
+                return
+            self.unknown_scan_pulses += 1
+            direction = "r"
+            unknown_pulse = True
         if source == "?":
             self.fault(time, f"glitch: {'rising' if direction == 'r' else 'falling'} edge not aligned with a source clock edge")
             self.last_edge = None
             return
 
         window = self.switch.direction if self.switch else "steady"
+        if self.switch is not None and self.switch.stale and source == "s" and direction == "r" \
+                and not self.switch.first_scan_pulse:
+            self.switch.first_scan_pulse = True
+            if self.last_edge is not None and self.last_edge[0] == "f":
+                self.min_stale_low = min(self.min_stale_low, time - self.last_edge[2])
         if self.last_edge is not None:
             last_direction, last_source, last_time = self.last_edge
             phase = time - last_time
@@ -153,6 +217,10 @@ class Judge:
             if self.switch is None and phase > self.periods[self.source] / 2.0 + TOLERANCE_PS:
                 self.fault(time, f"APB clock stopped for {phase:.3f} ps while it runs on {NAMES[self.source]}")
         self.last_edge = (direction, source, time)
+        if unknown_pulse or (self.unknown_high and source == "s" and direction == "f"):
+            self.unknown_high = unknown_pulse
+            return
+        self.unknown_high = False
 
         if self.switch is None:
             if source != self.source:
@@ -183,9 +251,39 @@ class Judge:
         if self.source == target:
             self.fault(time, f"test_mode {direction} while the APB clock already runs on {NAMES[target]}")
         self.switch = Switch(direction, time, target)
-        for clock in "ps":
-            phase = ((time - self.offsets[clock]) % self.periods[clock]) / self.periods[clock]
-            self.bins[(direction, clock)][int(phase * PHASE_BINS)] += 1
+        phase = ((time - self.offsets["p"]) % self.periods["p"]) / self.periods["p"]
+        self.bins[(direction, "p")][int(phase * PHASE_BINS)] += 1
+        if direction == "enter":
+            self.open_entry(time)
+        else:
+            self.open_exit(time)
+
+    # An entry that follows fewer than three scan_clk rises since the last
+    # exit or since power-up finds the scan leg's enable flop stale. Only
+    # entries with scan_clk running count for the scan_clk phase bins.
+    def open_entry(self, time):
+        if self.scan_rises_since_leave < STALE_RISES:
+            self.switch.stale = True
+            self.stale_entries += 1
+            self.stale_enter_time = time
+            return
+        rise = self.scan["rise"]
+        if rise is not None and time - rise < self.periods["s"]:
+            self.bins[("enter", "s")][int((time - rise) / self.periods["s"] * PHASE_BINS)] += 1
+
+    # The scan_clk phase bins of an exit span the part of the low phase in
+    # which test_mode may fall.
+    def open_exit(self, time):
+        self.scan_rises_since_leave = 0
+        fall = self.scan["fall"]
+        if self.scan["level"] != "f" or fall is None:
+            self.fault(time, "test_mode fell in a high phase of scan_clk")
+            return
+        window = self.periods["s"] / 2.0 - EXIT_LOW_PS
+        phase = (time - fall) / window
+        if phase <= 1.0:
+            self.bins[("leave", "s")][min(int(phase * PHASE_BINS), PHASE_BINS - 1)] += 1
+        self.leave_time = time
 
     def close_switch(self):
         self.counts[self.switch.direction] += 1
@@ -212,6 +310,10 @@ def judge(records):
         if kind == "LEG":
             state.leg(fields[0], fields[1], float(fields[2]), ready)
             continue
+        if kind == "SCAN":
+            state.settle_legs(float(fields[1]))
+            state.scan_clk(fields[0], float(fields[1]))
+            continue
         if kind == "READY":
             ready = True
             state.legs_time = float(fields[0])
@@ -228,7 +330,7 @@ def judge(records):
         elif kind == "TIMEOUT":
             state.fault(time, "a switch was not done within the time-out of the testbench")
         elif kind == "END":
-            end_counts = [int(value) for value in fields[:2]]
+            end_counts = [int(value) for value in fields[:3]]
     state.settle_legs(math.inf)
 
     if state.edges == 0:
@@ -236,13 +338,14 @@ def judge(records):
     if state.switch is not None and "TIMEOUT" not in kinds:
         state.fault(float(records[-1][1][-1]), f"{state.switch.direction} switch not finished at the end")
     if end_counts is not None:
-        enter, leave = end_counts
-        if state.counts["enter"] != enter or state.counts["leave"] != leave:
-            state.fault(0.0, f"testbench counted enter {enter} leave {leave}, the log shows {state.counts}")
+        enter, leave, stale = end_counts
+        if state.counts["enter"] != enter or state.counts["leave"] != leave or state.stale_entries != stale:
+            state.fault(0.0, f"testbench counted enter {enter} leave {leave} stale {stale}, the log shows "
+                             f"{state.counts} stale {state.stale_entries}")
     return start, state
 
 
-def report(start, state, min_switches):
+def report(start, state, min_switches, min_stale_entries):
     print(f"test_mode switch check, seed {start['seed']}, pclk {start['period_p']} ps, scan_clk {start['period_s']} ps")
     print(f"{'direction':20} {'switches':>8} {'faulty':>7} {'min high ps':>12} {'min low ps':>11} "
           f"{'worst cycles':>13} {'pclk bins':>10} {'scan bins':>10}")
@@ -263,6 +366,16 @@ def report(start, state, min_switches):
             failed.append(f"{label}: no phase measured")
     print(f"{'between switches':20} {'':8} {'':7} {state.min_high['steady']:12.3f} {state.min_low['steady']:11.3f}")
     print(f"shortest phase allowed {state.min_phase:.3f} ps")
+    early = sum(1 for margin in state.margins if margin < ENTRY_QUIET_PS - TOLERANCE_PS)
+    margins = f"{min(state.margins):.3f} to {max(state.margins):.3f} ps" if state.margins else "-"
+    stale_low = f"{state.min_stale_low:.3f} ps" if not math.isinf(state.min_stale_low) else "-"
+    exit_low = f"{state.min_exit_low:.3f} ps" if not math.isinf(state.min_exit_low) else "-"
+    print(f"stale entries {state.stale_entries}, first scan_clk rise {margins} after test_mode "
+          f"({early} within {ENTRY_QUIET_PS:.3f} ps), shortest low phase before the first scan_clk pulse {stale_low}")
+    print(f"scan leg unknown for {state.unknown_scan_pulses} pulses after power-up")
+    print(f"scan_clk low for at least {exit_low} after test_mode fell, {EXIT_LOW_PS:.3f} ps needed")
+    if state.stale_entries < min_stale_entries:
+        failed.append(f"{state.stale_entries} stale entries, {min_stale_entries} needed")
     print(f"faults {len(state.faults)}")
     for line in failed[:20]:
         print(f"  {line}")
@@ -277,6 +390,7 @@ def main():
     parser.add_argument("--log", required=True, help="simulation log, written when a command is given")
     parser.add_argument("--timeout", type=float, default=300.0, help="seconds for the simulation")
     parser.add_argument("--min-switches", type=int, default=150)
+    parser.add_argument("--min-stale-entries", type=int, default=0)
     parser.add_argument("command", nargs=argparse.REMAINDER, help="simulation command after --")
     arguments = parser.parse_args()
     command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
@@ -290,7 +404,7 @@ def main():
         print(f"test_mode switch check did not run: {error}")
         print("FAIL")
         return EXIT_NO_RUN
-    return report(start, state, arguments.min_switches)
+    return report(start, state, arguments.min_switches, arguments.min_stale_entries)
 
 
 if __name__ == "__main__":

@@ -11,14 +11,24 @@ module test_mode_switch_tb;
   localparam real PERIOD_MAX = PERIOD_S;
   localparam int  SWITCH_TIMEOUT = 20;
 
+  // Quiet time of scan_clk after test_mode rises on a stale scan leg, and
+  // the rest of the scan_clk low phase in which test_mode may fall
+  localparam real ENTRY_QUIET = PERIOD_P;
+  localparam real EXIT_LOW = 1430.0;
+
   int unsigned seed;
   int switches;
+  logic entry_scan_clk_early;
+  logic entry_stale;
+  logic entry_tight;
+  int count_stale;
 
   logic pclk;
   logic scan_clk;
   logic test_mode;
   logic clk_apb;
   logic clocks_armed = 1'b0;
+  logic scan_clk_hold = 1'b1;
 
   real offset_p;
   real offset_s;
@@ -26,9 +36,11 @@ module test_mode_switch_tb;
   real last_fall_p;
   real last_rise_s;
   real last_fall_s;
+  real scan_clk_hold_for;
 
   event apb_rise_p;
   event apb_rise_s;
+  event scan_clk_held;
 
   int count_enter;
   int count_leave;
@@ -53,16 +65,22 @@ module test_mode_switch_tb;
     end
   end
 
+  // scan_clk is held low from power-up until the first entry. While
+  // scan_clk_hold is set, a low phase lasts until it is released.
   initial begin
     scan_clk = 1'b0;
     wait (clocks_armed);
     #(offset_s);
     forever begin
-      scan_clk = 1'b1;
       #(PERIOD_S / 2.0);
-      scan_clk = 1'b0;
-      #(PERIOD_S / 2.0);
+      if (scan_clk === 1'b0 && scan_clk_hold) wait (!scan_clk_hold);
+      scan_clk = ~scan_clk;
     end
+  end
+
+  always @(scan_clk_held) begin
+    #(scan_clk_hold_for);
+    scan_clk_hold = 1'b0;
   end
 
   always @(posedge pclk) last_rise_p = $realtime;
@@ -88,7 +106,8 @@ module test_mode_switch_tb;
       else source = "?";
     end else begin
       direction = "x";
-      source = "x";
+      if (last_rise_s == $realtime || last_fall_s == $realtime) source = "s";
+      else source = "x";
     end
     $display("TMS EDGE %s %s %0.3f", direction, source, $realtime);
   end
@@ -96,6 +115,8 @@ module test_mode_switch_tb;
   // Leg log, from the gated clock of each leg ahead of the join
   always @(dut.gated_p) $display("TMS LEG p %b %0.3f", dut.gated_p, $realtime);
   always @(dut.gated_s) $display("TMS LEG s %b %0.3f", dut.gated_s, $realtime);
+
+  always @(scan_clk) $display("TMS SCAN %s %0.3f", scan_clk ? "r" : "f", $realtime);
 
   always @(test_mode) begin
     if (test_mode === 1'b1) $display("TMS MODE enter %0.3f", $realtime);
@@ -108,9 +129,12 @@ module test_mode_switch_tb;
   endfunction
 
   // Switch completion
+  // A rise to X from the scan leg after power-up is no completion.
   always @(posedge clk_apb) begin
-    if (last_rise_p == $realtime) ->apb_rise_p;
-    if (last_rise_s == $realtime) ->apb_rise_s;
+    if (clk_apb === 1'b1) begin
+      if (last_rise_p == $realtime) ->apb_rise_p;
+      if (last_rise_s == $realtime) ->apb_rise_s;
+    end
   end
 
   task automatic wait_switch_done(input logic to_scan);
@@ -129,12 +153,13 @@ module test_mode_switch_tb;
   endtask
 
   // Stimulus
-  // Both clocks run from power-up with test_mode low. test_mode then goes
-  // up and down at random phase, and stays put for at least six cycles of
-  // the slower clock, as it does under reset.
+  // pclk runs from power-up with test_mode low, and test_mode then goes up
+  // and down at random phase. It stays put for at least six cycles of the
+  // slower clock, as it does under reset.
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("switches=%d", switches)) switches = 200;
+    entry_scan_clk_early = $test$plusargs("entry_scan_clk_early");
     void'($urandom(seed));
 
     offset_p = random_ps(0.0, PERIOD_P);
@@ -146,6 +171,7 @@ module test_mode_switch_tb;
     last_fall_s = -1.0;
     count_enter = 0;
     count_leave = 0;
+    count_stale = 0;
     clocks_armed = 1'b1;
     $display("TMS START seed %0d offset_p %0.3f offset_s %0.3f period_p %0.3f period_s %0.3f",
              seed, offset_p, offset_s, PERIOD_P, PERIOD_S);
@@ -154,20 +180,46 @@ module test_mode_switch_tb;
     #(10.0 * PERIOD_MAX);
     $display("TMS READY %0.3f", $realtime);
 
+    // The scan leg's enable flop has no reset and follows test_mode only on
+    // scan_clk edges. The first entry comes from power-up with scan_clk
+    // never run, and about half the others follow an exit after which
+    // scan_clk stayed low, so the scan leg may open at the first scan_clk
+    // edge. That edge comes at least one pclk cycle after test_mode, or
+    // earlier with +entry_scan_clk_early. Half those entries come just after
+    // a pclk rise with scan_clk at exactly that bound, the tightest case.
+    entry_stale = 1'b1;
     for (int i = 0; i < switches; i++) begin
       #(random_ps(6.0 * PERIOD_MAX, 20.0 * PERIOD_MAX));
+      entry_tight = entry_stale && $urandom_range(1, 0);
+      if (entry_tight) begin
+        @(posedge pclk);
+        #(random_ps(0.0, 200.0));
+      end
       test_mode = 1'b1;
+      if (entry_stale) begin
+        if (entry_scan_clk_early) scan_clk_hold_for = random_ps(0.0, ENTRY_QUIET);
+        else if (entry_tight) scan_clk_hold_for = ENTRY_QUIET;
+        else scan_clk_hold_for = random_ps(ENTRY_QUIET, ENTRY_QUIET + PERIOD_P);
+        ->scan_clk_held;
+        count_stale++;
+      end
       wait_switch_done(1'b1);
       count_enter++;
 
+      // test_mode falls in a scan_clk low phase with two clk_w cycles of it
+      // left. About half the exits hold scan_clk low until the next entry.
       #(random_ps(6.0 * PERIOD_MAX, 20.0 * PERIOD_MAX));
+      @(negedge scan_clk);
+      #(random_ps(0.0, PERIOD_S / 2.0 - EXIT_LOW));
       test_mode = 1'b0;
+      entry_stale = 1'($urandom_range(1, 0));
+      scan_clk_hold = entry_stale;
       wait_switch_done(1'b0);
       count_leave++;
     end
 
     #(10.0 * PERIOD_MAX);
-    $display("TMS END enter %0d leave %0d %0.3f", count_enter, count_leave, $realtime);
+    $display("TMS END enter %0d leave %0d stale %0d %0.3f", count_enter, count_leave, count_stale, $realtime);
     $finish;
   end
 
