@@ -72,12 +72,13 @@ XCHECK_SIM = poppy sim tb/xcheck_tb.sv \
 # Targets
 
 .PHONY: checks clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk clock-switch-test-exit \
-  clock-switch-test-exit-running clock-switch-test-entry-early test-mode-switch test-mode-switch-bad xcheck xcheck-bad \
-  xcheck-reset-values-bad bench-mutants
+  clock-switch-test-exit-running clock-switch-test-entry-early test-mode-switch test-mode-switch-bad \
+  test-mode-switch-entry-early xcheck xcheck-bad xcheck-reset-values-bad bench-mutants
 
 checks: clock-switch clock-switch-bad clock-switch-mutants clock-switch-reset-race clock-switch-scan-clk \
   clock-switch-test-exit clock-switch-test-exit-running clock-switch-test-entry-early test-mode-switch \
-  test-mode-switch-bad test-mode-switch-mutants xcheck xcheck-bad xcheck-reset-values-bad bench-mutants
+  test-mode-switch-bad test-mode-switch-entry-early test-mode-switch-mutants xcheck xcheck-bad xcheck-reset-values-bad \
+  bench-mutants
 
 # Clock switch at random phase, netlist of the core clock mux
 clock-switch: $(CLOCK_SWITCH_NETLIST)
@@ -155,11 +156,21 @@ clock-switch-test-entry-early: $(CLOCK_SWITCH_NETLIST)
 	  test $$? -eq 1
 	@echo "clock switch: starting scan_clk early after entering test mode failed as it must"
 
-# test_mode up and down at random phase with pclk and scan_clk running,
-# RTL of the APB clock mux
+# test_mode up and down at random phase with pclk running, RTL of the APB
+# clock mux. About half the entries find scan_clk held low since the last
+# exit or power-up. The must-fail runs leave out that minimum, so that they
+# fail on faults alone.
 test-mode-switch:
-	python3 scripts/test_mode_switch.py --log $(CHECKS_DIR)/test_mode_switch/simulation.log \
+	python3 scripts/test_mode_switch.py --log $(CHECKS_DIR)/test_mode_switch/simulation.log --min-stale-entries 50 \
 	  -- $(TEST_MODE_SWITCH_SIM) rtl/apb_clock_mux.sv $(APB_CLOCK_MUX_SUPPORT)
+
+# Must fail: scan_clk, held low since the last exit, rises within one pclk
+# cycle after test_mode rises
+test-mode-switch-entry-early:
+	python3 scripts/test_mode_switch.py --log $(CHECKS_DIR)/test_mode_switch_entry_early/simulation.log \
+	  -- $(TEST_MODE_SWITCH_SIM) +entry_scan_clk_early rtl/apb_clock_mux.sv $(APB_CLOCK_MUX_SUPPORT); \
+	  test $$? -eq 1
+	@echo "test_mode switch: starting scan_clk early after entering test mode failed as it must"
 
 # Must fail: legs that are plain AND gates on test_mode
 test-mode-switch-bad:
