@@ -268,8 +268,12 @@ A core reset keeps every memory, so gain tables, steering weights, captures
 and Gram banks survive it. A reset of the core returns the core clock to
 ``clk_w`` whatever the rate was.
 
-``test_mode`` is static. It is set before ``rst_n`` and ``presetn`` are
-released and never changed while a clock is in use. With ``test_mode`` set,
+``test_mode`` is static while the tile works. It changes only while
+``rst_n`` and ``presetn`` are both low, and around a change ``scan_clk``
+follows the two rules of the interface specification (Clocks and modes):
+it is low when ``test_mode`` falls and for two ``clk_w`` cycles after, and,
+unless it has just run, it waits one ``pclk`` cycle after ``test_mode``
+rises. With ``test_mode`` set,
 ``scan_clk`` drives the core and the APB slave through the scan legs of both
 muxes, and the functional legs stay shut. ``rst_n`` must then also be held
 low for at least 6 ``scan_clk`` cycles, because the scan leg opens only after

@@ -142,24 +142,30 @@ Both ``clk_w`` and ``clk_n`` must run whenever ``rst_n`` is released and
 during the last 16 ``clk_n`` cycles of every reset. ``rst_n`` must be held low
 for at least 16 ``clk_n`` cycles, and with ``test_mode`` set for at least 6
 ``scan_clk`` cycles as well, because the core clock then comes from
-``scan_clk`` and its leg opens only after three of its edges. ``test_mode`` is static: it is set before
-``rst_n`` and ``presetn`` are released and is never changed while either
-clock is in use. While both resets are low, it may change with ``pclk`` and
-``scan_clk`` running, and the APB clock then passes from one to the other
-without a phase shorter than half a period of the faster one. It may fall
-only in a low phase of ``scan_clk``, however, and that low phase must last
-for at least two more ``clk_w`` cycles (1.43 ns), because the ``clk_w`` leg
-of the core clock reopens within that time without waiting for the scan leg
-to close. After ``test_mode`` rises, ``scan_clk`` must not rise for at least
-one ``pclk`` cycle (10 ns), unless it has run for at least three cycles with
-``test_mode`` low since power-up or since ``test_mode`` last fell. Both scan
-legs can open at its first rising edge, because their enable flops have no
-reset and keep their values while ``scan_clk`` is stopped, whereas the
-``pclk`` leg closes only after its current high phase and the ``clk_w`` or
-``clk_n`` leg only after one more pulse (the core clock alone needs two
-cycles of that clock, 1.43 ns on ``clk_w`` and 2.03 ns on ``clk_n``). With
+``scan_clk`` and its leg opens only after three of its edges. With
 ``test_mode`` low, ``scan_clk`` must either run or be held low, and
 ``scan_en`` must be low.
+
+``test_mode`` is static while the tile works: it changes only while both
+``rst_n`` and ``presetn`` are low. It may change then with ``pclk`` and
+``scan_clk`` running, and the APB clock passes from one to the other
+without a phase shorter than half a period of the faster one. Two rules
+apply to ``scan_clk`` around a change, because the scan legs of both clock
+muxes are not closed by a handshake:
+
+* ``test_mode`` falls only in a low phase of ``scan_clk``, and that low
+  phase must last for at least two more ``clk_w`` cycles (1.43 ns). The
+  ``clk_w`` leg of the core clock reopens within that time without waiting
+  for the scan leg to close.
+* After ``test_mode`` rises, ``scan_clk`` must not rise for at least one
+  ``pclk`` cycle (10 ns), unless it has run for at least three cycles with
+  ``test_mode`` low since power-up or since ``test_mode`` last fell. The
+  scan legs' enable flops have no reset and keep their values while
+  ``scan_clk`` is stopped, so both scan legs can open at its first rising
+  edge, whereas the ``pclk`` leg closes only after its current high phase
+  and the ``clk_w`` or ``clk_n`` leg only after one more pulse (the core
+  clock alone needs two cycles of that clock, 1.43 ns on ``clk_w`` and
+  2.03 ns on ``clk_n``).
 
 The rate is selected by ``CTRL.rate``. A rate change takes effect only while
 the stream is muted (see ``CTRL``). After the write, the core clock stops
