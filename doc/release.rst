@@ -51,6 +51,29 @@ Contents
 No netlist, database, GDS, SPEF or log is committed. Every view is rebuilt
 from the release commit by ``make`` and ``make handoff``.
 
+After release 1.1
+-----------------
+
+The commits after release 1.1 change no RTL, constraint, flow setting or
+layout, so the views of 1.1 stand. They add checks, and the interface
+specification now states rules that hold for the design of 1.1 as well,
+found by the mutant draws of run r19:
+
+* ``test_mode`` changes only while ``rst_n`` and ``presetn`` are both low.
+* ``test_mode`` falls only in a low phase of ``scan_clk`` that lasts two
+  more ``clk_w`` cycles (1.43 ns) after it.
+* After ``test_mode`` rises, ``scan_clk`` waits one ``pclk`` cycle (10 ns)
+  before its first rising edge, unless it has run for three cycles with
+  ``test_mode`` low since power-up or since test mode was last left.
+
+The scan legs of both clock muxes are closed by no handshake, so a tester
+that breaks these rules can glitch the core or the APB clock. The
+specification also gives the training count for each lane count (28,711
+cycles at six lanes), and says that a core reset ends a training set with
+nothing of it added afterwards; the design of 1.1 behaves so. The whole
+sign-off of commit 9e8ab2f (run r19) on the layout of 1.1 ended ``SIGNOFF
+PASS``, with the same two open items.
+
 Release 1.1
 -----------
 

@@ -32,7 +32,8 @@ the pin coordinates within each side's region, and the hand-off views. See
 Figures come from run r16: commit f663a7e built with `make` and judged with
 `make signoff` (see [runs/](runs/README.rst)). The static phase check was
 added after the release and run on the same layout in run r17 (`make
-signoff` at commit 5299777). The macros have typical
+signoff` at commit 5299777), and the rows marked r19 come from `make
+signoff` at commit 9e8ab2f, again on the same layout. The macros have typical
 timing views only, so timing, power and drop through them are estimates.
 
 | target | specification | measured | by | run |
@@ -46,7 +47,8 @@ timing views only, so timing, power and drop through them are estimates.
 | insertion from `clk_w` / `clk_n` at SS | 380 ps | 347.3 / 345.0 ps | `scripts/clock_report.tcl` | r16 |
 | clock switch on the laid-out mux with SDF, SS and FF | 357 ps, 8 `clk_n` cycles | **352.2 ps high phase at the mux output, 354.7 ps low phase at a leaf (SS); 353.9 and 353.2 ps (FF)**, 7.21 cycles, both legs never open together | `make clock-switch-timed` | r16 |
 | core clock phase at every clock pin of the tree, static timing, SS and FF | 357 ps | **351.5 ps (SS) and 352.8 ps (FF) in wideband**; 503.1 ps in narrowband | `make clock-phases` | r17 (layout of r16) |
-| clock switch on the mux netlist: over 200 each way, phase, time | 357 ps, 8 `clk_n` cycles | 300 and 300 switches (75 of them by reset, and 179 resets inside a switch), 357.0 ps, 6.8 cycles | `make checks` | r16 |
+| clock switch on the mux netlist: over 200 each way, phase, time | 357 ps, 8 `clk_n` cycles | 300 and 300 switches (75 of them by reset, 75 resets taken on `clk_w`), 357.0 ps, 6.62 cycles | `make checks` | r19 |
+| test mode entered and left on both clock muxes, under the specification's `scan_clk` rules | no overlap of legs, no short phase | core clock: 150 entries (80 with stale scan enables) and 150 exits, 357.0 ps; APB clock: 200 and 200 (114 stale), 5,000 ps; the forbidden orders fail | `make checks` | r19 |
 | hand-off model against the tile's port slacks | 5 ps | 1.9 ps | `make context-check` | r16 |
 | register values after a four-state reset | interface register fields | all 11 readable registers as specified, no X | `make checks` | r16 |
 | latency | 11 cycles | 9 cycles | bench `FIGURE latency_cycles` | r16 |
@@ -57,25 +59,26 @@ timing views only, so timing, power and drop through them are estimates.
 | placed cells | about 84,000 | 84,430 at placement (r3), 91,670 routed | sign-off `placement` | r16 |
 | scan chains | eight, balanced within one flop | 8 of 1,831 and 1,832 flops, shift simulation passes | `make scan_shift` | r16 |
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` | r16 |
-| bench, coverage, gate simulation, equivalence, RTL match | pass | pass (100% of lines and branches) | sign-off | r16 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 and 6 proved by the equivalence checker (6 with own hints), 107 and 12 by k-induction (the equivalence checker gives no answer on these two) and killed by the power intent check | sign-off `mutants`, `make mutant-proofs mutant-miters power-intent-mutants` | r16 |
-| gated clock edges and memory reads outside their units' work | none (plan, Memories and Clock gates and scan) | none in the nine bench runs on the RTL; six planted faults and mutants 12 and 107 fail it | `make power-intent power-intent-bad` | r16 |
+| bench, coverage, gate simulation, equivalence, RTL match | pass | pass (100% of lines and branches) | sign-off | r19 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; of the four survivors, 27 and 6 proved by the equivalence checker (6 with own hints), 107 and 12 by k-induction (the equivalence checker gives no answer on these two) and killed by the power intent check | sign-off `mutants`, `make mutant-proofs mutant-miters power-intent-mutants` | r19 |
+| gated clock edges and memory reads outside their units' work | none (plan, Memories and Clock gates and scan) | none in the nine bench runs on the RTL; eight planted faults and six surviving mutants of the draws fail it | `make power-intent power-intent-bad power-intent-mutants` | r19 |
 
 ## Status
 
-The whole sign-off of run r16 ended `SIGNOFF PASS dpd_tile: 31 passed; not
+The latest whole sign-off, `make signoff` at commit 9e8ab2f (run r19), on
+the layout of release 1.1, ended `SIGNOFF PASS dpd_tile: 31 passed; not
 applicable: frozen, antenna, levels`, with the six own faults caught, the
 committed views equal to a fresh build and the figures within 2% of
-`runs/signoff.csv` ([r16: the core clock join and release 1.1](runs/duty.rst)).
-`make signoff` at commit 5299777 (run r17), with the two new own checks,
-rebuilt the same layout and ended the same way, its own checks failing only
-on the two listed items ([r17](runs/phases.rst)).
+`runs/signoff.csv`. Its own checks failed only on the two listed items
+below ([r19](runs/draws.rst)). The release run of 1.1 is r16
+([r16: the core clock join and release 1.1](runs/duty.rst)).
 
 * Closed: every sign-off check, and the own checks for skew, insertion, the
-  clock switch without delays, the four-state reset with the specified
-  register values, the SLVT share, the floorplan, the flow conditions, the
-  scan chains and the hand-off context. The APB reset sweep in test mode
-  fails on a slave that forgets a withdrawn request (a sign-off fault).
+  clock switch without delays, test mode changes on both clock muxes, the
+  four-state reset with the specified register values, the SLVT share, the
+  floorplan, the flow conditions, the scan chains, the power intent and the
+  hand-off context. The APB reset sweep in test mode fails on a slave that
+  forgets a withdrawn request (a sign-off fault).
 * Open: the timed clock switch misses the 357 ps phase. Its shortest phase
   is 352.2 ps (a high phase at the mux output at SS). The bench drives
   `clk_w` with 357.0 ps phases (a 714.0 ps period), so the limit leaves no
@@ -90,75 +93,67 @@ on the two listed items ([r17](runs/phases.rst)).
   static timing. On the release layout the worst is 351.5 ps at SS and
   352.8 ps at FF, because the sinks' differences between fall and rise
   spread over 8.6 ps at SS. A join can only shift them all alike, and the
-  limit, exactly half the period, leaves them no room. A third trial, a tree of inverters, whose
-  differences alternate from stage to stage, cut the tree's mean difference
-  from +4.4 to -1.3 ps but not the spread, and at the clock tree stage gave
-  340.8 ps with 420.7 ps of insertion and 62.5 ps of skew, over their
-  limits, so it was not adopted ([r16](runs/duty.rst),
-  [r17](runs/phases.rst)). After these three attempts the item stands in
-  `signoff/pending` as `clock_duty`, with the layout of r16 as its best.
-* Closed after release 1.0: each of the four survivors of sign-off's
-  mutant check has a proof or a killing test. Mutant 27 is proved by the
-  equivalence checker, and mutant 6 too, with hint lines of its own (run
-  r12). Mutants 107 and 12 are proved by k-induction on miters
-  (`make mutant-miters`; 12 with the lanes' products abstract, run r11) and
-  killed by the power intent check: `make power-intent` watches the five
-  gated clocks and the reads of every memory but the gain tables beside
-  every bench run, finds none outside its unit's work on the RTL, and fails
-  mutant 12 on 93,773 MAC array clock edges and mutant 107 on 374,068 basis
-  memory reads outside training (run r15; the counts first given, 93,805
-  and 374,196, came from an earlier version of the monitor). Six planted
-  faults in the other gates and memories fail it too
-  ([r10 to r14](runs/proofs.rst)). The power intent check runs on the RTL
-  only, and its capture window stays open in a run that never reads the
-  capture unit idle.
+  limit, exactly half the period, leaves them no room. A third trial, a
+  tree of inverters, whose differences alternate from stage to stage, cut
+  the tree's mean difference from +4.4 to -1.3 ps but not the spread, and
+  at the clock tree stage gave 340.8 ps with 420.7 ps of insertion and
+  62.5 ps of skew, over their limits, so it was not adopted
+  ([r16](runs/duty.rst), [r17](runs/phases.rst)). After these three
+  attempts the item stands in `signoff/pending` as `clock_duty`, with the
+  layout of r16 as its best.
 * Listed: the equivalence checker gives no answer (exit 2) on mutants 12
-  and 107, and none on the unmutated unit that holds them, so `make
-  mutant-proofs` fails on them; it gives none on mutant 106 of the seed-1
-  draw either, which a miter proves (run r18). It stands in `signoff/pending` as
-  `mutant_proofs`. The cause, found in run r13: the checker proves no hint
-  relation that crosses a clock gate, and 107 needs one (the sequencer's
-  load pipe behind its gate against the memories' read registers), while
-  12 holds the MAC array's gate open. `make mutant-gate-probe` shows this on
-  four registers in seconds and fails once a checker proves such a relation
-  ([r13](runs/proofs.rst)). The failing proofs stay in CI as a listed miss,
-  beside the test that kills both.
-* `signoff run --release` on the release checkout also ended `SIGNOFF PASS`.
-  Its bars judge sign-off's own checks, and the two listed rows,
-  `clock_duty` and `mutant_proofs`, are the project's own keys, so they do
-  not enter that verdict. `signoff/pending` is therefore not empty, and 1.1
-  was released with these two items open, as 1.0 was.
+  and 107 of sign-off's default draw, and none on mutant 106 of the seed-1
+  draw, so `make mutant-proofs` fails on them. It stands in
+  `signoff/pending` as `mutant_proofs`. The cause, found in run r13: the
+  checker proves no hint relation that crosses a clock gate, and 107 needs
+  one (the sequencer's load pipe behind its gate against the memories' read
+  registers), while 12 holds the MAC array's gate open. `make
+  mutant-gate-probe` shows this on four registers in seconds and fails once
+  a checker proves such a relation ([r13](runs/proofs.rst)). K-induction
+  proofs on miters stand in for all three (`make mutant-miters`), and the
+  power intent check kills 12 and 107. The failing proofs stay in CI as a
+  listed miss.
+* `signoff run --release` on the release checkout of 1.1 also ended
+  `SIGNOFF PASS`. Its bars judge sign-off's own checks, and the two listed
+  rows, `clock_duty` and `mutant_proofs`, are the project's own keys, so
+  they do not enter that verdict. `signoff/pending` is therefore not empty,
+  and 1.1 was released with these two items open, as 1.0 was.
+* Sign-off's default draw of mutants gives 27 of 30 and 19 of 20. Five more
+  draws were run for a review, with seeds 1 to 3 in run r18
+  ([r18](runs/review.rst)) and 4 and 5 in run r19
+  ([r19](runs/draws.rst)). Each of their 32 survivors now has a killing
+  test or a proof: new testbench checks (read data outside a read, a
+  `GRAM_BANK` write at the end of a set, training after a reset that
+  follows a capture, a write cut off by a core reset, the exact training
+  count, sets cut by the shortest test-mode reset), the clock switch check,
+  a new check of test mode changes on both clock muxes, the power intent
+  check (which now watches the gain tables as well), the equivalence
+  checker and k-induction miters. The seed-4 draw, at 24 of 30, is below
+  the 85% bar in sign-off's own count, because that check reads only the
+  testbench and its eight survivors are settled by the other checks.
+* Found by the draws of r19 and written into the interface specification
+  (Clocks and modes): leaving test mode with `scan_clk` running glitches
+  the core clock, and entering it can glitch the core and the APB clock
+  when the scan legs' enable flops hold a stale value, because the scan
+  legs are not closed by a handshake. The design is unchanged. `test_mode`
+  must fall in a low phase of `scan_clk` that lasts two more `clk_w`
+  cycles, and `scan_clk` must wait one `pclk` cycle after `test_mode`
+  rises unless it has just run. The checks pass under these rules and fail
+  on each forbidden order. The exit rule's margin is not simulated with
+  cell delays.
 * The timed clock switch check takes the latest register of the tree as its
-  leaf. In the second trial of r16 that register sat behind the capture
-  unit's clock gate, and the check ended without a result (it failed, as a
-  check that can't run must), because the bench left the gate's enable
-  unconnected. Since run r17 the enable is held high, and `make
-  clock-switch-timed-gated` runs the check on the latest register behind
-  that gate: on the release layout its switches pass and its shortest
-  phase is 354.5 ps at SS ([r17](runs/phases.rst)).
-* Other draws of sign-off's random checks, run r18 ([r18](runs/review.rst)):
-  the mutant check drawn with seeds 1, 2 and 3 passed its bars and left
-  sixteen survivors. Each has since got a killing test or a proof: the
-  testbench now checks that `apb_prdata` is zero outside a read's last
-  cycle, places a `GRAM_BANK` write at the end of a training set, and
-  trains after a core reset that follows a capture; the clock switch check
-  takes resets on `clk_w`; the power intent check, the equivalence checker
-  and k-induction miters take the rest, as the record lists. With the new
-  tests the draw of seed 1 gives 28 of 30 and 19 of 20. Mutant 98 of the
-  seed-3 draw (the APB slave's request flag read inverted) is killed by a
-  write cut off by a core reset in the late_ack run; its other effect, a
-  core request taken one cycle late, is not checked. `make signoff` at
-  commit 67b3e61 (run r18) ended `SIGNOFF PASS`, 31 passed, with its own
-  checks failing only on `clock_duty` and `mutant_proofs`; the s3_98 test
-  came after it. `make ci` at commit 05b13ac passed its 25 steps in 4,098 s
-  with the same three listed misses. The DRC deck ran on
-  ten more draws of windows (`make drc-draws`), all clean.
+  leaf. `make clock-switch-timed-gated` runs it on the latest register
+  behind the capture unit's clock gate: on the release layout its switches
+  pass and its shortest phase is 354.5 ps at SS ([r17](runs/phases.rst)).
 * The DRC deck of the platform runs on a fifth of the die's windows in a
-  sign-off run. With the ten further draws of r18 it has covered 490 of the
-  828 windows (59.2%); the 338 that no draw reached lie mostly over the
+  sign-off run. With ten further draws in r18 it has covered 490 of the 828
+  windows (59.2%); the 338 that no draw reached lie mostly over the
   memories. The RTL match rests on random cycles for the actuator's
-  multiplier stages, and timing, power and drop through the memories rest on
-  typical views.
+  multiplier stages, and timing, power and drop through the memories rest
+  on typical views. The power intent check runs on the RTL only, and its
+  capture window stays open in a run that never reads the capture unit
+  idle. Mutant 98 of the seed-3 draw is killed, but its other effect, a
+  core request taken one cycle late, is not checked.
 * The tile is one level, so there is no flat timing across a hierarchy to
   run. Sign-off's `levels` check is not applicable.
 * RTL freeze is declared at commit 047830a. The RTL has changed once since,
