@@ -210,3 +210,12 @@ An earlier attempt of the same run at commit e5fee3b was stopped by the
 host's memory limit during sign-off's ``gatesim``, while simulations of the
 new checks ran beside it. Its own checks ran to their end and are not
 counted here.
+
+Continuous integration
+----------------------
+
+``make ci`` on a checkout of commit 9e8ab2f with an empty build folder
+passed its 25 steps in 5,023 s, with the three listed misses
+(``clock-switch-timed`` and ``clock-phases`` for ``clock_duty``,
+``mutant-proofs`` for ``mutant_proofs``). Its ``make checks`` step ran the
+new clock switch and test mode cases, and its miter step took 2,160 s.

@@ -174,10 +174,11 @@ findings with the tests that cover them in
 `make` rebuilds every result from the committed files: synthesis,
 floorplan, placement, clock tree, routing, the ECO stage and the GDS, under
 `build/`. `make ci` is the test command. It is what continuous integration
-runs; its last run on the CI host took 79 minutes (4,746 s, at commit
-722736d), and on this host its 25 steps passed in 49 minutes (2,936 s, at commit
-d3b8fbc) with the build folder in place, the timed clock switch, the static
-phase check and the mutant proofs as listed misses (run r17). It holds the function
+runs; the CI host passed it in 67 minutes (4,011 s) at commit e5fee3b. On
+this host, from an empty build folder, its 25 steps passed in 84 minutes
+(5,023 s, at commit 9e8ab2f, run r19), with the timed clock switch, the
+static phase check and the mutant proofs as listed misses; the miters of
+runs r18 and r19 take 36 minutes of that. It holds the function
 checks of sign-off with mutants and coverage, the flow at full size through detailed routing and the ECO with
 its checks, the early sign-off, equivalence of the final netlist, the own
 checks, the mutant proofs with the probe of the equivalence checker's reading
@@ -186,8 +187,8 @@ hand-off views with their context check.
 `make signoff` builds the layout and runs the whole sign-off and the own
 checks. It took about 75 minutes and 36 GB beyond the flow in run r9, before
 the miter proofs of the mutants joined it; on the present host, with every
-later own check, `make` took 6 minutes and `make signoff` 59 in run r15 and
-55 in run r16. The tools it
+later own check, `make` took 6 minutes and `make signoff` 59 in run r15,
+55 in run r16 and 82 in run r19. The tools it
 needs are the sign-off command `signoff`, the OpenROAD-flow-scripts with the
 ASAP7 platform, KLayout, Verilator, SymbiYosys with Yices, and the team's
 synthesis, place-and-route, simulation and equivalence tools, which are
