@@ -91,9 +91,17 @@ clock-switch-bad: $(CLOCK_SWITCH_BAD_NETLIST)
 	@echo "clock switch: the mux without feedback failed as it must"
 
 # Must fail: patched muxes, surviving mutants of sign-off's mutant check,
-# which the testbench's runs do not see
+# which the testbench's runs do not see. A mutant runs the random switches
+# unless it names another run below.
 CLOCK_SWITCH_MUTANTS = s2_6_open_n_sync s2_11_closed_n s3_8_reset_hold_w s4_8_closed_n_enable \
-  s5_13_closed_n_meta
+  s5_13_closed_n_meta s6_15_open_w_enable
+
+# The clk_w leg runs on the faster clock and closes before the clk_n leg can
+# open in every plain switch, so this mutant shows only when a reset cuts a
+# switch to clk_n short. Its switches end sooner, so fewer resets land
+# inside one, and the run leaves out that minimum to fail on faults alone.
+CLOCK_SWITCH_MUTANT_CHECK_s6_15_open_w_enable = --min-switches 0 --min-resets 0 --min-resets-on-w 0
+CLOCK_SWITCH_MUTANT_RUN_s6_15_open_w_enable = $(CLOCK_SWITCH_RACE_RUN)
 
 define clock_switch_mutant
 $(CHECKS_DIR)/clock_switch_$(1)/core_clock_mux.v: tests/cases/mutants/$(1).patch rtl/core_clock_mux.sv $(CLOCK_MUX_SUPPORT)
@@ -107,7 +115,8 @@ $(CHECKS_DIR)/clock_switch_$(1)/core_clock_mux.v: tests/cases/mutants/$(1).patch
 
 .PHONY: clock-switch-mutant-$(1)
 clock-switch-mutant-$(1): $(CHECKS_DIR)/clock_switch_$(1)/core_clock_mux.v
-	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_$(1)/simulation.log -- $$(CLOCK_SWITCH_SIM) $$<; \
+	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_$(1)/simulation.log $$(CLOCK_SWITCH_MUTANT_CHECK_$(1)) \
+	  -- $$(CLOCK_SWITCH_SIM) $$(CLOCK_SWITCH_MUTANT_RUN_$(1)) $$<; \
 	  test $$$$? -eq 1
 	@echo "clock switch: mutant $(1) failed as it must"
 endef
@@ -117,9 +126,11 @@ $(foreach mutant,$(CLOCK_SWITCH_MUTANTS),$(eval $(call clock_switch_mutant,$(mut
 clock-switch-mutants: $(addprefix clock-switch-mutant-,$(CLOCK_SWITCH_MUTANTS))
 
 # Resets that land inside a switch to clk_n
+CLOCK_SWITCH_RACE_RUN = +switches=0 +aborted=250
+
 clock-switch-reset-race: $(CLOCK_SWITCH_NETLIST)
 	python3 scripts/clock_switch.py --log $(CHECKS_DIR)/clock_switch_race/simulation.log \
-	  --min-switches 0 --min-resets 0 --min-resets-on-w 0 --min-aborted 150 -- $(CLOCK_SWITCH_SIM) +switches=0 +aborted=250 $<
+	  --min-switches 0 --min-resets 0 --min-resets-on-w 0 --min-aborted 150 -- $(CLOCK_SWITCH_SIM) $(CLOCK_SWITCH_RACE_RUN) $<
 
 # scan_clk running from power-up with test_mode low
 clock-switch-scan-clk: $(CLOCK_SWITCH_NETLIST)
@@ -181,7 +192,7 @@ test-mode-switch-bad:
 
 # Must fail: patched muxes, surviving mutants of sign-off's mutant check,
 # whose change shows only when test_mode moves with the clocks running
-TEST_MODE_SWITCH_MUTANTS = s4_19_enable_s_direct s5_90_test_mode_p
+TEST_MODE_SWITCH_MUTANTS = s4_19_enable_s_direct s5_90_test_mode_p s7_104_enable_p
 
 define test_mode_switch_mutant
 .PHONY: test-mode-switch-mutant-$(1)
