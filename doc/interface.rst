@@ -144,7 +144,8 @@ for at least 16 ``clk_n`` cycles, and with ``test_mode`` set for at least 6
 ``scan_clk`` cycles as well, because the core clock then comes from
 ``scan_clk`` and its leg opens only after three of its edges. With
 ``test_mode`` low, ``scan_clk`` must either run or be held low, and
-``scan_en`` must be low.
+``scan_en`` must be low. While ``scan_en`` is high, the training clock gates
+pass every core clock edge, whether or not their units work.
 
 ``test_mode`` is static while the tile works: it changes only while both
 ``rst_n`` and ``presetn`` are low. It may change then with ``pclk`` and
