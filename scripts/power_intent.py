@@ -14,14 +14,15 @@ EXIT_FAIL = 1
 EXIT_NO_RUN = 2
 
 SUMMARY = re.compile(r"^POWER SUMMARY trainings (\d+)((?: \w+_(?:edges|reads)_(?:in|out) \d+)+)$")
-MISS = re.compile(r"^POWER MISS (.+) outside its window at ([\d.]+) ns$")
+MISS = re.compile(r"^POWER MISS (.+?) (?:outside its window|missing) at ([\d.]+) ns$")
 
 # Summary fields
 CLOCKS = ["mac", "seq", "gram", "capture", "basis"]
 GROUPS = ["cap", "obs", "basis", "gram", "ref", "weight", "gain"]
 FIELDS = (["trainings"]
           + [f"{name}_edges_{side}" for name in CLOCKS for side in ("in", "out")]
-          + [f"{name}_reads_{side}" for name in GROUPS for side in ("in", "out")])
+          + [f"{name}_reads_{side}" for name in GROUPS for side in ("in", "out")]
+          + ["scan_edges_in", "scan_edges_out"])
 OUTSIDE = [field for field in FIELDS if field.endswith("_out")]
 INSIDE = [field for field in FIELDS if field.endswith("_in")]
 

@@ -25,6 +25,8 @@ module power_intent;
   int clock_out[CLOCKS];
   int reads_in[GROUPS];
   int reads_out[GROUPS];
+  int scan_passed = 0;
+  int scan_missed = 0;
 
   wire rst_n = dpd_tile_tb.dut.rst_n;
   wire scan_en = dpd_tile_tb.dut.scan_en;
@@ -179,20 +181,47 @@ module power_intent;
   assign obs_read = dpd_tile_tb.dut.u_obs_mem.ce === 1'b1 && dpd_tile_tb.dut.u_obs_mem.we !== 1'b1;
   assign ref_read = dpd_tile_tb.dut.u_ref_mem.ce === 1'b1 && dpd_tile_tb.dut.u_ref_mem.we !== 1'b1;
 
-  task automatic miss(input string what);
+  task automatic miss(input string what, input string where = "outside its window");
     misses++;
     if (misses <= REPORT_LIMIT) begin
-      $display("POWER MISS %s outside its window at %0.3f ns", what, $realtime);
+      $display("POWER MISS %s %s at %0.3f ns", what, where, $realtime);
     end
   endtask
 
+  int gated_edges[CLOCKS];
+
   for (genvar g = 0; g < CLOCKS; g++) begin : g_clock
     always @(posedge gated[g]) begin
+      gated_edges[g]++;
       if (clock_ok[g]) clock_in[g]++;
       else begin
         clock_out[g]++;
         miss({CLOCK_NAMES[g], " clock edge"});
       end
+    end
+  end
+
+  // Scan shift
+  // A core edge taken with scan_en high must pass every gate, whatever its
+  // enable, or the chains would not shift. Each high phase of the core clock
+  // is checked at the falling edge that ends it.
+  bit scan_due = 1'b0;
+  int gated_edges_seen[CLOCKS];
+
+  always @(posedge clk_core) begin
+    scan_due <= scan_en === 1'b1;
+  end
+
+  always @(negedge clk_core) begin
+    for (int g = 0; g < CLOCKS; g++) begin
+      if (scan_due) begin
+        if (gated_edges[g] != gated_edges_seen[g]) scan_passed++;
+        else begin
+          scan_missed++;
+          miss({CLOCK_NAMES[g], " clock scan edge"}, "missing");
+        end
+      end
+      gated_edges_seen[g] = gated_edges[g];
     end
   end
 
@@ -231,6 +260,8 @@ module power_intent;
     for (int g = 0; g < CLOCKS; g++) begin
       clock_in[g] = 0;
       clock_out[g] = 0;
+      gated_edges[g] = 0;
+      gated_edges_seen[g] = 0;
     end
     for (int g = 0; g < GROUPS; g++) begin
       reads_in[g] = 0;
@@ -249,8 +280,9 @@ module power_intent;
       line = {line, $sformatf(" %s_reads_in %0d %s_reads_out %0d", GROUP_NAMES[g], reads_in[g],
                               GROUP_NAMES[g], reads_out[g])};
     end
+    line = {line, $sformatf(" scan_edges_in %0d scan_edges_out %0d", scan_passed, scan_missed)};
     $display("%s", line);
-    if (misses > 0) $error("power intent: %0d misses outside the work windows", misses);
+    if (misses > 0) $error("power intent: %0d misses of the clock gate and memory rules", misses);
   end
 
 endmodule
