@@ -509,6 +509,23 @@ module dpd_tile_tb;
     end
   endtask
 
+  // ID, BUS_STATUS and the addresses outside the core registers and windows
+  function automatic bit apb_domain(input logic [15:0] address);
+    logic [13:0] word;
+    word = address[15:2];
+    if (word == ADDR_ID[15:2] || word == ADDR_BUS_STATUS[15:2]) begin
+      return 1'b1;
+    end
+    return !((word >= ADDR_CTRL[15:2] && word <= ADDR_PARAMS[15:2]) || address[15:10] == 6'h04
+             || address[15:12] == 4'h2 || address[15:12] == 4'h4);
+  endfunction
+
+  task automatic check_no_waits(input bit write, input logic [15:0] address, input int waits);
+    if (apb_domain(address) && waits != 0) begin
+      fail($sformatf("%s of %h took %0d wait states, not 0", write ? "write" : "read", address, waits));
+    end
+  endtask
+
   task automatic apb_write(input logic [15:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, input logic expect_error, input bit any_error);
     logic [31:0] rdata;
@@ -521,6 +538,7 @@ module dpd_tile_tb;
     if (address == ADDR_CTRL) begin
       ctrl_update_end(data, error);
     end
+    check_no_waits(1'b1, address, waits);
     if (!any_error && error !== expect_error) begin
       fail($sformatf("write %h to %h ended with pslverr %b", data, address, error));
     end
@@ -536,7 +554,9 @@ module dpd_tile_tb;
                              input logic [31:0] mask, input logic expect_error);
     logic [31:0] rdata;
     logic error;
-    apb_read(address, rdata, error);
+    int waits;
+    apb_transfer(1'b0, address, 32'h0, 4'h0, rdata, error, waits);
+    check_no_waits(1'b0, address, waits);
     if (error !== expect_error) begin
       fail($sformatf("read of %h ended with pslverr %b", address, error));
     end else if (expect_error && rdata !== 32'h0) begin
@@ -1079,6 +1099,52 @@ module dpd_tile_tb;
              mode, delay, error_a, attempts);
   endtask
 
+  // A completes while the core clock stops with its acknowledge high, and the
+  // clock restarts during B so that the handshake returns to idle near B's
+  // timeout. Whether or not B times out, the read of A right after it must
+  // get A's data.
+  task automatic idle_point(input int delay, input logic [15:0] address_a,
+                            input logic [31:0] data_a, input logic [15:0] address_b,
+                            input logic [31:0] data_b);
+    logic [31:0] rdata;
+    logic error;
+    logic error_b;
+    int waits;
+    fork
+      begin
+        @(access_phase);
+        repeat (2) @(posedge pclk);
+        #1.3;
+        run_w = 1'b0;
+      end
+    join_none
+    apb_transfer(1'b0, address_a, 32'h0, 4'h0, rdata, error, waits);
+    if (error || rdata !== data_a) begin
+      fail($sformatf("idle point %0d: A read %h with pslverr %b", delay, rdata, error));
+    end
+    fork
+      begin
+        @(access_phase);
+        repeat (delay) @(posedge pclk);
+        #1.3;
+        run_w = 1'b1;
+      end
+    join_none
+    apb_transfer(1'b0, address_b, 32'h0, 4'h0, rdata, error_b, waits);
+    if (!error_b && rdata !== data_b) begin
+      fail($sformatf("idle point %0d: B read %h", delay, rdata));
+    end
+    apb_transfer(1'b0, address_a, 32'h0, 4'h0, rdata, error, waits);
+    if (error || rdata !== data_a) begin
+      fail($sformatf("idle point %0d: A read again %h with pslverr %b after B ended with pslverr %b",
+                     delay, rdata, error, error_b));
+    end
+    wait (run_w);
+    poll(ADDR_BUS_STATUS, 32'h0, 32'h5, 40);
+    apb_write(ADDR_BUS_STATUS, 32'h2, 4'hF, 1'b0, 1'b0);
+    $display("idle point delay %0d: B pslverr %b", delay, error_b);
+  endtask
+
   task automatic late_sweep(input logic [15:0] address_a, input logic [31:0] data_a,
                             input logic [15:0] address_b, input logic [31:0] data_b);
     int clock_delays[] = '{8, 40, 56, 60, 62, 63, 64, 65, 66, 68, 72, 90};
@@ -1087,6 +1153,7 @@ module dpd_tile_tb;
     foreach (clock_delays[k]) late_point(0, clock_delays[k], address_a, data_a, address_b, data_b);
     foreach (reset_delays[k]) late_point(1, reset_delays[k], address_a, data_a, address_b, data_b);
     foreach (stopped_delays[k]) late_point(2, stopped_delays[k], address_a, data_a, address_b, data_b);
+    for (int delay = 58; delay <= 66; delay++) idle_point(delay, address_a, data_a, address_b, data_b);
   endtask
 
   // An APB reset during a core read never lets its acknowledge complete the next read

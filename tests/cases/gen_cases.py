@@ -494,6 +494,14 @@ def sweep():
         ring.append((int(radius * math.cos(angle)), int(radius * math.sin(angle))))
     case.stream(case.plain(ring, gaps=0.2))
     case.read(m.SWAP)
+
+    # Table 3 writes while its bank 1 serves a stream. Every write meets
+    # samples in flight, and only the staging bank may take it.
+    first_position = case.stream(case.plain(case.gaussian(900, 9000), gaps=0.25), background=True)
+    case.sync(first_position + 100)
+    for entry in range(8, 16):
+        case.write(m.gain_address(3, entry), second[3][entry])
+    case.wait()
     case.save()
 
 
@@ -777,6 +785,19 @@ def scan_mode():
 
     # The first pass was written back before the reset
     case.tile.gram[0][0] = case.tile.gram[0][1] = None
+    case.read(m.GRAM_BANK)
+
+    # The same with the first reset inside the second pass's write-back. In
+    # simulation the cuts from 2,056 to 2,066 cycles find it running and
+    # word 3 not yet written, so word 3 must stay zero.
+    case.write(m.GRAM_BANK, 0)
+    case.write(m.TRAIN, 2)
+    case.poll(m.STATUS, 0, 0x20)
+    case.command(OP_CUT_TRAIN, 2061, 200, 3, 1)
+    case.tile.reset_core()
+    case.tile.write(m.GRAM_BANK, 1)
+    for word in range(3):
+        case.tile.gram[0][word] = None
     case.read(m.GRAM_BANK)
     case.save()
 
