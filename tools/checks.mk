@@ -235,7 +235,8 @@ xcheck-reset-values-bad:
 # mutant check drawn with other seeds, each in the run whose test kills it
 BENCH_MUTANTS_DIR = $(CHECKS_DIR)/bench_mutants
 BENCH_MUTANTS = s1_98_status_psel s1_25_writeback_busy s3_0_capture_write_reset s3_98_seen_low_inverted \
-  s5_108_writeback_tail s5_29_writeback_pipe_reset
+  s5_108_writeback_tail s5_29_writeback_pipe_reset s7_107_writeback_active_reset \
+  s7_109_gain_window_active s6_102_unmapped_window s6_108_raise_timed_out
 BENCH_MUTANT_RUN_s1_98_status_psel = timeout
 BENCH_MUTANT_SAYS_s1_98_status_psel = apb_prdata is 00000006 outside the last cycle of a read
 BENCH_MUTANT_RUN_s1_25_writeback_busy = accumulate
@@ -248,6 +249,14 @@ BENCH_MUTANT_RUN_s5_108_writeback_tail = accumulate
 BENCH_MUTANT_SAYS_s5_108_writeback_tail = TRAIN_CYCLES 28710, expected 28711 at 6 lanes
 BENCH_MUTANT_RUN_s5_29_writeback_pipe_reset = scan_mode
 BENCH_MUTANT_SAYS_s5_29_writeback_pipe_reset = Gram word 2 slice 0 read
+BENCH_MUTANT_RUN_s7_107_writeback_active_reset = scan_mode
+BENCH_MUTANT_SAYS_s7_107_writeback_active_reset = Gram word 3 slice 0 read
+BENCH_MUTANT_RUN_s7_109_gain_window_active = sweep
+BENCH_MUTANT_SAYS_s7_109_gain_window_active = output fa67 0932 for input f6df 0ead
+BENCH_MUTANT_RUN_s6_102_unmapped_window = sweep
+BENCH_MUTANT_SAYS_s6_102_unmapped_window = write of 0200 took 4 wait states, not 0
+BENCH_MUTANT_RUN_s6_108_raise_timed_out = late_ack
+BENCH_MUTANT_SAYS_s6_108_raise_timed_out = idle point 61: A read again 15550aaa
 
 BENCH_MUTANT_SIM = poppy sim --top dpd_tile_tb -nospecify --threads 2 --build-threads $(CHECK_THREADS) \
   --seed 1 --two-state=random:1 --two-state-module dpd_tile $(CHECK_CELL_MODELS) $(CURDIR)/tb/dpd_tile_tb.sv

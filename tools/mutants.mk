@@ -112,12 +112,12 @@ MUTANT_HINTS_s1_106_busy_seen_low = tools/mutant_hints/s1_106_busy_seen_low.lec
 MUTANT_PROOFS = 27_ack_idle_decode:apb 6_bank_wdata:gram 12_enable_mac:tile 107_basis_read:tile \
   s1_106_busy_seen_low:apb s1_10_lane_i_default:gram s2_101_waiting_kept:seq \
   s3_29_power_multiply:basis s4_1_read_end:basis s4_21_power_multiply:basis \
-  s4_24_decoded_b_top:seq
+  s4_24_decoded_b_top:seq s7_0_writeback_idle_hold:gram
 
 # Must fail: the broken patches, at least one for each kind of unit
 MUTANT_BAD_PROOFS = 27_ack_idle_first:apb 6_bank_wdata_bad:gram 107_basis_read_bad:tile \
   s2_101_waiting_kept_bad:seq s3_29_power_multiply_bad:basis s4_1_read_end_bad:basis \
-  s4_21_power_multiply_bad:basis s4_24_decoded_b_top_bad:seq
+  s4_21_power_multiply_bad:basis s4_24_decoded_b_top_bad:seq s7_0_writeback_idle_hold_bad:gram
 
 # Survivors that do differ at their unit's ports, where the testbench is what
 # misses them: the checker must show the difference (exit 1). No aggregate
