@@ -7,12 +7,12 @@ MITER_WALL ?= 1800
 .PHONY: mutant-miters mutant-miters-bad
 
 # Proof of one patch
-# The patched copy of the RTL renames the unit to <unit>_mutant, and the
-# miter sets it beside the original. Only the expected verdict passes, a
-# FAIL must come with its counterexample, and an UNKNOWN (a failed
-# induction) with its induction trace. A case may name its patch in
-# MITER_PATCH_<case> (default: the case's own name) and edit its miter and
-# proof script with the sed arguments of MITER_EDIT_<case>.
+# The patched copy of the RTL and the memory models renames the unit to
+# <unit>_mutant, and the miter sets it beside the original. Only the
+# expected verdict passes, a FAIL must come with its counterexample, and an
+# UNKNOWN (a failed induction) with its induction trace. A case may name its
+# patch in MITER_PATCH_<case> (default: the case's own name) and edit its
+# miter and proof script with the sed arguments of MITER_EDIT_<case>.
 # $(1) case, $(2) miter, $(3) unit, $(4) expected verdict
 miter_patch = $(MITER_CASES)/$(or $(MITER_PATCH_$(1)),$(1)).patch
 
@@ -21,6 +21,8 @@ define miter_proof
 	mkdir -p $(MITER_DIR)/$(1)
 	cp -r rtl $(MITER_DIR)/$(1)/original
 	cp -r rtl $(MITER_DIR)/$(1)/mutant
+	cp models/*.sv $(MITER_DIR)/$(1)/original/
+	cp models/*.sv $(MITER_DIR)/$(1)/mutant/
 	patch -p2 -s -d $(MITER_DIR)/$(1)/mutant < $(call miter_patch,$(1))
 	sed 's/^module $(3)\b/module $(3)_mutant/' $(MITER_DIR)/$(1)/mutant/$(3).sv > $(MITER_DIR)/$(1)/mutant/$(3)_mutant.sv
 	grep -q '^module $(3)_mutant\b' $(MITER_DIR)/$(1)/mutant/$(3)_mutant.sv
@@ -44,13 +46,16 @@ endef
 # Formal views that a miter reads beside its own files
 MITER_FILES_miter_output = formal_gain_ram.v
 MITER_FILES_miter_window = formal_gain_ram.v
+MITER_FILES_miter_gain = formal_gain_ram.v
 
 # Lines that a miter takes from both copies of its unit, as a script for
 # sed -n (a range that prints). The mutant's part must hold every line that
 # the patch adds, and the two parts must differ.
 MITER_TAKE_miter_mac = /^  \/\/ Training unit clocks/,/^  clock_gate u_cg_gram/p
 MITER_TAKE_miter_basis_addr = /^  \/\/ Pack and write orders/,/^endmodule/{/^endmodule/!p}
+MITER_TAKE_miter_basis_order0 = /^  \/\/ Order 0 is written/,/^  assign basis_wdata\[0\]/{/assign basis_wdata/!p}
 MITER_TAKE_miter_output = /^  \/\/ Output select, mute and bypass/,/^  \/\/ East output register/{/East output register/!p}
+MITER_TAKE_miter_gain = /^  \/\/ Gain memory inputs/,/^  \/\/ Window response/{/Window response/!p}
 
 # Lanes whose products a miter takes abstract, as file:count (count is the
 # number of products that abstract_products.py must replace)
@@ -84,7 +89,9 @@ MITER_PROOFS = 6_bank_wdata:miter_gram:gram_store 107_basis_read:miter_basis:tra
   s2_100_lane_valid:miter_writeback:gram_store s1_11_cap_read_issued:miter_capture:sram_256x128 \
   s3_22_basis_addr_reset:miter_basis_addr:basis_gen s5_16_cap_read_issued:miter_capture:sram_256x128 \
   s5_27_bypass_reset:miter_output:actuator s5_103_read_pipe_reset:miter_weight:weight_window \
-  s4_91_window_wait_gram:miter_window:core_regs
+  s4_91_window_wait_gram:miter_window:core_regs s6_0_window_wait_gain:miter_window:core_regs \
+  s6_7_comb_done:miter_comb:mac_array s6_6_order0_addr_reset:miter_basis_order0:basis_gen \
+  s7_21_gain_write_reset:miter_gain:actuator s6_18_gain_model_write:miter_gain_model:fakeram7_64x28
 
 # Must fail
 MITER_BAD_PROOFS = 6_bank_wdata_bad:miter_gram:gram_store 107_basis_read_bad:miter_basis:train_seq 12_enable_mac_bad:miter_mac:dpd_tile \
@@ -92,7 +99,10 @@ MITER_BAD_PROOFS = 6_bank_wdata_bad:miter_gram:gram_store 107_basis_read_bad:mit
   s2_100_lane_valid_bad:miter_writeback:gram_store s1_11_cap_read_issued_bad:miter_capture:sram_256x128 \
   s1_11_no_spacing:miter_capture:sram_256x128 s3_22_basis_addr_reset_bad:miter_basis_addr:basis_gen \
   s5_16_no_spacing:miter_capture:sram_256x128 s5_27_bypass_reset_bad:miter_output:actuator \
-  s5_103_read_pipe_reset_bad:miter_weight:weight_window s4_91_window_wait_gram_bad:miter_window:core_regs
+  s5_103_read_pipe_reset_bad:miter_weight:weight_window s4_91_window_wait_gram_bad:miter_window:core_regs \
+  s6_0_window_wait_gain_bad:miter_window:core_regs s6_7_comb_done_bad:miter_comb:mac_array \
+  s6_6_order0_addr_reset_bad:miter_basis_order0:basis_gen s7_21_gain_write_reset_bad:miter_gain:actuator \
+  s6_18_gain_model_write_bad:miter_gain_model:fakeram7_64x28
 
 # Must not pass: mutant 12 with the copies' products free of each other (the
 # agreement of the abstract products taken out). Its data assertions must
@@ -148,6 +158,9 @@ MITER_UNKNOWN_PROOFS += s2_100_no_schedule:miter_writeback:gram_store
 # command flops and two sequencer edges, two steps each.
 MITER_EDIT_s3_22_basis_addr_reset_bad = -e '/^  \/\/ Pack state/,/^  end$$/d' -e 's/^depth 4$$/depth 12/'
 
+# The broken variant of mutant 6 (seed 6) fails the same way at order 0
+MITER_EDIT_s6_6_order0_addr_reset_bad = -e '/^  \/\/ Order 0 state/,/^  end$$/d' -e 's/^depth 4$$/depth 12/'
+
 # The broken variant of mutant 27 (seed 5) runs with the stage's outputs
 # alone, without the relation of the two bypass flags, so that its failure
 # shows at the output of the first valid sample after a reset: a reset and
@@ -173,6 +186,17 @@ MITER_BAD_PROOFS += s5_103_free_request:miter_weight:weight_window
 # acknowledged: a reset, a request over the crossing and the read's seven
 # edges, two steps each
 MITER_EDIT_s4_91_window_wait_gram_bad = -e '/^  \/\/ Inner state/,/^  end$$/d' -e 's/^depth 8$$/depth 28/'
+
+# The broken variant of mutant 0 (seed 6) fails the same way at a gain
+# access, which takes fewer edges than a Gram read
+MITER_EDIT_s6_0_window_wait_gain_bad = $(MITER_EDIT_s4_91_window_wait_gram_bad)
+
+# The broken variant of mutant 18 (seed 6) powers up with memory 0 idle,
+# so that its failure shows at a read of the actuator after the reset, which
+# also writes the word: a reset and three edges of the transmit pipeline,
+# two steps each
+MITER_EDIT_s6_18_gain_model_write_bad = -e 's/^      assume (!(write && !enable));/      assume (!enable);/' \
+  -e 's/^depth 4$$/depth 12/'
 
 miter_field = $(word $(2),$(subst :, ,$(1)))
 
