@@ -259,12 +259,18 @@ module dpd_tile_tb;
     return pd_i == sample.pd_i && pd_q == sample.pd_q;
   endfunction
 
+  // Set once the scan enable pulse at the end of a test-mode run begins
+  bit scan_shifted = 1'b0;
+
   task automatic check_output();
     sample_t sample;
     bit skipped;
     bit skipped_before;
     bit good;
     int latency;
+    if (scan_shifted) begin
+      return;
+    end
     if (in_reset) begin
       if (reset_quiet > 0) begin
         reset_quiet--;
@@ -428,7 +434,7 @@ module dpd_tile_tb;
   end
 
   always @(posedge pclk) begin
-    if (apb_reset_seen && presetn === 1'b1 && $realtime - presetn_fall > 10.001 &&
+    if (apb_reset_seen && !scan_shifted && presetn === 1'b1 && $realtime - presetn_fall > 10.001 &&
         !(apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1 && apb_pwrite === 1'b0) &&
         apb_prdata !== 32'h0) begin
       prdata_faults++;
@@ -1585,6 +1591,20 @@ module dpd_tile_tb;
     run_commands();
     wait (!playing && !looping);
     core_wait(LATENCY + 4);
+
+    // Scan enable pulse with the units idle, which opens every clock gate.
+    // Where scan chains are stitched it also shifts them, so the port checks
+    // stop here.
+    if (test_mode) begin
+      @(negedge scan_clk);
+      #0.1;
+      scan_shifted = 1'b1;
+      scan_en = 1'b1;
+      repeat (8) @(negedge scan_clk);
+      #0.1;
+      scan_en = 1'b0;
+      repeat (2) @(posedge scan_clk);
+    end
 
     $display("%0d outputs checked, %0d with unknown predistortion", checked, unchecked);
     if (max_latency >= 0) begin
