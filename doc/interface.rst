@@ -325,6 +325,10 @@ each ``k``:
 
 so ``b_o`` stands for order ``2o + 1``.
 
+A core reset stops basis generation at once. Every basis word then holds
+either its complete new value or its old contents, so a generation that is
+cut off on the same reference as the one before leaves the basis unchanged.
+
 Training
 ~~~~~~~~
 

@@ -25,6 +25,7 @@ module dpd_tile_tb;
   localparam logic [7:0] OP_TRAIN_BANK = 8'h12;
   localparam logic [7:0] OP_RESET_WRITE = 8'h13;
   localparam logic [7:0] OP_CUT_TRAIN  = 8'h14;
+  localparam logic [7:0] OP_CUT_BASIS  = 8'h15;
 
   localparam logic [15:0] ADDR_ID           = 16'h0000;
   localparam logic [15:0] ADDR_BUS_STATUS   = 16'h0004;
@@ -1473,6 +1474,15 @@ module dpd_tile_tb;
     end
   endtask
 
+  // Shortest core reset placed delay core cycles after the end of a stream
+  task automatic cut_basis(input int delay);
+    wait (!playing && !looping);
+    core_wait(delay);
+    shortest_reset();
+    poll(ADDR_BUS_STATUS, 32'h0, 32'h1, 40);
+    $display("basis generation cut off %0d core cycles after the end of the reference stream", delay);
+  endtask
+
   // Command interpreter
   task automatic run_commands();
     logic [135:0] command;
@@ -1528,6 +1538,7 @@ module dpd_tile_tb;
         OP_TRAIN_BANK: train_bank(a, int'(b), c, d);
         OP_RESET_WRITE: reset_write_sweep(a[15:0], b, c);
         OP_CUT_TRAIN: cut_training(int'(a), int'(b), int'(c), int'(d));
+        OP_CUT_BASIS: cut_basis(int'(a));
         default: begin
           fail($sformatf("unknown command %h at %0d", op, index));
           return;

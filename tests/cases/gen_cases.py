@@ -34,6 +34,7 @@ OP_APB_SWEEP = 0x11
 OP_TRAIN_BANK = 0x12
 OP_RESET_WRITE = 0x13
 OP_CUT_TRAIN = 0x14
+OP_CUT_BASIS = 0x15
 
 LATENCY = 9
 ALL = 0xFFFFFFFF
@@ -613,6 +614,32 @@ def resets():
     case.train()
     case.write(m.GRAM_BANK, 0)
     case.read_gram([0, 1, 17, 100, 135, 136, 140, 151])
+
+    # Basis generation cut off by core resets, each on the same reference as
+    # the complete one before, so the basis must stay as it was. The cuts
+    # step back five cycles at a time and so meet every phase of the packing
+    # of orders 1 to 3, each one stopping short of the words that the cut
+    # before it reached.
+    reference = case.gaussian(1100, 7000)
+    case.write(m.CTRL, case.tile.ctrl() | 8)
+    case.write(m.CAPTURE, 0x10000)
+    case.stream(case.plain(reference, {40: 0}))
+    case.poll(m.STATUS, 0, 0x0E)
+    complete = case.tile.reference
+    for cut in (500, 495, 490, 485):
+        case.write(m.CTRL, case.tile.ctrl() | 8)
+        case.write(m.CAPTURE, 0x10000)
+        case.stream(case.plain(reference, {40: 0}))
+        assert case.tile.reference == complete
+        case.command(OP_CUT_BASIS, cut)
+        case.tile.reset_core()
+    case.write(m.BEAM, 9)
+    case.write(m.TRAIN, 2)
+    case.poll(m.STATUS, 0, 0x20)
+    case.train()
+    case.write(m.GRAM_BANK, 1)
+    case.read_gram([m.gram_word(0, 4), m.gram_word(4, 4), m.gram_word(4, 7), m.gram_word(5, 6),
+                    m.gram_word(7, 7), m.gram_word(2, 15), 136 + 5])
     case.save()
 
 
