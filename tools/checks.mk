@@ -236,7 +236,7 @@ xcheck-reset-values-bad:
 BENCH_MUTANTS_DIR = $(CHECKS_DIR)/bench_mutants
 BENCH_MUTANTS = s1_98_status_psel s1_25_writeback_busy s3_0_capture_write_reset s3_98_seen_low_inverted \
   s5_108_writeback_tail s5_29_writeback_pipe_reset s7_107_writeback_active_reset \
-  s7_109_gain_window_active s6_102_unmapped_window s6_108_raise_timed_out
+  s7_109_gain_window_active s6_102_unmapped_window s6_108_raise_timed_out s7_23_pack_partial_write
 BENCH_MUTANT_RUN_s1_98_status_psel = timeout
 BENCH_MUTANT_SAYS_s1_98_status_psel = apb_prdata is 00000006 outside the last cycle of a read
 BENCH_MUTANT_RUN_s1_25_writeback_busy = accumulate
@@ -257,6 +257,8 @@ BENCH_MUTANT_RUN_s6_102_unmapped_window = sweep
 BENCH_MUTANT_SAYS_s6_102_unmapped_window = write of 0200 took 4 wait states, not 0
 BENCH_MUTANT_RUN_s6_108_raise_timed_out = late_ack
 BENCH_MUTANT_SAYS_s6_108_raise_timed_out = idle point 61: A read again 15550aaa
+BENCH_MUTANT_RUN_s7_23_pack_partial_write = resets
+BENCH_MUTANT_SAYS_s7_23_pack_partial_write = read of 4040 gave
 
 BENCH_MUTANT_SIM = poppy sim --top dpd_tile_tb -nospecify --threads 2 --build-threads $(CHECK_THREADS) \
   --seed 1 --two-state=random:1 --two-state-module dpd_tile $(CHECK_CELL_MODELS) $(CURDIR)/tb/dpd_tile_tb.sv
