@@ -70,7 +70,9 @@ The scan legs of both clock muxes are closed by no handshake, so a tester
 that breaks these rules can glitch the core or the APB clock. The
 specification also gives the training count for each lane count (28,711
 cycles at six lanes), and says that a core reset ends a training set with
-nothing of it added afterwards; the design of 1.1 behaves so. The whole
+nothing of it added afterwards, that it leaves every basis word complete
+(new or old), and that the training clock gates pass every core clock edge
+while ``scan_en`` is high; the design of 1.1 behaves so. The whole
 sign-off of commit 9e8ab2f (run r19) on the layout of 1.1 ended ``SIGNOFF
 PASS``, with the same two open items.
 

@@ -157,10 +157,11 @@ the standard-cell area placed, taps aside.
 Run r18 builds no layout either: `r18: other draws of sign-off's mutants
 and DRC windows <review.rst>`_ runs the mutant check with seeds 1 to 3 and
 the DRC check with seeds 1 to 10 on the layout of r16. Run r19, also on the
-layout of r16, draws the mutants with seeds 4 and 5 and settles their
-sixteen survivors, which brought checks of test mode changes on both clock
-muxes and two rules for ``scan_clk`` into the specification, in `r19:
-mutant draws with seeds 4 and 5, and the test mode changes <draws.rst>`_.
+layout of r16, draws the mutants with seeds 4 to 7 and settles all but one
+of their 37 survivors, which brought checks of test mode changes on both
+clock muxes and two rules for ``scan_clk`` into the specification, in
+`r19: mutant draws with seeds 4 to 7, and the test mode changes
+<draws.rst>`_.
 
 Runs r10 and r11 build no layout: they are the proof runs on surviving
 mutant 12 after release 1.0, recorded in `r10: the proof of mutant 12 after

@@ -1,10 +1,12 @@
-r19: mutant draws with seeds 4 and 5, and the test mode changes
-=============================================================
+r19: mutant draws with seeds 4 to 7, and the test mode changes
+==============================================================
 
 Run r19 changes no layout: the layout stays that of release 1.1 (run r16,
-commit f663a7e). It continues the review of run r18 with two more draws of
-sign-off's mutant check, ``signoff run --only mutants --seed 4`` and
-``--seed 5``, on the testbench of commit e5fee3b.
+commit f663a7e). It continues the review of run r18 with four more draws of
+sign-off's mutant check, ``signoff run --only mutants --seed 4`` to
+``--seed 7``. Seeds 4 and 5 were drawn on the testbench of commit e5fee3b,
+seeds 6 and 7 on that of commit d834ad4, after the tests for the first two
+had landed and been judged by a whole sign-off.
 
 Mutant draws
 ------------
@@ -153,6 +155,17 @@ Weaknesses found
 * The mutant check counts only the testbench. On the seed-4 draw the
   testbench kills none of the eight survivors, so sign-off's own count of
   that draw stays at 24 of 30 (see below).
+* Of the seeds 6 and 7 (below): the kill of ``s6_15`` needs a reset that
+  cuts a switch to ``clk_n`` short, and the plain switch run does not show
+  it. The kills of ``s6_108``, ``s7_107`` and ``s7_23`` rest on exact
+  timing (one restart delay of 61 ``pclk`` cycles, a cut window of 11 core
+  cycles, four cut points that cover the four phases of the packing). The
+  reference model keeps its basis through a reset after a capture, which is
+  right only when the new reference equals the old one, as in the resets
+  run; the generator asserts that. The scan enable rule of the power intent
+  check runs on the RTL with the units idle only. ``miter_gain`` and
+  ``miter_gain_model`` take assumptions on the memories' power-up state.
+  ``s7_100`` has no killing test.
 
 The draws on the finished testbench
 -----------------------------------
@@ -180,8 +193,8 @@ below its bar. Its eight survivors are settled by the own checks and proofs
 above, which that check does not read. The default draw, which the whole
 sign-off judges, is unchanged by these edits (see below).
 
-Whole sign-off
---------------
+Whole sign-off after seeds 4 and 5
+----------------------------------
 
 ``make signoff`` at commit 9e8ab2f rebuilt nothing (the layout of r16 is
 unchanged) and ran the whole sign-off and every own check in 82 minutes::
@@ -211,11 +224,160 @@ host's memory limit during sign-off's ``gatesim``, while simulations of the
 new checks ran beside it. Its own checks ran to their end and are not
 counted here.
 
-Continuous integration
-----------------------
+Continuous integration after seeds 4 and 5
+------------------------------------------
 
 ``make ci`` on a checkout of commit 9e8ab2f with an empty build folder
 passed its 25 steps in 5,023 s, with the three listed misses
 (``clock-switch-timed`` and ``clock-phases`` for ``clock_duty``,
 ``mutant-proofs`` for ``mutant_proofs``). Its ``make checks`` step ran the
 new clock switch and test mode cases, and its miter step took 2,160 s.
+
+Draws with seeds 6 and 7
+------------------------
+
+Two more draws on the testbench of commit d834ad4 both missed bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - all (bar 85%)
+     - control (bar 70%)
+     - survivors
+   * - 6
+     - 24 of 30 (80%, **below the bar**)
+     - 18 of 20
+     - 0, 6, 7, 15, 18, 19, 102, 108
+   * - 7
+     - 24 of 30 (80%, **below the bar**)
+     - 13 of 20 (65%, **below the bar**)
+     - 0, 4, 14, 20, 21, 23, 90, 96, 100, 104, 105, 107, 109
+
+Three of the seven extra draws thus miss a bar, where the default draw
+passes with a margin of one mutant in the wider draw. Most survivors sit
+where the ports show nothing (clock gates, memory enables, the clock
+muxes, logic that no input reaches), but five were real gaps of the
+testbench. Their outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - outcome
+     - by
+   * - s7_14, s7_4, s7_105
+     - the same changes as ``s4_13``, 107 and ``s5_13``
+     - killed by the same cases
+     - ``make power-intent-mutants``, ``make checks``
+   * - s6_15
+     - the ``clk_n`` leg opens without the ``clk_w`` leg's report
+     - killed when a reset cuts a switch to ``clk_n`` short: a 6.1 ps low
+       phase, 21 faults (the plain switch run passes, because ``clk_w`` is
+       the faster clock)
+     - ``make checks`` (clock switch, reset race)
+   * - s7_104
+     - the APB mux's ``pclk`` leg enable stuck open
+     - killed on leaving test mode: 88 of 200 exits faulty
+     - ``make checks`` (test mode switch)
+   * - s7_20, s7_90, s7_96
+     - gain memory 2 always enabled; the capture and Gram clock gates
+       always enabled
+     - killed: 122,635 gain reads, 104,474 capture and 42,238 Gram clock
+       edges outside their work
+     - ``make power-intent-mutants``
+   * - s6_19
+     - the basis clock gate ignores its test enable
+     - killed: 8 basis clock edges missing under ``scan_en``; the check now
+       wants every gated clock to pass each core clock edge while
+       ``scan_en`` is high, and the scan_mode run ends with an eight-cycle
+       ``scan_en`` pulse
+     - ``make power-intent-mutants``
+   * - s6_102
+     - an unmapped access passed to the core
+     - killed: ``write of 0200 took 4 wait states, not 0``
+     - testbench, ``test=sweep``
+   * - s6_108
+     - a request raised in the cycle its transfer times out
+     - killed: a later read completed with the abandoned request's data
+       (restart 61 ``pclk`` cycles into the transfer)
+     - testbench, ``test=late_ack``
+   * - s7_109
+     - a table-3 write also enables the active bank of gain memory 7
+     - killed: the live table is written at the in-flight sample's index
+       (eight table writes during a stream with bank 1 active)
+     - testbench, ``test=sweep``
+   * - s7_107
+     - the Gram store's write-back flag loses its reset
+     - killed: a second training set cut 2,061 cycles after its start
+     - testbench, ``test=scan_mode``
+   * - s7_0
+     - the write-back's hold value changed only where it is 0
+     - proved, exit 0 (26 s)
+     - equivalence checker, ``make mutant-proofs``
+   * - s6_0, s6_7
+     - the window wait flag set by anything but a gain access; the
+       combining stage's done flag without its valid flag
+     - proved by k-induction (3 s, 231 s)
+     - ``make mutant-miters`` (``miter_window``, ``miter_comb``)
+   * - s6_6
+     - basis order 0's write address at 32 in reset and start
+     - proved by k-induction (1 s)
+     - ``make mutant-miters`` (new ``miter_basis_order0``)
+   * - s7_21
+     - gain memory 2's write flag loses its reset
+     - proved by k-induction (85 s)
+     - ``make mutant-miters`` (new ``miter_gain``)
+   * - s6_18
+     - the gain table model writes on its write flag alone
+     - proved by k-induction (1 s)
+     - ``make mutant-miters`` (new ``miter_gain_model``)
+   * - s7_23
+     - order 1's basis memory also written with a partial word one cycle
+       early
+     - killed: a core reset in that cycle leaves the partial word, and the
+       Gram word 4 reads ``5bbb7167`` against ``5d109860`` (four basis
+       generations cut at 485 to 500 cycles after the reference)
+     - testbench, ``test=resets``
+   * - s7_100
+     - ``STATUS`` shows basis generation idle for the one core cycle after
+       the reference capture ends
+     - **not settled**: a ``STATUS`` read or a ``TRAIN`` start served in that
+       cycle would see it, and no run times one there
+     - none yet
+
+The specification gained three sentences for these: while ``scan_en`` is
+high the training clock gates pass every core clock edge, a core reset
+leaves every basis word complete (new or old), and the rules on test mode
+above.
+
+After the tests of seeds 6 and 7
+--------------------------------
+
+The same draws on the testbench of commit 2fbd0bc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - all (bar 85%)
+     - control (bar 70%)
+   * - 6
+     - 24 of 30 (80%, **below the bar**)
+     - 20 of 20
+   * - 7
+     - 25 of 30 (83%, **below the bar**)
+     - 15 of 20
+
+The first reruns of these two draws were started before the last testbench
+commit and read its new resets vectors with the old testbench ("unknown
+command"), so their counts were false and are not given. What was run on
+the final commits, each passing: ``make checks`` (every clock switch, test
+mode switch and bench mutant case), the power intent check with all its
+patched copies and planted faults, sign-off's ``bench``, ``coverage`` and
+``gatesim`` (18 of 18 items, so the ``scan_en`` pulse at the end of the
+scan_mode run also passes on the scan-stitched netlist), the new miter and
+equivalence proofs with their broken cases, and the whole miter suite. A
+whole ``make signoff`` and ``make ci`` were not run after the tests of
+seeds 6 and 7; the last of each is at commit 9e8ab2f (above).

@@ -70,7 +70,10 @@ the layout of release 1.1, ended `SIGNOFF PASS dpd_tile: 31 passed; not
 applicable: frozen, antenna, levels`, with the six own faults caught, the
 committed views equal to a fresh build and the figures within 2% of
 `runs/signoff.csv`. Its own checks failed only on the two listed items
-below ([r19](runs/draws.rst)). The release run of 1.1 is r16
+below ([r19](runs/draws.rst)). The tests of the last mutant draws (seeds 6
+and 7) came after that run and were checked on their own (make checks, the
+power intent, miter and equivalence proofs, and sign-off's bench, coverage
+and gate simulation), not by a whole sign-off. The release run of 1.1 is r16
 ([r16: the core clock join and release 1.1](runs/duty.rst)).
 
 * Closed: every sign-off check, and the own checks for skew, insertion, the
@@ -118,29 +121,38 @@ below ([r19](runs/draws.rst)). The release run of 1.1 is r16
   rows, `clock_duty` and `mutant_proofs`, are the project's own keys, so
   they do not enter that verdict. `signoff/pending` is therefore not empty,
   and 1.1 was released with these two items open, as 1.0 was.
-* Sign-off's default draw of mutants gives 27 of 30 and 19 of 20. Five more
-  draws were run for a review, with seeds 1 to 3 in run r18
-  ([r18](runs/review.rst)) and 4 and 5 in run r19
-  ([r19](runs/draws.rst)). Each of their 32 survivors now has a killing
-  test or a proof: new testbench checks (read data outside a read, a
-  `GRAM_BANK` write at the end of a set, training after a reset that
-  follows a capture, a write cut off by a core reset, the exact training
-  count, sets cut by the shortest test-mode reset), the clock switch check,
-  a new check of test mode changes on both clock muxes, the power intent
-  check (which now watches the gain tables as well), the equivalence
-  checker and k-induction miters. The seed-4 draw, at 24 of 30, is below
-  the 85% bar in sign-off's own count, because that check reads only the
-  testbench and its eight survivors are settled by the other checks.
-* Found by the draws of r19 and written into the interface specification
-  (Clocks and modes): leaving test mode with `scan_clk` running glitches
-  the core clock, and entering it can glitch the core and the APB clock
-  when the scan legs' enable flops hold a stale value, because the scan
-  legs are not closed by a handshake. The design is unchanged. `test_mode`
-  must fall in a low phase of `scan_clk` that lasts two more `clk_w`
-  cycles, and `scan_clk` must wait one `pclk` cycle after `test_mode`
-  rises unless it has just run. The checks pass under these rules and fail
-  on each forbidden order. The exit rule's margin is not simulated with
-  cell delays.
+* Sign-off's default draw of mutants gives 27 of 30 and 19 of 20. Seven
+  more draws were run for a review, with seeds 1 to 3 in run r18
+  ([r18](runs/review.rst)) and 4 to 7 in run r19 ([r19](runs/draws.rst)).
+  Three of them (seeds 4, 6 and 7) first missed a bar. All of their 53
+  survivors but one now have a killing test or a proof: new testbench
+  checks (read data outside a read, a `GRAM_BANK` write at the end of a
+  set, training after a reset that follows a capture, a write cut off by a
+  core reset, the exact training count, training sets and basis generations
+  cut by the shortest reset, zero wait states on unmapped addresses, an
+  APB timeout swept against a clock restart, table writes during a stream),
+  the clock switch check, a new check of test mode changes on both clock
+  muxes, the power intent check (which now also watches the gain tables
+  and the clock gates under `scan_en`), the equivalence checker and
+  k-induction miters. On the final testbench the draws of seeds 6 and 7
+  give 24 and 25 of 30, still under the 85% bar in sign-off's own count,
+  because that check reads only the testbench and the rest of their
+  survivors are settled by the other checks; seed 4 stays at 24 of 30.
+  Mutant 100 of the seed-7 draw (`STATUS` shows basis generation idle for
+  the one core cycle after a reference capture ends) has no killing test.
+* Found by the draws of r19: leaving test mode with `scan_clk` running
+  glitches the core clock, and entering it can glitch the core and the APB
+  clock when the scan legs' enable flops hold a stale value, because the
+  scan legs are not closed by a handshake. The design is unchanged, and the
+  interface specification (Clocks and modes) now gives the rules that avoid
+  it: `test_mode` changes only with both resets low, falls in a low phase
+  of `scan_clk` that lasts two more `clk_w` cycles, and `scan_clk` waits
+  one `pclk` cycle after `test_mode` rises unless it has just run. The
+  checks pass under these rules and fail on each forbidden order. The exit
+  rule's margin is not simulated with cell delays. The specification also
+  says now that the training clock gates pass every core clock edge while
+  `scan_en` is high, and that a core reset leaves every basis word
+  complete, new or old (Basis generation).
 * The timed clock switch check takes the latest register of the tree as its
   leaf. `make clock-switch-timed-gated` runs it on the latest register
   behind the capture unit's clock gate: on the release layout its switches
