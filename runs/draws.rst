@@ -378,6 +378,8 @@ mode switch and bench mutant case), the power intent check with all its
 patched copies and planted faults, sign-off's ``bench``, ``coverage`` and
 ``gatesim`` (18 of 18 items, so the ``scan_en`` pulse at the end of the
 scan_mode run also passes on the scan-stitched netlist), the new miter and
-equivalence proofs with their broken cases, and the whole miter suite. A
+equivalence proofs with their broken cases, and the whole miter suite
+(17 proofs pass, 19 broken cases fail and two stay undecided as they
+must, in 36 minutes). A
 whole ``make signoff`` and ``make ci`` were not run after the tests of
 seeds 6 and 7; the last of each is at commit 9e8ab2f (above).
