@@ -251,7 +251,9 @@ domain, and either one may be released without the other. In function the
 sequence is:
 
 #. Power up with ``rst_n`` and ``presetn`` low, ``test_mode`` low and
-   ``scan_en`` low.
+   ``scan_en`` low. At power-up the APB outputs are defined from the
+   fourth rising edge of ``pclk`` with ``presetn`` low, so ``presetn`` is
+   held low for at least four ``pclk`` cycles.
 #. Start ``clk_w``, ``clk_n`` and ``pclk``. ``scan_clk`` runs or is held
    low.
 #. Hold ``rst_n`` low for at least 16 ``clk_n`` cycles with both core clocks
@@ -260,7 +262,7 @@ sequence is:
    actuator in bypass, and the first transmit sample taken is the one at
    the third rising edge of the core clock after ``rst_n`` rises.
 #. An APB transfer started after ``presetn`` rises completes no earlier
-   than the third rising edge of ``pclk`` after the rise. A core transfer
+   than the fourth rising edge of ``pclk`` after the rise. A core transfer
    ends with ``apb_pslverr`` while the slave still sees the core in reset,
    which ``BUS_STATUS.core_reset`` shows.
 

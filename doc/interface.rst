@@ -209,8 +209,11 @@ Both resets assert asynchronously and release through a two-stage
 synchronizer. The first transmit sample taken after ``rst_n`` rises is the one
 sampled at the third rising edge of the core clock after the rise. The
 first APB transfer accepted after ``presetn`` rises completes no earlier than
-the third rising edge of ``pclk`` after the rise; a transfer started earlier
-is held with ``apb_pready`` low until then.
+the fourth rising edge of ``pclk`` after the rise; a transfer started earlier
+is held with ``apb_pready`` low until the third edge, and a held core transfer
+counts its 64 ``pclk`` cycles from there. At power-up the APB outputs are
+defined from the fourth rising edge of ``pclk`` with ``presetn`` low, so
+``presetn`` is held low for at least four ``pclk`` cycles.
 
 After ``rst_n`` is released, all core registers have their reset values, the
 active gain bank of every table is bank 0, and ``pd_*`` follows ``tx_*`` in
@@ -238,8 +241,8 @@ and every table ``m`` (0 to 3):
 * The table index ``k[n]`` is 63 if bit 30 or bit 31 of ``e[n]`` is set, and
   bits 29 to 24 of ``e[n]`` otherwise.
 * ``G_m = (g_i, g_q)`` is entry ``k[n]`` of table ``m`` in the bank that is
-  active for table ``m`` at sample ``n``. Gains have 12 fractional bits, so
-  4096 is a gain of 1.
+  active for table ``m`` at sample ``n``. Gains are two's complement with 12
+  fractional bits, so 4096 is a gain of 1.
 * ``z_m[n] = (x_i g_i - x_q g_q, x_i g_q + x_q g_i)``.
 
 The output is
@@ -269,8 +272,11 @@ The boundary sample ``b`` is the first valid transmit sample taken in that
 table 2 from ``b + 1``, table 1 from ``b + 2`` and table 0 from ``b + 3``.
 Every output therefore uses only old or only new tables: outputs up to
 ``pd[b+2]`` use the old banks, and from ``pd[b+3]`` on the new ones. The
-pending flag clears when table 3 switches. Table ``m`` has its own active bank
-flag, which flips when that table switches.
+pending flag clears when table 3 switches. A frame before the boundary sample
+of a swap that has been taken takes nothing more. Each swap switches its
+tables on its own schedule, also while those of the previous swap still
+switch. Table ``m`` has its own active bank flag, which flips when that table
+switches.
 
 A gain table write goes to the staging bank of that table at the cycle in
 which the core performs the write, which is the bank that the table does not
@@ -300,7 +306,8 @@ training frame for every capture.
   its capture. Valid observation samples are counted from the ``obs_frame``
   cycle (a valid sample in that cycle is number 0). Samples
   ``LOOP_DELAY`` to ``LOOP_DELAY + 1023`` are written to that chain's
-  capture memory as ``cap_c[k]``, sign-extended to 16 bits. ``obs_chain`` is
+  capture memory as ``cap_c[k]``, sign-extended to 16 bits. ``LOOP_DELAY``
+  is read in the ``obs_frame`` cycle that starts the capture. ``obs_chain`` is
   read only in the ``obs_frame`` cycle. The chain's armed bit clears when the
   capture starts.
 
@@ -334,10 +341,11 @@ Training
 
 A write of 1 to ``TRAIN.start`` starts a training set. It first forms the
 beam observation from the captures and the steering weights of the beam in
-``BEAM``:
+``BEAM``. ``BEAM`` is read when the set starts, so a write during a set
+applies to the next one.
 
-* ``w_c`` is the weight of chain ``c`` for that beam, with 15 fractional
-  bits,
+* ``w_c`` is the weight of chain ``c`` for that beam, two's complement
+  with 15 fractional bits,
 * ``y[k] = sat16((sum over c of w_c * cap_c[k]) >> 15)`` for I and for Q,
   where the complex sum is exact.
 
@@ -368,7 +376,8 @@ Refused requests
 
 Some writes would break a capture or a training set that is under way. Those
 writes have no effect, and they set ``STATUS.refused``. The APB transfer
-itself completes normally, without ``apb_pslverr``.
+itself completes normally, without ``apb_pslverr``. A write that strobes no
+byte of the register's fields writes nothing and is never refused.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +497,7 @@ Register map
      - core
    * - 0x0114
      - ``TRAIN``
-     - WO
+     - WO, reads 0
      - core
    * - 0x0118
      - ``GRAM_BANK``
@@ -551,7 +560,8 @@ Fields not listed read 0 and ignore writes.
      - 2
      - ``waiting``
      - 0
-     - an abandoned handshake has not yet returned to idle
+     - a handshake that was abandoned or cut by a reset has not yet returned
+       to idle
    * - ``CTRL``
      - 0
      - ``rate``
@@ -571,7 +581,8 @@ Fields not listed read 0 and ignore writes.
      - 3
      - ``ref_src``
      - 0
-     - reference from the actuator output (0) or its input (1)
+     - reference from the actuator output (0) or its input (1); changes
+       only while no reference capture is armed or under way
    * - ``STATUS``
      - 0
      - ``rate``
@@ -700,7 +711,8 @@ Memory windows
      - the bank that ``GRAM_BANK.active`` does not name. Slice 0 is bits
        31:0 of the real part, slice 1 bits 47:32 of it sign-extended, slice 2
        bits 31:0 of the imaginary part and slice 3 bits 47:32 of it
-       sign-extended.
+       sign-extended. A whole-word write is ignored and completes without
+       ``apb_pslverr``.
 
 Gram word ``16i - i(i-1)/2 + (j - i)`` holds ``R[i][j]`` (words 0 to 135),
 and word ``136 + i`` holds ``r[i]``. Words 152 to 255 are written only by a

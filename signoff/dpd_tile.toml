@@ -80,7 +80,7 @@ reason = "in shift the reset synchronizers run on scan_clk and are left out of t
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
-reason = "test_mode is set before either reset is released and never changes while a clock is in use"
+reason = "test_mode changes only while both rst_n and presetn are low, with pclk and scan_clk free to run; it falls only in a low phase of scan_clk that lasts two more clk_w cycles, and after it rises scan_clk waits one pclk cycle unless it has run three cycles with test_mode low since power-up or its last fall"
 
 # Scan
 
