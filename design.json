@@ -5,6 +5,7 @@
     "rtl/actuator.sv",
     "rtl/apb_clock_mux.sv",
     "rtl/apb_regs.sv",
+    "rtl/apb_reset_sync.sv",
     "rtl/basis_gen.sv",
     "rtl/capture_ctrl.sv",
     "rtl/clock_gate.sv",

@@ -1,8 +1,9 @@
 # Raw resets, bounded by one period of the clock that they reach. Both
-# assert at any phase and are taken only by synchronizers, so their hold
+# change at any phase and are taken only by synchronizers, so their hold
 # checks are dropped. The mode file sets core_period and apb_period in ps.
 
-# rst_n reaches the core through the core reset synchronizer.
+# rst_n reaches the core only at the first stage of the core reset
+# synchronizer, which asserts and releases on the core clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -245,9 +245,11 @@ tile leaves against these budgets.
 Reset and test mode
 -------------------
 
-``rst_n`` resets the core and ``presetn`` the APB slave. Both assert
-asynchronously and release through a two-stage synchronizer in their own
-domain, and either one may be released without the other. In function the
+``rst_n`` resets the core and ``presetn`` the APB slave. ``rst_n`` asserts
+and releases through a two-stage synchronizer on the core clock, and
+``presetn`` asserts asynchronously and releases through a two-stage
+synchronizer on the APB clock. Either one may be released without the
+other. In function the
 sequence is:
 
 #. Power up with ``rst_n`` and ``presetn`` low, ``test_mode`` low and

@@ -205,8 +205,12 @@ other working.
      - the whole core, including a core access that is under way, which
        finishes on its own.
 
-Both resets assert asynchronously and release through a two-stage
-synchronizer. The first transmit sample taken after ``rst_n`` rises is the one
+``rst_n`` asserts and releases through a two-stage synchronizer on the
+core clock. The core registers take the reset at the third rising edge of
+the core clock after ``rst_n`` falls, or at the fourth where the fall comes
+too close to the first, and from that edge ``pd_valid`` is low and transmit
+and observation samples are ignored. ``presetn`` asserts asynchronously and
+releases through a two-stage synchronizer. The first transmit sample taken after ``rst_n`` rises is the one
 sampled at the third rising edge of the core clock after the rise. The
 first APB transfer accepted after ``presetn`` rises completes no earlier than
 the fourth rising edge of ``pclk`` after the rise; a transfer started earlier
@@ -436,7 +440,8 @@ the core has acknowledged it. A core transfer ends with ``apb_pslverr`` and
 read data 0 in these cases:
 
 * the APB slave sees the core in reset when the transfer starts, or while it
-  waits;
+  waits. After a core reset it does so until the core half of the crossing
+  has rejoined, at most eight ``pclk`` cycles after ``rst_n`` rises;
 * the core gives no acknowledge within 64 ``pclk`` cycles of the start of
   the access phase (a stopped core clock). ``apb_pready`` rises with
   ``apb_pslverr`` in the 65th cycle of the access phase, and
@@ -550,7 +555,8 @@ Fields not listed read 0 and ignore writes.
      - 0
      - ``core_reset``
      - 
-     - the core domain is in reset, as seen through a synchronizer
+          - the core domain is in reset, or has left it and its half of the
+       crossing has not yet rejoined, as seen through synchronizers
    * -
      - 1
      - ``timeout``

@@ -337,9 +337,22 @@ asks for at least 16 ``clk_n`` cycles of reset with both running).
      - resets the APB slave and its half of the crossing; the core goes on,
        and a core access under way finishes on its own.
 
-Both resets assert asynchronously and release through a two-stage
-synchronizer in their domain. Scan flops have no asynchronous reset, so all
-logic resets are synchronous and taken from those synchronizers. The crossing
+Each reset passes a two-stage synchronizer in its domain. Scan flops have
+no asynchronous reset, so all logic resets are synchronous and taken from
+those synchronizers. The core's synchronizer asserts as well as releases on
+a clock edge, so ``rst_n`` reaches only its first stage and every core
+register takes the reset on a timed path. With an asynchronous assertion the
+first edge in reset could split a memory write port, some of its flops taking
+the reset and some not, and write a wrong word into a memory that the reset
+keeps. The APB synchronizer asserts asynchronously, because the slave's
+flops drive no memory. A split first edge there can raise or drop a request,
+whose fields load without regard to the reset, and the core half then
+performs or drops it as one that ``presetn`` cut off. After its own reset the
+core half takes no request until the APB half has confirmed that it saw the
+reset (a second flag pair in the crossing), because the APB half sees a short
+core reset only two ``pclk`` edges late and could otherwise raise a request
+that the core performs after the reset while the slave ends it with
+``apb_pslverr``. The crossing
 is a four-phase handshake, so after a reset of either side alone both halves
 return to idle. The APB slave ends a core transfer that is not acknowledged
 within 64 ``pclk`` cycles with ``apb_pslverr``, so a stopped core clock never

@@ -17,8 +17,10 @@ module actuator (
   output logic [15:0] pd_q,
   output logic        pd_valid,
 
-  // obs_frame from the south input register, in step with the west register
+  // obs_frame from the south input register, in step with the west register,
+  // and the reference capture started by it
   input  logic        frame,
+  input  logic        ref_start,
 
   input  logic        bypass,
   input  logic        mute,
@@ -37,6 +39,7 @@ module actuator (
   output logic [27:0] gt_rdata,
 
   // transmit reference, one word per valid sample; ref_first marks sample b
+  // of the frame that started the reference capture
   output logic        ref_valid,
   output logic        ref_first,
   output logic [15:0] ref_i,
@@ -70,20 +73,25 @@ module actuator (
   // Frame boundary
   logic frame_seen_q;
   logic swap_taken_q;
+  logic ref_taken_q;
+  logic frame_boundary_0;
   logic boundary_0;
   logic swap_0;
   logic pending_q;
 
-  assign boundary_0 = valid_0 && (frame || frame_seen_q);
-  assign swap_0 = boundary_0 && (swap_taken_q || (frame && pending_q));
+  assign frame_boundary_0 = valid_0 && (frame || frame_seen_q);
+  assign swap_0 = frame_boundary_0 && (swap_taken_q || (frame && pending_q));
+  assign boundary_0 = frame_boundary_0 && (ref_taken_q || (frame && ref_start));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_seen_q <= 1'b0;
       swap_taken_q <= 1'b0;
+      ref_taken_q <= 1'b0;
     end else begin
       frame_seen_q <= (frame_seen_q || frame) && !valid_0;
       swap_taken_q <= (swap_taken_q || (frame && pending_q)) && !valid_0;
+      ref_taken_q <= (ref_taken_q || (frame && ref_start)) && !valid_0;
     end
   end
 

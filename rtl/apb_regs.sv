@@ -3,7 +3,9 @@
 // is held in APB flops and passed over a four-phase handshake to the core
 // half, which issues one cb_req pulse. An access that times out or meets a
 // core reset ends with pslverr, and its handshake must run out before the
-// next request is raised.
+// next request is raised. After its own reset the core half takes no request
+// until the APB half has confirmed that it saw that reset, so both halves
+// agree on every transfer that a reset cuts off.
 
 module apb_regs (
   // APB domain
@@ -53,6 +55,8 @@ module apb_regs (
   logic ack_q;
   logic busy_sync;
   logic busy_q;
+  logic joined_sync;
+  logic joined_q;
 
   sync_2ff u_core_reset_sync (
     .clk (clk_apb),
@@ -72,7 +76,16 @@ module apb_regs (
     .q   (busy_sync)
   );
 
-  assign core_in_reset = !core_out_of_reset;
+  sync_2ff u_joined_sync (
+    .clk (clk_apb),
+    .d   (joined_q),
+    .q   (joined_sync)
+  );
+
+  // The raw reset is seen two pclk edges late, so a short core reset can end
+  // before it shows. The core half's joined flag stays low from its reset
+  // until this half has confirmed it, which covers that gap.
+  assign core_in_reset = !core_out_of_reset || !joined_sync;
 
   // Address decode
   logic [13:0] word;
@@ -238,6 +251,19 @@ module apb_regs (
     end
   end
 
+  // Reset confirmation, raised once the request is down with the core
+  // unjoined. The slave raises no request in its own reset, so it confirms
+  // at once there.
+  logic confirm_q;
+
+  always_ff @(posedge clk_apb) begin
+    if (!apb_rst_n) begin
+      confirm_q <= 1'b1;
+    end else begin
+      confirm_q <= !joined_sync && !req_q;
+    end
+  end
+
   // Held request, loaded with the request flop and stable while it is high
   always_ff @(posedge clk_apb) begin
     if (raise_req) begin
@@ -258,8 +284,9 @@ module apb_regs (
   end
 
   // Core half of the handshake
-  // After a core reset the request must be seen low before one is taken, so
-  // a request left high from before the reset is never performed. busy_q
+  // After a core reset the half joins once the confirmation arrives, and then
+  // the request must be seen low before one is taken, so a request raised
+  // before the APB half saw the reset is never performed. busy_q
   // stays high until the transfer is over. The slave waits for it, because an
   // APB reset can drop the request while the core clock is stopped, and the
   // old transfer must then end without an acknowledge.
@@ -267,12 +294,27 @@ module apb_regs (
   logic        req_sync;
   logic        req_seen_low_q;
   logic        withdrawn_q;
+  logic        confirm_sync;
 
   sync_2ff u_req_sync (
     .clk (clk_core),
     .d   (req_q),
     .q   (req_sync)
   );
+
+  sync_2ff u_confirm_sync (
+    .clk (clk_core),
+    .d   (confirm_q),
+    .q   (confirm_sync)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      joined_q <= 1'b0;
+    end else if (confirm_sync) begin
+      joined_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -287,7 +329,7 @@ module apb_regs (
       case (core_state_q)
         CORE_IDLE: begin
           if (!req_sync) begin
-            req_seen_low_q <= 1'b1;
+            req_seen_low_q <= joined_q;
           end else if (req_seen_low_q) begin
             req_seen_low_q <= 1'b0;
             withdrawn_q <= 1'b0;

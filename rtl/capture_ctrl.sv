@@ -23,6 +23,7 @@ module capture_ctrl
   input  logic              capture_write,
   input  logic [15:0]       capture_chains,
   input  logic              capture_ref,
+  input  logic [2:0]        capture_strb,
   input  logic [11:0]       loop_delay,
   input  logic              basis_busy,
   output logic [15:0]       armed_chains,
@@ -32,6 +33,9 @@ module capture_ctrl
   output logic [3:0]        obs_chain_status,
   output logic              ref_done,
   output logic              busy,
+
+  // reference start, taken by the actuator at the frame's boundary sample
+  output logic              ref_start,
 
   // reference stream from the actuator
   input  logic              ref_valid,
@@ -88,28 +92,52 @@ module capture_ctrl
     stream_q <= ref_q;
   end
 
-  // Starts
+  // Starts, both decided in the frame cycle. The reference capture then
+  // waits for the boundary sample, which the actuator marks for this start
+  // alone, so a boundary of an earlier frame still in its pipeline is never
+  // taken.
   logic obs_start;
-  logic ref_start;
+  logic ref_waiting;
+  logic ref_begin;
 
   assign obs_start = south_frame && !obs_active && armed_chains[south_chain];
-  assign ref_start = stream_first && armed_ref && !ref_active && !basis_busy;
+  assign ref_start = south_frame && armed_ref && !ref_active && !basis_busy;
+  assign ref_begin = stream_first && ref_waiting;
 
-  // Armed state. A write replaces the mask, even in the cycle of a start.
+  // Armed state. The cycle's starts clear their bits first, and a write then
+  // replaces the bytes that it strobes.
+  logic [15:0] chains_next;
+  logic        ref_next;
+
+  always_comb begin
+    chains_next = armed_chains;
+    ref_next = armed_ref;
+    if (obs_start) begin
+      chains_next[south_chain] = 1'b0;
+    end
+    if (ref_start) begin
+      ref_next = 1'b0;
+    end
+    if (capture_write) begin
+      if (capture_strb[0]) begin
+        chains_next[7:0] = capture_chains[7:0];
+      end
+      if (capture_strb[1]) begin
+        chains_next[15:8] = capture_chains[15:8];
+      end
+      if (capture_strb[2]) begin
+        ref_next = capture_ref;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed_chains <= '0;
       armed_ref <= 1'b0;
-    end else if (capture_write) begin
-      armed_chains <= capture_chains;
-      armed_ref <= capture_ref;
     end else begin
-      if (obs_start) begin
-        armed_chains[south_chain] <= 1'b0;
-      end
-      if (ref_start) begin
-        armed_ref <= 1'b0;
-      end
+      armed_chains <= chains_next;
+      armed_ref <= ref_next;
     end
   end
 
@@ -171,12 +199,13 @@ module capture_ctrl
   logic [9:0] ref_count_now;
   logic       ref_take;
 
-  assign ref_take = (ref_start || ref_active) && stream_valid;
-  assign ref_count_now = ref_start ? 10'd0 : ref_count;
+  assign ref_take = (ref_begin || (ref_active && !ref_waiting)) && stream_valid;
+  assign ref_count_now = ref_begin ? 10'd0 : ref_count;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       ref_active <= 1'b0;
+      ref_waiting <= 1'b0;
       ref_count <= '0;
       ref_write <= 1'b0;
       ref_addr <= '0;
@@ -187,7 +216,11 @@ module capture_ctrl
       ref_done <= 1'b0;
       if (ref_start) begin
         ref_active <= 1'b1;
+        ref_waiting <= 1'b1;
         ref_count <= '0;
+      end
+      if (ref_begin) begin
+        ref_waiting <= 1'b0;
       end
       if (ref_take) begin
         ref_count <= ref_count_now + 10'd1;

@@ -76,8 +76,8 @@ module dpd_tile (
   );
 
   // Resets
-  reset_sync u_core_rst_sync (.clk(clk_core), .arst_n(rst_n),   .rst_n(core_rst_n));
-  reset_sync u_apb_rst_sync  (.clk(clk_apb),  .arst_n(presetn), .rst_n(apb_rst_n));
+  reset_sync     u_core_rst_sync (.clk(clk_core), .arst_n(rst_n),   .rst_n(core_rst_n));
+  apb_reset_sync u_apb_rst_sync  (.clk(clk_apb),  .arst_n(presetn), .rst_n(apb_rst_n));
 
   // Register side
   logic        cb_req;
@@ -121,6 +121,7 @@ module dpd_tile (
   logic        capture_write;
   logic [15:0] capture_chains;
   logic        capture_ref;
+  logic [2:0]  capture_strb;
   logic        train_start;
   logic        gram_clear;
   logic        swap_arm;
@@ -173,6 +174,7 @@ module dpd_tile (
     .capture_write    (capture_write),
     .capture_chains   (capture_chains),
     .capture_ref      (capture_ref),
+    .capture_strb     (capture_strb),
     .train_start      (train_start),
     .gram_clear       (gram_clear),
     .swap_arm         (swap_arm),
@@ -208,6 +210,7 @@ module dpd_tile (
 
   // Actuator
   logic        frame_q;
+  logic        ref_start;
   logic        ref_valid;
   logic        ref_first;
   logic [15:0] ref_i;
@@ -223,6 +226,7 @@ module dpd_tile (
     .pd_q         (pd_q),
     .pd_valid     (pd_valid),
     .frame        (frame_q),
+    .ref_start    (ref_start),
     .bypass       (bypass),
     .mute         (mute),
     .ref_src      (ref_src),
@@ -323,6 +327,7 @@ module dpd_tile (
     .capture_write    (capture_write),
     .capture_chains   (capture_chains),
     .capture_ref      (capture_ref),
+    .capture_strb     (capture_strb),
     .loop_delay       (loop_delay),
     .basis_busy       (basis_busy),
     .armed_chains     (armed_chains),
@@ -332,6 +337,7 @@ module dpd_tile (
     .obs_chain_status (obs_chain_status),
     .ref_done         (ref_done),
     .busy             (capture_busy),
+    .ref_start        (ref_start),
     .ref_valid        (ref_valid),
     .ref_first        (ref_first),
     .ref_i            (ref_i),

@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, two-stage release
+// Reset synchronizer: assertion and release both on a clock edge
 
 module reset_sync (
   input  logic clk,
@@ -9,14 +9,12 @@ module reset_sync (
   logic meta_q;
   logic sync_q;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      meta_q <= 1'b0;
-      sync_q <= 1'b0;
-    end else begin
-      meta_q <= 1'b1;
-      sync_q <= meta_q;
-    end
+  // The raw reset reaches only the first stage, so every register takes the
+  // reset from sync_q on a timed path and no write port can split its first
+  // edge in reset.
+  always_ff @(posedge clk) begin
+    meta_q <= arst_n;
+    sync_q <= meta_q;
   end
 
   assign rst_n = sync_q;

@@ -52,8 +52,8 @@ reason = "each functional leg opens only after it has synchronized the other leg
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req_q", "u_apb.ack_q", "u_apb.busy_q"]
-reason = "four-phase request and acknowledge between pclk and the core clock, and the core half's busy flag that keeps a new request back until the old one has run out"
+from = ["u_apb.req_q", "u_apb.ack_q", "u_apb.busy_q", "u_apb.joined_q", "u_apb.confirm_q"]
+reason = "four-phase request and acknowledge between pclk and the core clock, the core half's busy flag that keeps a new request back until the old one has run out, and the joined flag and its confirmation, by which the core half takes no request after its reset until the APB half has seen that reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -69,13 +69,13 @@ reason = "the core holds the read data while the acknowledge stands, and the APB
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["wideband", "narrowband"]
-reason = "both resets assert asynchronously and release through a two-stage reset synchronizer in each domain, and rst_n reaches the clock mux and the APB status only through synchronizers"
+reason = "rst_n reaches only the first stage of the core reset synchronizer, which asserts and releases on the core clock, and two-stage synchronizers in the clock mux and the APB status; presetn asserts the APB reset synchronizer asynchronously and releases through its two stages, and the APB flops that it clears drive no memory"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "in shift the reset synchronizers run on scan_clk and are left out of the chains, so the resets reach the same synchronizers as in function"
+reason = "in shift the reset synchronizers run on scan_clk and are left out of the chains, so rst_n reaches only the first stage of the core synchronizer, which asserts and releases on the clock edge, and presetn the APB synchronizer, as in function"
 
 [[crossing]]
 scheme = "static"

@@ -36,6 +36,7 @@ module core_regs (
   output logic        capture_write,
   output logic [15:0] capture_chains,
   output logic        capture_ref,
+  output logic [2:0]  capture_strb,
   output logic        train_start,
   output logic        gram_clear,
   output logic        swap_arm,
@@ -229,12 +230,12 @@ module core_regs (
     end
   end
 
-  // Unstrobed bytes of CAPTURE keep the armed state as it stands.
+  // CAPTURE write data with its byte strobes
   always_ff @(posedge clk) begin
     if (write_capture) begin
-      capture_chains[7:0] <= cb_strb[0] ? cb_wdata[7:0] : armed_chains[7:0];
-      capture_chains[15:8] <= cb_strb[1] ? cb_wdata[15:8] : armed_chains[15:8];
-      capture_ref <= cb_strb[2] ? cb_wdata[16] : armed_ref;
+      capture_chains <= cb_wdata[15:0];
+      capture_ref <= cb_wdata[16];
+      capture_strb <= cb_strb[2:0];
     end
   end
 
