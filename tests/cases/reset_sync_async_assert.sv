@@ -1,0 +1,24 @@
+// Test input: the reset synchronizer as it was, asserting without a clock, on which the raw reset path check must fail
+
+module reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  output logic rst_n
+);
+
+  logic meta_q;
+  logic sync_q;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      meta_q <= 1'b0;
+      sync_q <= 1'b0;
+    end else begin
+      meta_q <= 1'b1;
+      sync_q <= meta_q;
+    end
+  end
+
+  assign rst_n = sync_q;
+
+endmodule
