@@ -73,12 +73,12 @@ XCHECK_SIM = poppy sim tb/xcheck_tb.sv \
 
 .PHONY: checks clock-switch clock-switch-bad clock-switch-reset-race clock-switch-scan-clk clock-switch-test-exit \
   clock-switch-test-exit-running clock-switch-test-entry-early test-mode-switch test-mode-switch-bad \
-  test-mode-switch-entry-early xcheck xcheck-bad xcheck-reset-values-bad bench-mutants
+  test-mode-switch-entry-early xcheck xcheck-bad xcheck-reset-values-bad bench-mutants reset-paths reset-paths-bad
 
 checks: clock-switch clock-switch-bad clock-switch-mutants clock-switch-reset-race clock-switch-scan-clk \
   clock-switch-test-exit clock-switch-test-exit-running clock-switch-test-entry-early test-mode-switch \
   test-mode-switch-bad test-mode-switch-entry-early test-mode-switch-mutants xcheck xcheck-bad xcheck-reset-values-bad \
-  bench-mutants
+  bench-mutants reset-paths reset-paths-bad
 
 # Clock switch at random phase, netlist of the core clock mux
 clock-switch: $(CLOCK_SWITCH_NETLIST)
@@ -280,3 +280,45 @@ $(foreach mutant,$(BENCH_MUTANTS),$(eval $(call bench_mutant,$(mutant))))
 
 .PHONY: bench-mutants
 bench-mutants: $(addprefix bench-mutant-,$(BENCH_MUTANTS))
+
+# Raw reset paths of the tile netlist, in a router session at SS
+RESET_PATHS_NETLIST ?= $(BUILD)/synth.v
+RESET_PATHS_DIR = $(CHECKS_DIR)/reset_paths
+RESET_PATHS_BAD_DIR = $(CHECKS_DIR)/reset_paths_bad
+
+# $(1) netlist, $(2) log
+reset_paths_run = RESET_PATHS_NETLIST=$(1) $(ROUTER_EXE) -no_init -no_splash -threads $(CHECK_THREADS) \
+  -exit scripts/reset_paths.tcl > $(2) 2>&1
+
+# A failing run lists over a thousand endpoints, so the terminal gets the
+# first ten of them and the log keeps the rest.
+# $(1) log
+reset_paths_show = awk '/^reset_paths: outside / && ++outside > 10 { next } /^reset_paths/ { print } \
+  END { if (outside > 10) printf "reset_paths: %d more endpoints outside in %s\n", outside - 10, FILENAME }' $(1)
+
+reset-paths: $(RESET_PATHS_NETLIST)
+	@mkdir -p $(RESET_PATHS_DIR)
+	@$(call reset_paths_run,$(abspath $<),$(RESET_PATHS_DIR)/reset_paths.log); status=$$?; \
+	  $(call reset_paths_show,$(RESET_PATHS_DIR)/reset_paths.log); \
+	  test $$status -eq 0 && grep -q '^reset_paths PASS$$' $(RESET_PATHS_DIR)/reset_paths.log
+
+# Must fail: the tile with the synchronizer that asserts its reset
+# without a clock, synthesized as in the build from a copy of the RTL
+$(RESET_PATHS_BAD_DIR)/synth.v: tests/cases/reset_sync_async_assert.sv $(wildcard rtl/*.sv constraints/*.sdc) \
+  tools/synth.tcl tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	cp rtl/*.sv $(@D)/rtl/
+	cp $< $(@D)/rtl/reset_sync.sv
+	RTL_DIR=$(abspath $(@D)/rtl) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  $(SYNTH_EXE) $(CURDIR)/tools/synth.tcl $(abspath $@) $(SYNTH_SDC) '$(SYNTH_SDC_DIR)' $(CHECK_THREADS) \
+	  > $(@D)/synthesis.log 2>&1 || { tail -20 $(@D)/synthesis.log; rm -f $@; exit 1; }
+
+reset-paths-bad: $(RESET_PATHS_BAD_DIR)/synth.v
+	@$(call reset_paths_run,$(abspath $<),$(RESET_PATHS_BAD_DIR)/reset_paths.log); status=$$?; \
+	  $(call reset_paths_show,$(RESET_PATHS_BAD_DIR)/reset_paths.log); \
+	  test $$status -eq 1
+	@grep -q -E '^reset_paths: [0-9]+ endpoints, [0-9]+ at synchronizer first stages, [1-9][0-9]* outside them' \
+	  $(RESET_PATHS_BAD_DIR)/reset_paths.log
+	@grep -q -E '^reset_paths: outside u_core_rst_sync\.meta_q\S*/RESETN \(from rst_n; recovery' \
+	  $(RESET_PATHS_BAD_DIR)/reset_paths.log
+	@echo "reset paths: the synchronizer with asynchronous assertion failed as it must"
