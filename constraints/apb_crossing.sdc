@@ -4,8 +4,10 @@
 # samples it only after a synchronized handshake edge. The mode file sets
 # core_period in ps.
 
-# Request, acknowledge and core busy into their two-stage synchronizers
-set handshake [get_pins {u_apb.u_req_sync.meta_q*/D u_apb.u_ack_sync.meta_q*/D u_apb.u_busy_sync.meta_q*/D}]
+# Request, acknowledge, core busy, and the core half's joined flag and its
+# confirmation into their two-stage synchronizers
+set handshake [get_pins {u_apb.u_req_sync.meta_q*/D u_apb.u_ack_sync.meta_q*/D u_apb.u_busy_sync.meta_q*/D
+  u_apb.u_joined_sync.meta_q*/D u_apb.u_confirm_sync.meta_q*/D}]
 set_max_delay $core_period -ignore_clock_latency -to $handshake
 set_false_path -hold -to $handshake
 
