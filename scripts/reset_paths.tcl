@@ -3,10 +3,28 @@
 set raw_resets {rst_n presetn}
 set first_stages {
   u_core_rst_sync.meta_q
-  u_apb_rst_sync.meta_q
   u_core_clk_mux.u_sync_reset_w.meta_q
   u_core_clk_mux.u_sync_reset_n.meta_q
   u_apb.u_core_reset_sync.meta_q
+}
+
+# presetn clears the APB reset synchronizer without a clock, and through it
+# the APB slave's own registers, none of which drives a memory. It may reach
+# these registers at any pin, and nothing else.
+set apb_reset_registers {
+  u_apb_rst_sync.meta_q
+  u_apb_rst_sync.sync_q
+  u_apb.state_q
+  u_apb.wait_cycles_q
+  u_apb.req_q
+  u_apb.abandoned_q
+  u_apb.timeout_q
+  u_apb.ready_q
+  u_apb.error_q
+  u_apb.from_core_q
+  u_apb.from_id_q
+  u_apb.status_q
+  u_apb.confirm_q
 }
 
 proc fail {message} {
@@ -89,6 +107,15 @@ foreach stage $first_stages {
   dict set allowed [get_full_name $data] $stage
 }
 
+# Register of a pin, with its bit index and the synthesis suffix taken off
+proc register_base {pin} {
+  set base [join [lrange [split $pin /] 0 end-1] /]
+  regsub {\$.*$} $base {} base
+  regsub {\[[0-9]+\]$} $base {} base
+  regsub {_reg$} $base {} base
+  return $base
+}
+
 # Timing paths
 set ports [get_ports $raw_resets]
 if {[llength $ports] != [llength $raw_resets]} {
@@ -147,6 +174,7 @@ if {[dict size $endpoints] == 0} {
 puts "reset_paths: $netlist, [dict size $endpoints] endpoints of paths from [join $raw_resets { and }]"
 set inside {}
 set outside {}
+set apb_slave {}
 foreach pin [lsort [dict keys $endpoints]] {
   set starts {}
   set roles {}
@@ -163,6 +191,9 @@ foreach pin [lsort [dict keys $endpoints]] {
   if {[dict exists $allowed $pin]} {
     lappend inside $pin
     puts "reset_paths: first stage $line"
+  } elseif {$starts eq {presetn} && [register_base $pin] in $apb_reset_registers} {
+    lappend apb_slave $pin
+    puts "reset_paths: APB slave $line"
   } else {
     lappend outside $pin
     puts "reset_paths: outside $line"
@@ -178,9 +209,18 @@ foreach pin [dict keys $allowed] {
 if {$walk_only > 0} {
   puts "reset_paths: $walk_only endpoints were found by the walk but not by the path search"
 }
-puts [format "reset_paths: %d endpoints, %d at synchronizer first stages, %d outside them, %d first stages unreached" \
-  [dict size $endpoints] [llength $inside] [llength $outside] [llength $unreached]]
-if {[llength $outside] > 0 || [llength $unreached] > 0} {
+set apb_synchronizer 0
+foreach pin $apb_slave {
+  if {[register_base $pin] eq "u_apb_rst_sync.meta_q"} {
+    incr apb_synchronizer
+  }
+}
+if {$apb_synchronizer == 0} {
+  puts "reset_paths: presetn does not reach the APB reset synchronizer u_apb_rst_sync.meta_q"
+}
+puts [format "reset_paths: %d endpoints, %d at synchronizer first stages, %d in the APB slave from presetn, %d outside them, %d first stages unreached" \
+  [dict size $endpoints] [llength $inside] [llength $apb_slave] [llength $outside] [llength $unreached]]
+if {[llength $outside] > 0 || [llength $unreached] > 0 || $apb_synchronizer == 0} {
   puts "reset_paths FAIL"
   exit 1
 }

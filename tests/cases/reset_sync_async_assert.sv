@@ -1,4 +1,4 @@
-// Test input: the reset synchronizer as it was, asserting without a clock, on which the raw reset path check must fail
+// Test input: a reset synchronizer that asserts without a clock, on which the raw reset path check must fail
 
 module reset_sync (
   input  logic clk,
