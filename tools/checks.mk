@@ -317,7 +317,7 @@ reset-paths-bad: $(RESET_PATHS_BAD_DIR)/synth.v
 	@$(call reset_paths_run,$(abspath $<),$(RESET_PATHS_BAD_DIR)/reset_paths.log); status=$$?; \
 	  $(call reset_paths_show,$(RESET_PATHS_BAD_DIR)/reset_paths.log); \
 	  test $$status -eq 1
-	@grep -q -E '^reset_paths: [0-9]+ endpoints, [0-9]+ at synchronizer first stages, [1-9][0-9]* outside them' \
+	@grep -q -E '^reset_paths: [0-9]+ endpoints, [0-9]+ at synchronizer first stages, [0-9]+ in the APB slave from presetn, [1-9][0-9]* outside them' \
 	  $(RESET_PATHS_BAD_DIR)/reset_paths.log
 	@grep -q -E '^reset_paths: outside u_core_rst_sync\.meta_q\S*/RESETN \(from rst_n; recovery' \
 	  $(RESET_PATHS_BAD_DIR)/reset_paths.log
