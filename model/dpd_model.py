@@ -5,6 +5,7 @@ ORDERS = 4
 TAPS = 4
 TERMS = ORDERS * TAPS
 SAMPLES = 1024
+BASIS_CYCLES = 1300
 BEAMS = 64
 GRAM_WORDS = 256
 MASK48 = (1 << 48) - 1
@@ -253,6 +254,8 @@ class Tile:
         self.ref_active = False
         self.ref_waiting = False
         self.ref_samples = []
+        self.basis_busy = False
+        self.basis_cycles = 0
         self.obs_active = False
         self.obs_chain = 0
         self.obs_count = 0
@@ -313,7 +316,7 @@ class Tile:
         if address == CTRL:
             return self.ctrl()
         if address == STATUS:
-            return (self.rate | (self.ref_active << 1) | (self.obs_active << 2)
+            return (self.rate | ((self.ref_active or self.ref_waiting) << 1) | (self.obs_active << 2)
                     | ((actuator.pending or actuator.boundary_waiting) << 6)
                     | (self.obs_chain << 8) | (self.refused << 31))
         if address == CAPTURE:
@@ -355,16 +358,31 @@ class Tile:
             old_real, old_imag = bank[word]
             bank[word] = ((old_real + real) & MASK48, (old_imag + imag) & MASK48)
 
+    # Basis generation
+    # The model does not time basis generation. It is known idle after a
+    # core reset, after the processor has seen STATUS.basis_busy low, or
+    # once BASIS_CYCLES cycles have passed since the reference completed,
+    # and known busy only where the caller says so (set basis_busy).
+    def basis_seen_idle(self):
+        self.basis_busy = False
+
     # One core cycle at the ports
     def cycle(self, tx_valid, tx, obs_valid, obs, frame, chain):
         """Advance one cycle and return (predistorted, output) of a valid sample."""
         actuator = self.actuator
+        if self.basis_busy is not False:
+            self.basis_cycles += 1
+            if self.basis_cycles >= BASIS_CYCLES:
+                self.basis_busy = False
         if frame:
             actuator.frame()
             if self.armed_ref and not self.ref_active and not self.ref_waiting:
-                self.armed_ref = False
-                self.ref_waiting = True
-                self.ref_samples = []
+                if self.basis_busy is None:
+                    raise ValueError("frame with the reference armed while basis generation may be busy")
+                if not self.basis_busy:
+                    self.armed_ref = False
+                    self.ref_waiting = True
+                    self.ref_samples = []
             if not self.obs_active and (self.armed_chains >> chain) & 1:
                 self.armed_chains &= ~(1 << chain)
                 self.obs_active = True
@@ -398,4 +416,6 @@ class Tile:
                 self.ref_active = False
                 self.reference = self.ref_samples
                 self.orders = basis_orders(self.reference)
+                self.basis_busy = None
+                self.basis_cycles = 0
         return distorted, output

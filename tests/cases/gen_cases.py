@@ -108,6 +108,8 @@ class Case:
                      self.tile.read(m.gram_address(last, 2)))
 
     def poll(self, address, value, mask, limit=2000):
+        if address == m.STATUS and mask & 0x8 and not value & 0x8:
+            self.tile.basis_seen_idle()
         self.command(OP_POLL, address, value, mask, limit)
 
     # Streams
