@@ -26,6 +26,7 @@ module dpd_tile_tb;
   localparam logic [7:0] OP_RESET_WRITE = 8'h13;
   localparam logic [7:0] OP_CUT_TRAIN  = 8'h14;
   localparam logic [7:0] OP_CUT_BASIS  = 8'h15;
+  localparam logic [7:0] OP_RESET_CUT  = 8'h16;
 
   localparam logic [15:0] ADDR_ID           = 16'h0000;
   localparam logic [15:0] ADDR_BUS_STATUS   = 16'h0004;
@@ -45,6 +46,8 @@ module dpd_tile_tb;
   localparam int ENTRIES = 65536;
   localparam int LATENCY = 9;
   localparam int TIMEOUT_CYCLES = 64;
+  // 16 clk_n cycles, the shortest core reset allowed
+  localparam real SHORTEST_RESET_NS = 16.3;
 
   // Ports
   logic        clk_w = 1'b0;
@@ -1483,6 +1486,121 @@ module dpd_tile_tb;
     $display("basis generation cut off %0d core cycles after the end of the reference stream", delay);
   endtask
 
+  // A core write whose setup phase starts at the pclk edge after which
+  // rst_n falls offset ns later, for the shortest reset. The stream is idle.
+  task automatic reset_cut_point(input real offset, input logic [15:0] address,
+                                 input logic [31:0] data, output logic error,
+                                 output logic [31:0] rdata, output logic [31:0] status);
+    logic [31:0] unused;
+    logic [15:0] read_address;
+    logic read_error;
+    int waits;
+    restored = 1'b0;
+    while (apb_lock) begin
+      @(negedge pclk);
+    end
+    @(posedge pclk);
+    fork
+      begin
+        #(offset);
+        rst_n = 1'b0;
+        in_reset = 1'b1;
+        reset_quiet = 8;
+        pending.delete();
+        narrow = 1'b0;
+        ctrl_changing = 1'b0;
+        ctrl_end = -100;
+        mute = 1'b0;
+        bypass = 1'b1;
+        #(SHORTEST_RESET_NS);
+        rst_n = 1'b1;
+        in_reset = 1'b0;
+        restored = 1'b1;
+      end
+    join_none
+    apb_transfer(1'b1, address, data, 4'hF, unused, error, waits);
+    wait (restored);
+
+    // The old handshake returns to idle before the slave raises a new request
+    poll(ADDR_BUS_STATUS, 32'h0, 32'h5, 40);
+    status = 32'h0;
+    read_address = address;
+    if (address == ADDR_TRAIN) begin
+      apb_read(ADDR_STATUS, status, read_error);
+      if (read_error) begin
+        fail($sformatf("reset cut point %0.3f: STATUS read ended with pslverr", offset));
+      end
+      read_address = ADDR_TRAIN_CYCLES;
+    end
+    apb_read(read_address, rdata, read_error);
+    if (read_error) begin
+      fail($sformatf("reset cut point %0.3f: read of %h ended with pslverr", offset, read_address));
+    end
+  endtask
+
+  // Offsets from 1 ps to 5 ns after the setup edge. A write that ended with
+  // pslverr must have left kept (the reset value of a register, the old
+  // contents of a memory word); one that completed must read written. For
+  // TRAIN, kept is TRAIN_CYCLES, and STATUS.train_busy tells whether a set
+  // was started.
+  task automatic reset_cut_sweep(input logic [15:0] address, input logic [31:0] data,
+                                 input logic [31:0] kept, input logic [31:0] written);
+    logic error;
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic [31:0] wanted;
+    real offset;
+    logic [31:0] first_read;
+    logic first_error;
+    int bad;
+    int cut;
+    bit window;
+    bit good;
+    string offsets;
+    window = address[15:12] != 4'h0;
+    offsets = "";
+    bad = 0;
+    cut = 0;
+    first_read = 32'h0;
+    first_error = 1'b0;
+    for (int step = 0; step <= 20; step++) begin
+      offset = step == 0 ? 0.001 : 0.25 * step;
+      reset_cut_point(offset, address, data, error, rdata, status);
+      wanted = error ? kept : written;
+      if (address == ADDR_TRAIN) begin
+        good = error ? (status[4] == 1'b0 && rdata == kept) : status[4] == 1'b1;
+      end else begin
+        good = rdata === wanted;
+      end
+      if (error) begin
+        cut++;
+      end
+      if (!good) begin
+        if (bad == 0) begin
+          first_read = address == ADDR_TRAIN ? status : rdata;
+          first_error = error;
+        end
+        bad++;
+        offsets = {offsets, $sformatf(" %0.3f", offset)};
+      end
+
+      // A memory word is written back, so that every point starts from kept
+      if (window && rdata !== kept) begin
+        apb_write(address, kept, 4'hF, 1'b0, 1'b0);
+      end
+    end
+    if (bad > 0 && address == ADDR_TRAIN) begin
+      fail($sformatf("reset cut write of %h to TRAIN: STATUS %h after the write ended with pslverr %b, at %0d of 21 points (rst_n falling at%s ns after the setup edge)",
+                     data, first_read, first_error, bad, offsets));
+    end else if (bad > 0) begin
+      fail($sformatf("reset cut write of %h to %h: read %h after the write ended with pslverr %b, expected %h, at %0d of 21 points (rst_n falling at%s ns after the setup edge)",
+                     data, address, first_read, first_error, first_error ? kept : written, bad,
+                     offsets));
+    end
+    read_expect(ADDR_BUS_STATUS, 32'h0, 32'h7, 1'b0);
+    $display("reset cut writes to %h: %0d of 21 points ended with pslverr, %0d read wrong", address, cut, bad);
+  endtask
+
   // Command interpreter
   task automatic run_commands();
     logic [135:0] command;
@@ -1539,6 +1657,7 @@ module dpd_tile_tb;
         OP_RESET_WRITE: reset_write_sweep(a[15:0], b, c);
         OP_CUT_TRAIN: cut_training(int'(a), int'(b), int'(c), int'(d));
         OP_CUT_BASIS: cut_basis(int'(a));
+        OP_RESET_CUT: reset_cut_sweep(a[15:0], b, c, d);
         default: begin
           fail($sformatf("unknown command %h at %0d", op, index));
           return;

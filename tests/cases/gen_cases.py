@@ -35,6 +35,7 @@ OP_TRAIN_BANK = 0x12
 OP_RESET_WRITE = 0x13
 OP_CUT_TRAIN = 0x14
 OP_CUT_BASIS = 0x15
+OP_RESET_CUT = 0x16
 
 LATENCY = 9
 ALL = 0xFFFFFFFF
@@ -684,6 +685,21 @@ def late_ack():
     # Core writes cut off by a core reset, each followed by a read of the reset value
     for address, data in [(m.LOOP_DELAY, 0x2A7), (m.BEAM, 0x2B)]:
         case.command(OP_RESET_WRITE, address, data, case.tile.read(address))
+
+    # Core writes whose setup phase opens just before the shortest core
+    # reset starts. A write cut off with pslverr leaves a register at its
+    # reset value and a memory word as it was; TRAIN starts no set.
+    gain = m.gain_address(2, 33)
+    weight = m.weight_address(3, 7)
+    case.write(gain, 0x0AB51F0E)
+    case.write(weight, 0x5A3C96E1)
+    targets = [(m.LOOP_DELAY, 0x5A5), (m.BEAM, 0x2B), (m.CTRL, 0xA), (m.CAPTURE, 0x10510),
+               (m.GRAM_BANK, 1), (gain, 0x15A20C3B), (weight, 0xC3A5E187)]
+    for address, data in targets:
+        written = copy.deepcopy(case.tile)
+        written.write(address, data)
+        case.command(OP_RESET_CUT, address, data, case.tile.read(address), written.read(address))
+    case.command(OP_RESET_CUT, m.TRAIN, 1, 0, 0)
     case.read(address_a)
     case.read(address_b)
     case.read(m.BUS_STATUS, 0, 0x7)
