@@ -27,6 +27,7 @@ module dpd_tile_tb;
   localparam logic [7:0] OP_CUT_TRAIN  = 8'h14;
   localparam logic [7:0] OP_CUT_BASIS  = 8'h15;
   localparam logic [7:0] OP_RESET_CUT  = 8'h16;
+  localparam logic [7:0] OP_SHORT_RESET = 8'h18;
 
   localparam logic [15:0] ADDR_ID           = 16'h0000;
   localparam logic [15:0] ADDR_BUS_STATUS   = 16'h0004;
@@ -1601,6 +1602,22 @@ module dpd_tile_tb;
     $display("reset cut writes to %h: %0d of 21 points ended with pslverr, %0d read wrong", address, cut, bad);
   endtask
 
+  // Shortest core reset after the stream so far, then a stream whose first
+  // entry is on the ports at the first core clock edge after the release.
+  // Its first two entries are sampled before the core takes samples again.
+  task automatic short_reset_stream(input int first, input int count, input int result_first);
+    wait (!playing && !looping);
+    core_wait(LATENCY + 2);
+    shortest_reset();
+    if (count > 0) begin
+      skip = 2;
+      drive_entry(entries[first]);
+      skip = 1;
+      stream_start(first + 1, count - 1, result_first);
+    end
+    poll(ADDR_BUS_STATUS, 32'h0, 32'h1, 40);
+  endtask
+
   // Command interpreter
   task automatic run_commands();
     logic [135:0] command;
@@ -1658,6 +1675,7 @@ module dpd_tile_tb;
         OP_CUT_TRAIN: cut_training(int'(a), int'(b), int'(c), int'(d));
         OP_CUT_BASIS: cut_basis(int'(a));
         OP_RESET_CUT: reset_cut_sweep(a[15:0], b, c, d);
+        OP_SHORT_RESET: short_reset_stream(int'(a), int'(b), int'(c));
         default: begin
           fail($sformatf("unknown command %h at %0d", op, index));
           return;

@@ -36,6 +36,7 @@ OP_RESET_WRITE = 0x13
 OP_CUT_TRAIN = 0x14
 OP_CUT_BASIS = 0x15
 OP_RESET_CUT = 0x16
+OP_SHORT_RESET = 0x18
 
 LATENCY = 9
 ALL = 0xFFFFFFFF
@@ -153,7 +154,7 @@ class Case:
         self.command(OP_STOP)
         self.tile.actuator.history = [[None] * table for table in range(4)]
 
-    def reset_core_in_stream(self, entries, noisy=True):
+    def reset_core_in_stream(self, entries, noisy=True, shortest=False):
         """Core reset right after the stream so far, then entries from the third edge on."""
         self.tile.reset_core()
         first = len(self.entries)
@@ -165,7 +166,10 @@ class Case:
             outcome = self.tile.cycle(*entry)
             if entry[0]:
                 self.results.append(outcome[0])
-        self.command(OP_CORE_RESET, first, len(entries), result_first, 1 if noisy else 0)
+        if shortest:
+            self.command(OP_SHORT_RESET, first, len(entries), result_first)
+        else:
+            self.command(OP_CORE_RESET, first, len(entries), result_first, 1 if noisy else 0)
 
     # Stimulus
     def near_steps(self, count, step, margin, rms):
@@ -549,6 +553,25 @@ def narrowband():
     case.wait()
     case.read(m.STATUS, 0, 0x7F)
     case.read(m.CTRL)
+
+    # Shortest core reset on narrowband. The clock mux goes back to clk_w
+    # while the reset is held, and every register is away from its reset
+    # value when it starts.
+    case.swap_in_bypass()
+    case.write(m.CTRL, 2)
+    case.write(m.CTRL, 3)
+    case.write(m.LOOP_DELAY, 0x2C9)
+    case.write(m.BEAM, 0x1D)
+    case.write(m.GRAM_BANK, 1)
+    case.write(m.CAPTURE, 0x10842)
+    case.write(m.CTRL, 9)
+    case.stream(case.plain(case.gaussian(300, 4000, small), gaps=0.2))
+    case.read(m.STATUS, 1, 0x7F)
+    case.reset_core_in_stream(case.plain(case.gaussian(300, 8000), gaps=0.2), shortest=True)
+    for address in (m.CTRL, m.LOOP_DELAY, m.BEAM, m.GRAM_BANK, m.CAPTURE, m.SWAP):
+        case.read(address)
+    case.read(m.STATUS, 0, 0x7F)
+    case.wait()
 
     # The staging bank after reset still holds the loaded tables
     case.swap_in_bypass()
