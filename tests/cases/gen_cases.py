@@ -245,6 +245,13 @@ class Case:
             entries.append((valid, sample, obs_valid, obs, 1 if index in frames else 0, frames.get(index, 0)))
         return entries
 
+    @staticmethod
+    def idle(count, frames=None):
+        """Cycles with no valid sample, frames placed by index."""
+        frames = frames or {}
+        return [(0, (0, 0), 0, (0, 0), 1 if index in frames else 0, frames.get(index, 0))
+                for index in range(count)]
+
     def plain(self, samples, frames=None, gaps=0.0):
         frames = frames or {}
         entries = []
@@ -666,6 +673,62 @@ def resets():
     case.write(m.GRAM_BANK, 1)
     case.read_gram([m.gram_word(0, 4), m.gram_word(4, 4), m.gram_word(4, 7), m.gram_word(5, 6),
                     m.gram_word(7, 7), m.gram_word(2, 15), 136 + 5])
+
+    # A frame with no valid sample starts the armed reference capture at
+    # once. The capture then waits for the next valid sample, which is its
+    # first, and a CAPTURE write meanwhile does not stop it.
+    case.reset_core_in_stream([], noisy=False)
+    case.write(m.CTRL, 0xC)
+    case.steering(11, [0])
+    case.write(m.BEAM, 11)
+    case.write(m.LOOP_DELAY, 6)
+    case.write(m.CAPTURE, 0x10000)
+    case.stream(case.idle(140, {20: 0}))
+    case.read(m.CAPTURE)
+    case.read(m.STATUS, mask=0x80000F4F)
+    case.write(m.CAPTURE, 0x1)
+    tx = [(1, sample) for sample in case.gaussian(1150, 7000)]
+    first_position = case.stream(case.with_pa(tx, {40: 0}, 6), background=True)
+    case.sync(first_position + 1024 + 4)
+    case.read(m.STATUS, 0x8, 0x8)
+    case.wait()
+    case.poll(m.STATUS, 0, 0x0E)
+    case.write(m.TRAIN, 2)
+    case.poll(m.STATUS, 0, 0x20)
+    case.train()
+    case.write(m.GRAM_BANK, 1)
+    case.read_gram([0, m.gram_word(3, 9), 135, 139], parts=(0, 2))
+
+    # A frame while basis generation is busy leaves the reference armed, and
+    # the next valid samples do not start it either. The reference is armed
+    # again as soon as the one before is complete. The model cannot tell
+    # that basis generation is still busy at the frame, so it is told, and
+    # the STATUS read after the frame checks it.
+    case.reset_core_in_stream([], noisy=False)
+    case.write(m.CAPTURE, 0x10000)
+    first_position = case.stream(case.plain(case.gaussian(1100, 7000), {40: 0}), background=True)
+    case.sync(first_position + 40 + 1024 + 4)
+    case.write(m.CAPTURE, 0x10000)
+    case.tile.basis_busy = True
+    first_position = case.stream(case.idle(200, {100: 0}), background=True)
+    case.sync(first_position + 120)
+    case.read(m.STATUS, 0x8, 0x0E)
+    case.wait()
+    case.poll(m.STATUS, 0, 0x08)
+    case.stream(case.plain(case.gaussian(300, 7000)))
+    case.read(m.CAPTURE)
+    case.read(m.STATUS, mask=0x80000F4F)
+
+    # A frame that finds nothing armed does not start a capture armed after it
+    case.reset_core_in_stream([], noisy=False)
+    case.stream(case.idle(140, {20: 0}))
+    case.write(m.CAPTURE, 0x10000)
+    case.stream(case.plain(case.gaussian(300, 7000)))
+    case.read(m.CAPTURE)
+    case.read(m.STATUS, mask=0x80000F4F)
+    case.stream(case.plain(case.gaussian(1100, 7000), {40: 0}))
+    case.read(m.CAPTURE)
+    case.poll(m.STATUS, 0, 0x0E)
     case.save()
 
 
