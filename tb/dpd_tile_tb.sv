@@ -27,12 +27,14 @@ module dpd_tile_tb;
   localparam logic [7:0] OP_CUT_TRAIN  = 8'h14;
   localparam logic [7:0] OP_CUT_BASIS  = 8'h15;
   localparam logic [7:0] OP_RESET_CUT  = 8'h16;
+  localparam logic [7:0] OP_CAPTURE_RACE = 8'h17;
   localparam logic [7:0] OP_SHORT_RESET = 8'h18;
 
   localparam logic [15:0] ADDR_ID           = 16'h0000;
   localparam logic [15:0] ADDR_BUS_STATUS   = 16'h0004;
   localparam logic [15:0] ADDR_CTRL         = 16'h0100;
   localparam logic [15:0] ADDR_STATUS       = 16'h0104;
+  localparam logic [15:0] ADDR_CAPTURE      = 16'h0108;
   localparam logic [15:0] ADDR_TRAIN        = 16'h0114;
   localparam logic [15:0] ADDR_TRAIN_CYCLES = 16'h0120;
   localparam logic [15:0] ADDR_PARAMS       = 16'h0124;
@@ -354,13 +356,46 @@ module dpd_tile_tb;
     pending.push_back(sample);
   endtask
 
-  task automatic player_tick();
+  // Frames and a random stream that the bench places itself, outside the
+  // vector files. Free-running samples have no predicted output, so they
+  // are checked only in bypass and mute.
+  int frame_inject = -1;
+  int frame_cycle = -1;
+  bit free_run = 1'b0;
+
+  task automatic drive_free();
+    sample_t sample;
+    tx_i = 16'($urandom);
+    tx_q = 16'($urandom);
+    tx_valid = 1'b1;
+    obs_i = '0;
+    obs_q = '0;
+    obs_chain = '0;
+    obs_valid = 1'b0;
+    obs_frame = 1'b0;
+    if (in_reset) begin
+      return;
+    end
+    sample.taken = core_cycle + 1;
+    sample.tx_i = tx_i;
+    sample.tx_q = tx_q;
+    sample.pd_i = '0;
+    sample.pd_q = '0;
+    sample.unknown = 1'b1;
+    pending.push_back(sample);
+  endtask
+
+  task automatic player_step();
     logic [67:0] entry;
     check_output();
     entry = '0;
     if (noise) begin
       entry = {1'b0, ($urandom % 40) == 0, 1'b1, 1'b1, 4'($urandom), 28'($urandom), 32'($urandom)};
       drive_entry(entry);
+      return;
+    end
+    if (free_run && !playing && !looping) begin
+      drive_free();
       return;
     end
     if (playing) begin
@@ -387,6 +422,16 @@ module dpd_tile_tb;
     drive_entry(entry);
     if (skip > 0) begin
       skip--;
+    end
+  endtask
+
+  task automatic player_tick();
+    player_step();
+    if (frame_inject >= 0 && !in_reset) begin
+      obs_frame = 1'b1;
+      obs_chain = 4'(frame_inject);
+      frame_inject = -1;
+      frame_cycle = core_cycle + 1;
     end
   endtask
 
@@ -1602,6 +1647,112 @@ module dpd_tile_tb;
     $display("reset cut writes to %h: %0d of 21 points ended with pslverr, %0d read wrong", address, cut, bad);
   endtask
 
+  // Last core cycle with a request pulse in the core half of the crossing,
+  // used only to report where a race point landed. The frame cycle is the
+  // one after the edge that samples obs_frame.
+  int request_cycle = -1;
+
+  function automatic string from_frame(input int offset);
+    if (offset > 0) begin
+      return $sformatf("%0d cycles after the frame cycle", offset);
+    end else if (offset < 0) begin
+      return $sformatf("%0d cycles before the frame cycle", -offset);
+    end
+    return "in the frame cycle";
+  endfunction
+
+  always @(negedge clk_w) begin
+    if (!narrow && !scan_core && dut.cb_req === 1'b1) begin
+      request_cycle = core_cycle;
+    end
+  end
+
+  // A CAPTURE write under strobe racing the start of a capture. After the
+  // shortest reset, arm is written in full; a frame of chain is then placed
+  // lead core cycles after the pclk edge that opens the write's setup phase.
+  // With streaming set, valid samples run from before the frame, so that a
+  // reference capture has its boundary sample in the frame cycle.
+  task automatic capture_race_point(input int lead, input logic [31:0] arm, input logic [31:0] data,
+                                    input logic [3:0] strobe, input int chain, input bit streaming,
+                                    output logic [31:0] captured, output int offset);
+    logic [31:0] unused;
+    logic error;
+    logic read_error;
+    int waits;
+    int write_request;
+    bit placed;
+    shortest_reset();
+    poll(ADDR_BUS_STATUS, 32'h0, 32'h5, 40);
+    apb_write(ADDR_CAPTURE, arm, 4'hF, 1'b0, 1'b0);
+    free_run = streaming;
+
+    // The arm lands well before any frame of this point
+    repeat (3) @(posedge pclk);
+    while (apb_lock) begin
+      @(negedge pclk);
+    end
+    @(posedge pclk);
+    frame_cycle = -1;
+    request_cycle = -1;
+    placed = 1'b0;
+    fork
+      begin
+        core_wait(lead);
+        frame_inject = chain;
+        wait (frame_inject < 0);
+        placed = 1'b1;
+      end
+    join_none
+    apb_transfer(1'b1, ADDR_CAPTURE, data, strobe, unused, error, waits);
+    write_request = request_cycle;
+    if (error) begin
+      fail($sformatf("capture race %0d: write of %h under strobe %h ended with pslverr", lead, data, strobe));
+    end
+    wait (placed);
+    core_wait(4);
+    apb_read(ADDR_CAPTURE, captured, read_error);
+    if (read_error) begin
+      fail($sformatf("capture race %0d: CAPTURE read ended with pslverr", lead));
+    end
+    free_run = 1'b0;
+    offset = write_request - frame_cycle;
+  endtask
+
+  // The frame sweeps about 25 core cycles either side of the write's
+  // request. Both orders leave wanted.
+  task automatic capture_race_sweep(input logic [31:0] arm, input logic [31:0] data,
+                                    input logic [3:0] strobe, input int chain, input bit streaming,
+                                    input logic [31:0] wanted);
+    logic [31:0] captured;
+    logic [31:0] first_read;
+    int offset;
+    int first_offset;
+    int bad;
+    string offsets;
+    bad = 0;
+    first_offset = 0;
+    first_read = 32'h0;
+    offsets = "";
+    for (int lead = 4; lead <= 60; lead++) begin
+      capture_race_point(lead, arm, data, strobe, chain, streaming, captured, offset);
+      if (captured !== wanted) begin
+        if (bad == 0) begin
+          first_offset = offset;
+          first_read = captured;
+        end
+        bad++;
+        offsets = {offsets, $sformatf(" %0d", offset)};
+      end
+      $display("capture race lead %0d: request %s, CAPTURE %h", lead, from_frame(offset), captured);
+    end
+    if (bad > 0) begin
+      fail($sformatf("CAPTURE %h, write of %h under strobe %h racing a frame of chain %0d: read %h, expected %h, with the request %s (%0d of 57 points, request at%s cycles from the frame cycle)",
+                     arm, data, strobe, chain, first_read, wanted, from_frame(first_offset), bad, offsets));
+    end
+    shortest_reset();
+    poll(ADDR_BUS_STATUS, 32'h0, 32'h5, 40);
+  endtask
+
   // Shortest core reset after the stream so far, then a stream whose first
   // entry is on the ports at the first core clock edge after the release.
   // Its first two entries are sampled before the core takes samples again.
@@ -1675,6 +1826,7 @@ module dpd_tile_tb;
         OP_CUT_TRAIN: cut_training(int'(a), int'(b), int'(c), int'(d));
         OP_CUT_BASIS: cut_basis(int'(a));
         OP_RESET_CUT: reset_cut_sweep(a[15:0], b, c, d);
+        OP_CAPTURE_RACE: capture_race_sweep(a, b, c[3:0], int'(c[11:8]), c[16], d);
         OP_SHORT_RESET: short_reset_stream(int'(a), int'(b), int'(c));
         default: begin
           fail($sformatf("unknown command %h at %0d", op, index));

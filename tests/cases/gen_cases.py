@@ -36,6 +36,7 @@ OP_RESET_WRITE = 0x13
 OP_CUT_TRAIN = 0x14
 OP_CUT_BASIS = 0x15
 OP_RESET_CUT = 0x16
+OP_CAPTURE_RACE = 0x17
 OP_SHORT_RESET = 0x18
 
 LATENCY = 9
@@ -873,6 +874,33 @@ def refusals():
     case.read(m.GRAM_BANK, 0)
     case.write(m.GRAM_BANK, 1)
     case.read(m.GRAM_BANK, 1)
+
+    # CAPTURE writes that leave the byte of the starting capture's bit
+    # unstrobed, swept across the start of that capture. The event is taken
+    # first, and either order leaves the bit clear.
+    for arm, data, strobe, chain, streaming in [(0x510, 0x550F, 0x9, 10, 0), (0x10000, 0xF, 0x1, 12, 1)]:
+        outcomes = set()
+        for frame_first in (True, False):
+            tile = copy.deepcopy(case.tile)
+            tile.reset_core()
+            tile.write(m.CAPTURE, arm)
+            if frame_first:
+                tile.cycle(streaming, (100, -100), 0, (0, 0), 1, chain)
+            mask = sum(0xFF << (8 * byte) for byte in range(4) if (strobe >> byte) & 1)
+            tile.write(m.CAPTURE, (tile.read(m.CAPTURE) & ~mask) | (data & mask))
+            if not frame_first:
+                tile.cycle(streaming, (100, -100), 0, (0, 0), 1, chain)
+            outcomes.add(tile.read(m.CAPTURE))
+        assert len(outcomes) == 1, f"CAPTURE race outcomes {outcomes}"
+        case.command(OP_CAPTURE_RACE, arm, data, strobe | (chain << 8) | (streaming << 16), outcomes.pop())
+
+        # Every point ends in a core reset, which cuts the capture short
+        case.tile.reset_core()
+        if streaming:
+            case.tile.reference = None
+            case.tile.orders = None
+        else:
+            case.tile.captures[chain] = None
     case.save()
 
 
