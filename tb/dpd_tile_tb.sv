@@ -1002,7 +1002,8 @@ module dpd_tile_tb;
 
   // Stop the selected core clock, see the timeout and recover through a reset
   task automatic stopped_clock(input bit stop_narrow, input bit high, input bit apb_recovery,
-                               input logic [15:0] address, input logic [31:0] value);
+                               input bit reset_stopped, input logic [15:0] address,
+                               input logic [31:0] value);
     logic [31:0] rdata;
     logic error;
     int waits;
@@ -1057,10 +1058,14 @@ module dpd_tile_tb;
       return;
     end
 
-    // Both clocks run for the core reset
-    run_w = 1'b1;
-    run_n = 1'b1;
-    #0.2;
+    // Both clocks run for the last 24 clk_n cycles of the core reset. Where
+    // the reset starts with the core clock still stopped, the slave must
+    // see it through its own synchronizer and end a core read at once.
+    if (!reset_stopped) begin
+      run_w = 1'b1;
+      run_n = 1'b1;
+      #0.2;
+    end
     rst_n = 1'b0;
     in_reset = 1'b1;
     reset_quiet = 8;
@@ -1068,6 +1073,17 @@ module dpd_tile_tb;
     narrow = 1'b0;
     mute = 1'b0;
     bypass = 1'b1;
+    if (reset_stopped) begin
+      repeat (4) @(posedge pclk);
+      read_expect(ADDR_BUS_STATUS, 32'h1, 32'h1, 1'b0);
+      apb_transfer(1'b0, address, 32'h0, 4'h0, rdata, error, waits);
+      if (!error || rdata !== 32'h0 || waits > 1) begin
+        fail($sformatf("read in a core reset with the core clock stopped: pslverr %b data %h after %0d cycles",
+                       error, rdata, waits + 1));
+      end
+      run_w = 1'b1;
+      run_n = 1'b1;
+    end
     repeat (24) @(posedge clk_n);
     @(posedge clk_w);
     #0.1;
@@ -1818,7 +1834,7 @@ module dpd_tile_tb;
         end
         OP_CORE_RESET: core_reset(int'(a), int'(b), int'(c), d[0]);
         OP_APB_RESET: apb_reset(a[15:0], b);
-        OP_TIMEOUT: stopped_clock(a[0], b[0], b[1], c[15:0], d);
+        OP_TIMEOUT: stopped_clock(a[0], b[0], b[1], b[2], c[15:0], d);
         OP_LATE_ACK: late_sweep(a[15:0], b, c[15:0], d);
         OP_APB_SWEEP: apb_reset_sweep(a[15:0], b, c[15:0], d);
         OP_TRAIN_BANK: train_bank(a, int'(b), c, d);

@@ -745,7 +745,9 @@ def timeout():
             case.write(m.CTRL, 7)
             case.write(m.CTRL, 5)
             case.stream(case.plain(case.gaussian(100, 8000), gaps=0.2))
-        case.command(OP_TIMEOUT, stop_narrow, high, m.CTRL, 4)
+        # The last core reset starts while the core clock is still stopped
+        reset_stopped = 4 if (stop_narrow, high) == (0, 1) else 0
+        case.command(OP_TIMEOUT, stop_narrow, high | reset_stopped, m.CTRL, 4)
         case.tile.reset_core()
         case.stream(case.plain(case.gaussian(100, 8000), gaps=0.2))
         case.read(m.STATUS, 0, 1)
