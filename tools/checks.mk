@@ -234,9 +234,11 @@ xcheck-reset-values-bad:
 # Must fail: testbench runs on patched RTL, surviving mutants of sign-off's
 # mutant check drawn with other seeds, each in the run whose test kills it
 BENCH_MUTANTS_DIR = $(CHECKS_DIR)/bench_mutants
-BENCH_MUTANTS = s1_98_status_psel s1_25_writeback_busy s3_0_capture_write_reset s3_98_seen_low_inverted \
+BENCH_MUTANTS = 103_raw_core_reset s1_98_status_psel s1_25_writeback_busy s3_0_capture_write_reset s3_98_seen_low_inverted \
   s5_108_writeback_tail s5_29_writeback_pipe_reset s7_107_writeback_active_reset \
   s7_109_gain_window_active s6_102_unmapped_window s6_108_raise_timed_out s7_23_pack_partial_write
+BENCH_MUTANT_RUN_103_raw_core_reset = timeout
+BENCH_MUTANT_SAYS_103_raw_core_reset = read of 0004 gave 00000006, expected 00000001
 BENCH_MUTANT_RUN_s1_98_status_psel = timeout
 BENCH_MUTANT_SAYS_s1_98_status_psel = apb_prdata is 00000006 outside the last cycle of a read
 BENCH_MUTANT_RUN_s1_25_writeback_busy = accumulate
