@@ -598,7 +598,8 @@ Fields not listed read 0 and ignore writes.
      - 1
      - ``ref_active``
      - 0
-     - the reference capture is under way
+     - the reference capture is under way, from the ``obs_frame`` that
+       starts it
    * -
      - 2
      - ``obs_active``
