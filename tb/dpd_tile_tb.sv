@@ -51,6 +51,7 @@ module dpd_tile_tb;
   localparam int TIMEOUT_CYCLES = 64;
   // 16 clk_n cycles, the shortest core reset allowed
   localparam real SHORTEST_RESET_NS = 16.3;
+  localparam real CORE_RESET_SEEN_NS = 80.0;
 
   // Ports
   logic        clk_w = 1'b0;
@@ -1556,6 +1557,8 @@ module dpd_tile_tb;
     logic [31:0] unused;
     logic [15:0] read_address;
     logic read_error;
+    logic [31:0] bus_status;
+    real rise;
     int waits;
     restored = 1'b0;
     while (apb_lock) begin
@@ -1577,11 +1580,21 @@ module dpd_tile_tb;
         #(SHORTEST_RESET_NS);
         rst_n = 1'b1;
         in_reset = 1'b0;
+        rise = $realtime;
         restored = 1'b1;
       end
     join_none
     apb_transfer(1'b1, address, data, 4'hF, unused, error, waits);
     wait (restored);
+
+    // BUS_STATUS.core_reset clears within eight pclk cycles of the rise
+    while ($realtime < rise + CORE_RESET_SEEN_NS) begin
+      @(negedge pclk);
+    end
+    apb_read(ADDR_BUS_STATUS, bus_status, read_error);
+    if (read_error || bus_status[0] !== 1'b0) begin
+      fail($sformatf("reset cut point %0.3f: BUS_STATUS %h eight pclk cycles after the core reset", offset, bus_status));
+    end
 
     // The old handshake returns to idle before the slave raises a new request
     poll(ADDR_BUS_STATUS, 32'h0, 32'h5, 40);
