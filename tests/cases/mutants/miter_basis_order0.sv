@@ -72,6 +72,7 @@ module miter_basis_order0
   logic        capture_write;
   logic [15:0] capture_chains;
   logic        capture_ref;
+  logic [2:0]  capture_strb;
   logic        train_start;
   logic        gram_clear;
   logic        swap_arm;
@@ -115,6 +116,7 @@ module miter_basis_order0
     .capture_write    (capture_write),
     .capture_chains   (capture_chains),
     .capture_ref      (capture_ref),
+    .capture_strb     (capture_strb),
     .train_start      (train_start),
     .gram_clear       (gram_clear),
     .swap_arm         (swap_arm),
@@ -154,6 +156,7 @@ module miter_basis_order0
   logic basis_running;
   logic seq_busy;
   logic ref_done;
+  logic ref_start_out;
   logic train_start_q;
   logic basis_start_q;
   logic enable_capture;
@@ -208,6 +211,7 @@ module miter_basis_order0
     .capture_write    (capture_write),
     .capture_chains   (capture_chains),
     .capture_ref      (capture_ref),
+    .capture_strb     (capture_strb),
     .loop_delay       (loop_delay),
     .basis_busy       (basis_busy),
     .armed_chains     (armed_chains),
@@ -217,6 +221,7 @@ module miter_basis_order0
     .obs_chain_status (obs_chain_status),
     .ref_done         (ref_done),
     .busy             (capture_busy),
+    .ref_start        (ref_start_out),
     .ref_valid        (ref_valid),
     .ref_first        (ref_first),
     .ref_i            (ref_i),

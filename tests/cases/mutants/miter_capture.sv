@@ -84,6 +84,7 @@ module miter_capture
   logic        capture_write;
   logic [15:0] capture_chains;
   logic        capture_ref;
+  logic [2:0]  capture_strb;
   logic        train_start;
   logic        gram_clear;
   logic        swap_arm;
@@ -126,6 +127,7 @@ module miter_capture
     .capture_write    (capture_write),
     .capture_chains   (capture_chains),
     .capture_ref      (capture_ref),
+    .capture_strb     (capture_strb),
     .train_start      (train_start),
     .gram_clear       (gram_clear),
     .swap_arm         (swap_arm),
@@ -194,6 +196,7 @@ module miter_capture
   // Captures
   logic              frame_q;
   logic              ref_done;
+  logic              ref_start_out;
   logic              ref_valid_out;
   logic              ref_first_out;
   logic [15:0]       ref_i_out;
@@ -218,6 +221,7 @@ module miter_capture
     .capture_write    (capture_write),
     .capture_chains   (capture_chains),
     .capture_ref      (capture_ref),
+    .capture_strb     (capture_strb),
     .loop_delay       (loop_delay),
     .basis_busy       (basis_busy),
     .armed_chains     (armed_chains),
@@ -227,6 +231,7 @@ module miter_capture
     .obs_chain_status (obs_chain_status),
     .ref_done         (ref_done),
     .busy             (capture_busy),
+    .ref_start        (ref_start_out),
     .ref_valid        (ref_valid),
     .ref_first        (ref_first),
     .ref_i            (ref_i),

@@ -40,6 +40,7 @@ module miter_window
   input  logic [15:0]      tx_q,
   input  logic             tx_valid,
   input  logic             frame,
+  input  logic             ref_start,
   input  logic [3:0][31:0] weight_rdata,
   input  logic [1:0][127:0] bank_rdata,
 
@@ -248,6 +249,7 @@ module miter_window
     .pd_q         (),
     .pd_valid     (),
     .frame        (frame),
+    .ref_start    (ref_start),
     .bypass       (regs[0].bypass),
     .mute         (regs[0].mute),
     .ref_src      (regs[0].ref_src),
