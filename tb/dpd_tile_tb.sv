@@ -1676,26 +1676,6 @@ module dpd_tile_tb;
     $display("reset cut writes to %h: %0d of 21 points ended with pslverr, %0d read wrong", address, cut, bad);
   endtask
 
-  // Last core cycle with a request pulse in the core half of the crossing,
-  // used only to report where a race point landed. The frame cycle is the
-  // one after the edge that samples obs_frame.
-  int request_cycle = -1;
-
-  function automatic string from_frame(input int offset);
-    if (offset > 0) begin
-      return $sformatf("%0d cycles after the frame cycle", offset);
-    end else if (offset < 0) begin
-      return $sformatf("%0d cycles before the frame cycle", -offset);
-    end
-    return "in the frame cycle";
-  endfunction
-
-  always @(negedge clk_w) begin
-    if (!narrow && !scan_core && dut.cb_req === 1'b1) begin
-      request_cycle = core_cycle;
-    end
-  end
-
   // A CAPTURE write under strobe racing the start of a capture. After the
   // shortest reset, arm is written in full; a frame of chain is then placed
   // lead core cycles after the pclk edge that opens the write's setup phase.
@@ -1708,7 +1688,6 @@ module dpd_tile_tb;
     logic error;
     logic read_error;
     int waits;
-    int write_request;
     bit placed;
     shortest_reset();
     poll(ADDR_BUS_STATUS, 32'h0, 32'h5, 40);
@@ -1722,7 +1701,6 @@ module dpd_tile_tb;
     end
     @(posedge pclk);
     frame_cycle = -1;
-    request_cycle = -1;
     placed = 1'b0;
     fork
       begin
@@ -1733,7 +1711,6 @@ module dpd_tile_tb;
       end
     join_none
     apb_transfer(1'b1, ADDR_CAPTURE, data, strobe, unused, error, waits);
-    write_request = request_cycle;
     if (error) begin
       fail($sformatf("capture race %0d: write of %h under strobe %h ended with pslverr", lead, data, strobe));
     end
@@ -1744,7 +1721,7 @@ module dpd_tile_tb;
       fail($sformatf("capture race %0d: CAPTURE read ended with pslverr", lead));
     end
     free_run = 1'b0;
-    offset = write_request - frame_cycle;
+    offset = lead;
   endtask
 
   // The frame sweeps about 25 core cycles either side of the write's
@@ -1772,11 +1749,11 @@ module dpd_tile_tb;
         bad++;
         offsets = {offsets, $sformatf(" %0d", offset)};
       end
-      $display("capture race lead %0d: request %s, CAPTURE %h", lead, from_frame(offset), captured);
+      $display("capture race lead %0d: CAPTURE %h", lead, captured);
     end
     if (bad > 0) begin
-      fail($sformatf("CAPTURE %h, write of %h under strobe %h racing a frame of chain %0d: read %h, expected %h, with the request %s (%0d of 57 points, request at%s cycles from the frame cycle)",
-                     arm, data, strobe, chain, first_read, wanted, from_frame(first_offset), bad, offsets));
+      fail($sformatf("CAPTURE %h, write of %h under strobe %h racing a frame of chain %0d: read %h, expected %h, with the frame %0d core cycles after the write's setup edge (%0d of 57 points, frames at%s cycles)",
+                     arm, data, strobe, chain, first_read, wanted, first_offset, bad, offsets));
     end
     shortest_reset();
     poll(ADDR_BUS_STATUS, 32'h0, 32'h5, 40);
