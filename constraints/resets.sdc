@@ -5,6 +5,7 @@
 # rst_n reaches the core only at the first stage of the core reset
 # synchronizer, which asserts and releases on the core clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_rst_sync.meta_q*/D]
 set_false_path -hold -from [get_ports rst_n]
 
 # rst_n also forces each functional leg of the core clock mux to clk_w
