@@ -110,6 +110,9 @@ module miter_apb (
       assume (`SAME(u_ack_sync.meta_q) && `SAME(u_ack_sync.sync_q));
       assume (`SAME(u_busy_sync.meta_q) && `SAME(u_busy_sync.sync_q));
       assume (`SAME(u_req_sync.meta_q) && `SAME(u_req_sync.sync_q));
+      assume (`SAME(u_joined_sync.meta_q) && `SAME(u_joined_sync.sync_q));
+      assume (`SAME(u_confirm_sync.meta_q) && `SAME(u_confirm_sync.sync_q));
+      assume (`SAME(joined_q) && `SAME(confirm_q));
       assume (`SAME(state_q) && `SAME(wait_cycles_q) && `SAME(req_q) && `SAME(abandoned_q));
       assume (`SAME(timeout_q) && `SAME(write_q) && `SAME(addr_q) && `SAME(wdata_q) && `SAME(strb_q));
       assume (`SAME(ready_q) && `SAME(error_q) && `SAME(from_core_q) && `SAME(from_id_q));
@@ -141,6 +144,9 @@ module miter_apb (
     assert (`SAME(u_ack_sync.meta_q) && `SAME(u_ack_sync.sync_q));
     assert (`SAME(u_busy_sync.meta_q) && `SAME(u_busy_sync.sync_q));
     assert (`SAME(u_req_sync.meta_q) && `SAME(u_req_sync.sync_q));
+    assert (`SAME(u_joined_sync.meta_q) && `SAME(u_joined_sync.sync_q));
+    assert (`SAME(u_confirm_sync.meta_q) && `SAME(u_confirm_sync.sync_q));
+    assert (`SAME(joined_q) && `SAME(confirm_q));
     assert (`SAME(state_q) && `SAME(wait_cycles_q) && `SAME(req_q) && `SAME(abandoned_q));
     assert (`SAME(timeout_q) && `SAME(write_q) && `SAME(addr_q) && `SAME(wdata_q) && `SAME(strb_q));
     assert (`SAME(ready_q) && `SAME(error_q) && `SAME(from_core_q) && `SAME(from_id_q));

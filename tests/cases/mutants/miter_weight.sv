@@ -240,6 +240,10 @@ module miter_weight (
 
   always_comb begin
     if (power_up) begin
+      // The core reset synchronizer asserts on clock edges, and the tile holds
+      // rst_n low for two edges before its flops have settled. The miter starts
+      // from there, with both stages low.
+      assume (!u_core_rst_sync.meta_q && !u_core_rst_sync.sync_q);
       assume (`SAME(capture_chains) && `SAME(capture_ref) && `SAME(cb_rdata));
       assume (`SAME(gt_write) && `SAME(gt_table) && `SAME(gt_entry) && `SAME(gt_wdata));
       assume (`SAME(wt_write) && `SAME(wt_addr) && `SAME(wt_wdata) && `SAME(gr_addr));

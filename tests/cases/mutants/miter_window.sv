@@ -386,6 +386,10 @@ module miter_window
 
   always_comb begin
     if (power_up) begin
+      // The core reset synchronizer asserts on clock edges, and the tile holds
+      // rst_n low for two edges before its flops have settled. The miter starts
+      // from there, with both stages low.
+      assume (!u_core_rst_sync.meta_q && !u_core_rst_sync.sync_q);
       assume (`SAME(cb_ack) && `SAME(cb_rdata) && `SAME(rate_n) && `SAME(mute) && `SAME(bypass) && `SAME(ref_src));
       assume (`SAME(loop_delay) && `SAME(beam) && `SAME(gram_bank) && `SAME(capture_write));
       assume (`SAME(capture_chains) && `SAME(capture_ref) && `SAME(train_start) && `SAME(gram_clear) && `SAME(swap_arm));
