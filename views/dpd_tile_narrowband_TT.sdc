@@ -54,46 +54,48 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 # mode file sets core_clock, apb_clock and the sample budgets in ps.
 
 # West transmit samples
-# min budget 0 ps, clk_n arrival 224.5 ps
-set_input_delay -clock clk_n -min 224.5 [get_ports {tx_i[*] tx_q[*] tx_valid}]
-# max budget 407 ps, clk_n arrival 224.5 ps
-set_input_delay -clock clk_n -max 631.5 [get_ports {tx_i[*] tx_q[*] tx_valid}]
+# min budget 0 ps, clk_n arrival 225.8 ps
+set_input_delay -clock clk_n -min 225.8 [get_ports {tx_i[*] tx_q[*] tx_valid}]
+# max budget 407 ps, clk_n arrival 225.8 ps
+set_input_delay -clock clk_n -max 632.8 [get_ports {tx_i[*] tx_q[*] tx_valid}]
 
 # East predistorted samples
-# min budget 0 ps, clk_n arrival 224.5 ps
-set_output_delay -clock clk_n -min -224.5 [get_ports {pd_i[*] pd_q[*] pd_valid}]
-# max budget 407 ps, clk_n arrival 224.5 ps
-set_output_delay -clock clk_n -max 182.5 [get_ports {pd_i[*] pd_q[*] pd_valid}]
+# min budget 0 ps, clk_n arrival 225.8 ps
+set_output_delay -clock clk_n -min -225.8 [get_ports {pd_i[*] pd_q[*] pd_valid}]
+# max budget 407 ps, clk_n arrival 225.8 ps
+set_output_delay -clock clk_n -max 181.2 [get_ports {pd_i[*] pd_q[*] pd_valid}]
 
 # South observation captures
-# min budget 0 ps, clk_n arrival 224.5 ps
-set_input_delay -clock clk_n -min 224.5 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
-# max budget 509 ps, clk_n arrival 224.5 ps
-set_input_delay -clock clk_n -max 733.5 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
+# min budget 0 ps, clk_n arrival 225.8 ps
+set_input_delay -clock clk_n -min 225.8 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
+# max budget 509 ps, clk_n arrival 225.8 ps
+set_input_delay -clock clk_n -max 734.8 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
 
 # North APB
-# min budget 0 ps, pclk arrival 155.1 ps
-set_input_delay -clock pclk -min 155.1 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-# max budget 5000 ps, pclk arrival 155.1 ps
-set_input_delay -clock pclk -max 5155.1 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-# min budget 0 ps, pclk arrival 155.1 ps
-set_output_delay -clock pclk -min -155.1 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-# max budget 5000 ps, pclk arrival 155.1 ps
-set_output_delay -clock pclk -max 4844.9 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# min budget 0 ps, pclk arrival 136.1 ps
+set_input_delay -clock pclk -min 136.1 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+# max budget 5000 ps, pclk arrival 136.1 ps
+set_input_delay -clock pclk -max 5136.1 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+# min budget 0 ps, pclk arrival 136.1 ps
+set_output_delay -clock pclk -min -136.1 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# max budget 5000 ps, pclk arrival 136.1 ps
+set_output_delay -clock pclk -max 4863.9 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # North scan enable
-# min budget 0 ps, scan_clk arrival 49.4 ps
-set_input_delay -clock scan_clk -min 49.4 [get_ports scan_en]
-# max budget 5000 ps, scan_clk arrival 49.4 ps
-set_input_delay -clock scan_clk -max 5049.4 [get_ports scan_en]
+# min budget 0 ps, scan_clk arrival 53.8 ps
+set_input_delay -clock scan_clk -min 53.8 [get_ports scan_en]
+# max budget 5000 ps, scan_clk arrival 53.8 ps
+set_input_delay -clock scan_clk -max 5053.8 [get_ports scan_en]
 
 # constraints/resets.sdc
 # Raw resets, bounded by one period of the clock that they reach. Both
-# assert at any phase and are taken only by synchronizers, so their hold
+# change at any phase and are taken only by synchronizers, so their hold
 # checks are dropped. The mode file sets core_period and apb_period in ps.
 
-# rst_n reaches the core through the core reset synchronizer.
+# rst_n reaches the core only at the first stage of the core reset
+# synchronizer, which asserts and releases on the core clock.
 set_max_delay 1017 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1017 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_rst_sync.meta_q*/D]
 set_false_path -hold -from [get_ports rst_n]
 
 # rst_n also forces each functional leg of the core clock mux to clk_w
@@ -138,9 +140,12 @@ set_false_path -hold -to [get_pins u_core_clk_mux.u_sync_closed_n.meta_q*/D]
 # samples it only after a synchronized handshake edge. The mode file sets
 # core_period in ps.
 
-# Request, acknowledge and core busy into their two-stage synchronizers
-set_max_delay 1017 -ignore_clock_latency -to [get_pins {u_apb.u_req_sync.meta_q*/D u_apb.u_ack_sync.meta_q*/D u_apb.u_busy_sync.meta_q*/D}]
-set_false_path -hold -to [get_pins {u_apb.u_req_sync.meta_q*/D u_apb.u_ack_sync.meta_q*/D u_apb.u_busy_sync.meta_q*/D}]
+# Request, acknowledge, core busy, and the core half's joined flag and its
+# confirmation into their two-stage synchronizers
+set_max_delay 1017 -ignore_clock_latency -to [get_pins {u_apb.u_req_sync.meta_q*/D u_apb.u_ack_sync.meta_q*/D u_apb.u_busy_sync.meta_q*/D
+  u_apb.u_joined_sync.meta_q*/D u_apb.u_confirm_sync.meta_q*/D}]
+set_false_path -hold -to [get_pins {u_apb.u_req_sync.meta_q*/D u_apb.u_ack_sync.meta_q*/D u_apb.u_busy_sync.meta_q*/D
+  u_apb.u_joined_sync.meta_q*/D u_apb.u_confirm_sync.meta_q*/D}]
 
 # The held APB access is stable from before the request rises until the
 # acknowledge has been seen, and the core takes it once req_sync is high.
