@@ -218,6 +218,25 @@ module miter_weight (
     end
   end
 
+  // The specification holds rst_n low for at least 16 clk_n cycles, so once
+  // an edge has seen it low, the next one does too. The synchronizer then
+  // keeps every core reset for two edges or more.
+  logic [1:0] low_edges = 2'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      low_edges <= 2'd0;
+    end else if (low_edges != 2'd3) begin
+      low_edges <= low_edges + 2'd1;
+    end
+  end
+
+  always_comb begin
+    if (low_edges == 2'd1) begin
+      assume (!rst_n);
+    end
+  end
+
   // Core edges since the last reset edge, up to 3
   logic [1:0] since_reset = 2'd0;
 

@@ -174,11 +174,12 @@ MITER_EDIT_s5_103_read_pipe_reset_bad = -e '/^  \/\/ Inner state/,/^  end$$/d' -
 
 # Must fail: mutant 103 (seed 5) with requests free of the crossing, which
 # then can come in the cycle after a reset edge. The weight read that was
-# in the pipe before the reset then completes that request at once.
+# in the pipe before the reset then completes that request at once. The
+# reset takes two edges through the synchronizer and lasts two or more.
 MITER_PATCH_s5_103_free_request = s5_103_read_pipe_reset
 MITER_EDIT_s5_103_free_request = -e 's/^    \.cb_req         (cb_req),$$/    .cb_req         (),/' \
   -e 's/^  \/\/ Core registers and weight window of both copies$$/  assign cb_req = request_free;\n\n&/' \
-  -e '/^  \/\/ Inner state/,/^  end$$/d' -e 's/^depth 8$$/depth 16/'
+  -e '/^  \/\/ Inner state/,/^  end$$/d' -e 's/^depth 8$$/depth 24/'
 MITER_BAD_PROOFS += s5_103_free_request:miter_weight:weight_window
 
 # The broken variant of mutant 91 (seed 4) runs with the ports' assertions
