@@ -194,8 +194,8 @@ other working.
    * - ``rst_n`` low
      - every core register, the actuator and training pipelines, the
        captures, the clock mux select (back to ``clk_w``) and the core half
-       of the APB crossing. ``pd_valid`` is low. Transmit and observation
-       samples are ignored.
+       of the APB crossing. From the edge given below, ``pd_valid`` is
+       low and transmit and observation samples are ignored.
      - every memory: gain tables, steering weights, captures, basis and both
        Gram banks keep their contents. The APB slave goes on answering its
        own registers.
@@ -555,7 +555,7 @@ Fields not listed read 0 and ignore writes.
      - 0
      - ``core_reset``
      - 
-          - the core domain is in reset, or has left it and its half of the
+     - the core domain is in reset, or has left it and its half of the
        crossing has not yet rejoined, as seen through synchronizers
    * -
      - 1
