@@ -306,8 +306,8 @@ source's own. ``STATUS.rate`` is a copy of the register, not of the clock,
 so it cannot show that the switch has finished. The netlist simulation of
 the mux measured at most 6.8 ``clk_n`` cycles over 300 switches each way at
 random phase, without cell delays. With the delays of the layout at SS
-(run r16), the worst switch took 7.21 ``clk_n`` cycles, and the rise and
-fall difference of the cells left a shortest phase of 352.2 ps (see Open
+(run r20), the worst switch took 7.15 ``clk_n`` cycles, and the rise and
+fall difference of the cells left a shortest phase of 351.7 ps (see Open
 items).
 
 Scan chains
@@ -391,8 +391,11 @@ port registers that the budget was measured against.
 
 The context check (``make context-check``) places the tile from its LEF in a
 small top, drives every port at its budget, and times it from the Liberty
-model in each mode and corner. In run r16 (release 1.1) its port slacks agree
-with the tile's own within 1.9 ps, against a tolerance of 5 ps.
+model in each mode and corner. In run r20 (release 1.2) its port slacks agree
+with the tile's own within 2.6 ps in the functional modes, against a
+tolerance of 5 ps. In the shift mode the model of ``apb_prdata[0]`` gives
+13.3 ps less setup slack than the tile at SS, out of 4.1 ns, which stands as
+an open item.
 ``make context-check-bad`` removes the setup arc of ``tx_i[0]`` from the
 wideband SS model, and the check must then fail on that port. The abstract
 is read back by ``make handoff-lef-check``, which fails if an M7 obstruction
@@ -401,17 +404,25 @@ covers a reserved band (``make handoff-lef-check-bad``).
 Open items
 ----------
 
-The whole sign-off of run r16, the release run of 1.1 at commit f663a7e,
-passed. One own target is missed and stands in ``signoff/pending``: the
-core clock's shortest phase is 352.2 ps (a high phase at the mux output) and
-354.7 ps at a leaf at SS, against 357 ps. Static timing of every clock pin
-of the tree on the same layout gives 351.5 ps at the worst one at SS and
-352.8 ps at FF (``make clock-phases``, run r17). 357 ps is exactly half the
+The whole sign-off of run r20, at commit cc1907a for release 1.2, passed.
+Two own targets that concern the top are missed and stand in
+``signoff/pending``. The core clock's shortest phase is 351.7 ps (a high
+phase at the mux output) and 354.1 ps at a leaf at SS, against 357 ps.
+Static timing of every clock pin of the tree gives 353.0 ps at the worst one
+at SS and 352.2 ps at FF (``make clock-phases``). 357 ps is exactly half the
 ``clk_w`` period, so any difference between the cells' rise and fall delays
 misses it, and the steady clock is as short as any phase around a switch.
 The top should allow for this duty cycle at its boundary. Inside the tile,
 every register and memory meets the minimum pulse width of its library
-view in sign-off's slack check (run r16).
+view in sign-off's slack check. The second is the model of ``apb_prdata[0]``
+in the shift mode above, which errs by 13.3 ps on the pessimistic side.
+
+Release 1.2 repairs four faults of the RTL and comes with a new layout, so
+the pin coordinates within each side's region, the core clock insertion
+(350.9 ps from ``clk_w`` at SS) and with them the LEF and timing views
+differ from those of 1.1. A top must take the new views. After a core reset
+the slave now reports the core in reset until the core half of the crossing
+has rejoined, at most eight ``pclk`` cycles after ``rst_n`` rises.
 
 Release 1.1 changes the pin coordinates of 1.0 within each side's region,
 the core clock insertion (347.3 ps from ``clk_w`` at SS, from 324.3 ps) and
@@ -452,9 +463,9 @@ run on the final layout::
 rewrites ``doc/integration_tables.rst``. ``--signoff-commit`` names the
 commit of the sign-off run when it differs from the layout's, and every
 input has its own option. The current tables were written from the
-layout of run r16 with::
+layout of run r20 with::
 
-   python3 scripts/integration_tables.py --run r16 --commit f663a7e
+   python3 scripts/integration_tables.py --run r20 --commit 911fd58 --signoff-commit cc1907a
 
 The generator stops with exit 2 and writes nothing when an input or a section
 of one is missing or cannot be read. ``make -C tests/cases/integration_tables``
