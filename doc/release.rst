@@ -4,8 +4,8 @@ Releases of the beam predistortion tile
 ``dpd_tile`` is delivered to the radio top as one flat ASAP7 block at
 1.40 GHz with six MAC lanes and 36 memories, whose one layout serves the
 wideband, narrowband and scan shift modes. A release is one layout and the
-views built from it, judged by one whole sign-off run. Release 1.1 is the
-current one, and release 1.0 was the first. How the
+views built from it, judged by one whole sign-off run. Release 1.2 is the
+current one, 1.1 came before it, and release 1.0 was the first. How the
 top places, connects and drives the tile is in `Integration notes of the beam
 predistortion tile`.
 
@@ -51,11 +51,97 @@ Contents
 No netlist, database, GDS, SPEF or log is committed. Every view is rebuilt
 from the release commit by ``make`` and ``make handoff``.
 
-After release 1.1
------------------
+Release 1.2
+-----------
 
-The commits after release 1.1 change no RTL, constraint, flow setting or
-layout, so the views of 1.1 stand. They add checks, and the interface
+Judged commit
+~~~~~~~~~~~~~
+
+Release 1.2 is commit cc1907a. Run r20 built its layout with ``make`` and
+judged it with ``make signoff``, the whole sign-off and the own checks, and
+``signoff run signoff/dpd_tile.toml --release`` then judged a clean
+checkout of the same commit on that layout. The run record is "r20: the
+reset, capture and crossing repairs, and release 1.2" in the run records. The run record, these
+notes, the README and the row ``handoff_context`` of ``signoff/pending``
+were committed after the release commit and change no design file.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+Four faults of the RTL are repaired (commit 7df4cb8). Each changes what the
+ports show only in the case that the fault concerned:
+
+* A core write that ends with ``apb_pslverr`` because of a core reset is no
+  longer performed after the reset, however short the reset. After its
+  reset the core half of the APB crossing waits until the APB half has
+  confirmed that it saw the reset, so ``BUS_STATUS.core_reset`` now stays
+  set until the core half has rejoined, at most eight ``pclk`` cycles after
+  ``rst_n`` rises (about three in the testbench).
+* The reference capture is decided at the ``obs_frame``: a frame with the
+  stream idle starts it (``STATUS.ref_active`` rises and ``CAPTURE.ref``
+  clears at the frame), and a frame that comes while basis generation is
+  busy starts nothing, so the capture waits for the next frame.
+* A ``CAPTURE`` write that leaves some bytes unstrobed no longer re-arms a
+  chain or the reference whose capture starts within two cycles of it.
+* The core reset synchronizer asserts on a core clock edge as well as
+  releasing there, so the core registers take ``rst_n`` at the third rising
+  edge of the core clock after it falls (the fourth where the fall comes
+  too close to the first) and no memory write port can split its first edge
+  in reset. ``rst_n`` still needs the core clocks for the last 16 ``clk_n``
+  cycles of a reset, as before. The APB reset is unchanged.
+
+With the netlist, the layout changed: 76,060 synthesized cells (75,605),
+setup at SS in the wideband mode +20.7 ps (+28.5 ps) and hold +7.9 ps
+(+9.9 ps). The pins keep their sides, layers and regions, and the top must
+take the new LEF and timing views.
+
+Checks and verdicts
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off judges the tile in all three modes at SS, TT and FF, with its own
+extraction and 5% on-chip variation (10% on the memories). Its verdict and
+the verdict of each check are those of ``make signoff`` at commit cc1907a.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin checks
+   :end-before: .. end checks
+
+.. include:: integration_tables.rst
+   :start-after: .. begin figures
+   :end-before: .. end figures
+
+``make signoff`` then runs the own checks on the same layout, with the
+targets listed for release 1.1 below and the raw reset path check (``make
+reset-paths``), which wants ``rst_n`` to reach only synchronizer first
+stages and ``presetn`` only the APB synchronizer and the slave's own
+registers. Their figures are in the README's table and in the run record
+"r20: the reset, capture and crossing repairs, and release 1.2".
+
+Open items
+~~~~~~~~~~
+
+Both runs of release 1.2 ended SIGNOFF PASS. Three own items of
+``signoff/pending`` stay open, and the tile is therefore not signed off.
+
+* ``clock_duty``: the shortest core clock phase is 351.7 ps (a high phase
+  at the mux output at SS) against 357 ps, and 352.2 ps at the worst clock
+  pin at FF by static timing. The join is that of 1.1. No switch shortens a
+  phase, both legs were never open together, and every switch ended within
+  7.15 ``clk_n`` cycles.
+* ``mutant_proofs``: the equivalence checker gives no answer on surviving
+  mutants 12 and 107. Both are proved by k-induction on miters and killed
+  by the power intent check, and mutants 28 and 6 are proved by the
+  equivalence checker.
+* ``handoff_context``: the timing model of ``apb_prdata[0]`` in the shift
+  mode gives 13.3 ps less setup slack than the tile (4,104.6 against
+  4,117.9 ps at SS), against the context check's 5 ps. The model errs on
+  the pessimistic side, and every other port is within 2.6 ps.
+
+Between releases 1.1 and 1.2
+----------------------------
+
+The commits from release 1.1 up to run r19 change no RTL, constraint, flow
+setting or layout, so the views of 1.1 stood until release 1.2. They add checks, and the interface
 specification now states rules that hold for the design of 1.1 as well,
 found by the mutant draws of run r19:
 
@@ -74,7 +160,8 @@ nothing of it added afterwards, that it leaves every basis word complete
 (new or old), and that the training clock gates pass every core clock edge
 while ``scan_en`` is high; the design of 1.1 behaves so. The whole
 sign-off of commit 9e8ab2f (run r19) on the layout of 1.1 ended ``SIGNOFF
-PASS``, with the same two open items.
+PASS``, with the same two open items. These rules hold for release 1.2 as
+well.
 
 Release 1.1
 -----------
@@ -110,13 +197,10 @@ Sign-off judges the tile in all three modes at SS, TT and FF, with its own
 extraction and 5% on-chip variation (10% on the memories). Its verdict and
 the verdict of each check are those of the run named above.
 
-.. include:: integration_tables.rst
-   :start-after: .. begin checks
-   :end-before: .. end checks
-
-.. include:: integration_tables.rst
-   :start-after: .. begin figures
-   :end-before: .. end figures
+Every check of the whole sign-off passed in run r16 (31 passed, with
+``frozen``, ``antenna`` and ``levels`` not applicable), at +28.5 ps of
+setup and +9.9 ps of hold. The generated tables below the release 1.2
+heading now hold the figures of release 1.2.
 
 ``make signoff`` then runs the own checks on the same layout. They measure
 the targets that sign-off does not.

@@ -153,6 +153,17 @@ the standard-cell area placed, taps aside.
      - 93,017
      - 13,208
      - `r17: the core clock phase at every sink, and a tree of inverters <phases.rst>`_
+   * - r20
+     - cc1907a, layout of 911fd58, release 1.2: the reset, capture and crossing repairs (``make``, ``make signoff``, then ``--release``)
+     - sign-off
+     - +20.7
+     - 0
+     - +7.9
+     - 0 edges short
+     - 0
+     - 92,479
+     - 13,264
+     - `r20: the reset, capture and crossing repairs, and release 1.2 <repairs.rst>`_
 
 Run r18 builds no layout either: `r18: other draws of sign-off's mutants
 and DRC windows <review.rst>`_ runs the mutant check with seeds 1 to 3 and
@@ -180,4 +191,5 @@ whole sign-off gave the figures of r9. Run
 r16 replaced the core clock join, after two trial layouts of its own, and
 is the release run of 1.1. Run r17 checked the phases at every clock pin
 of the release layout and stopped a third trial, a tree of inverters, at
-the clock tree stage.
+the clock tree stage. Run r20 repairs four faults of the RTL of 1.1, lays out the
+repaired RTL and is the release run of 1.2.
