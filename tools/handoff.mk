@@ -85,8 +85,9 @@ $(HANDOFF_DIR)/dpd_tile_%.sdc: $(HANDOFF_WORK)/arrival_%.txt $(HANDOFF_DIR)/dpd_
 	mv $@.new $@
 
 # Timing models, a session each
-$(HANDOFF_DIR)/dpd_tile_%.lib: $(HANDOFF_DIR)/dpd_tile_%.sdc $(HANDOFF_SPEF) flow/handoff_model.tcl flow/handoff_libraries.tcl
-	$(call handoff_session,$*) HANDOFF_SDC=$< LIBERTY_FILE=$@.new \
+$(HANDOFF_DIR)/dpd_tile_%.lib: $(HANDOFF_DIR)/dpd_tile_%.sdc $(HANDOFF_SPEF) flow/handoff_model.tcl flow/handoff_libraries.tcl \
+  tools/handoff_output_hook.tcl
+	$(call handoff_session,$*) HANDOFF_SDC=$< LIBERTY_FILE=$@.new HANDOFF_OUTPUT_HOOK=$(CURDIR)/tools/handoff_output_hook.tcl \
 	  $(call handoff_run,flow/handoff_model.tcl) > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 	grep -h '^worst slack' $(HANDOFF_WORK)/model_$*.log | sed 's/^/$*: /'
