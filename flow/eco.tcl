@@ -50,12 +50,60 @@ proc report_scenes {label} {
 }
 lassign [report_scenes before] setup_before hold_before
 
+# Core clock phases
+# The wideband core clock must keep both phases at 357 ps, half the clk_w
+# period, so every sink needs its fall and rise delays nearly equal. In the
+# tree of run r20 the mux output's fall came 6.3 ps early at SS, which
+# shortens its high phase, while the sequencer and MAC branches came up to
+# 4.8 ps late at FF, which shortens their low phase, and the twelve sinks
+# of leaf 201 came 4.3 ps late at SS.
+#
+# A NAND2x2 in LVT closes the join. Its fall lands 1.7 ps later at SS and
+# 0.1 ps later at FF than the NAND2x1's, and its sharper edge takes 0.2 ps
+# off the tree's own lag at FF. Leaf 201 becomes a BUFx6f. These two change
+# size, so their nets are routed again. Every other swap only changes the
+# threshold voltage, which keeps the cell's footprint, pins and wires. The
+# MAC and sequencer gates and the sequencer's leaf 5, which drives three
+# flops at the end of a 16 ps wire, go to LVT and RVT, which slows their
+# rise a little more than their fall at FF. The legs' NOR2 and both leg
+# gates go to LVT: the NOR2 alone would move the mux output's fall later
+# at both corners, and the slower gates take most of that back at SS only,
+# which leaves the fall 0.1 ps later at SS and 0.2 ps later at FF and
+# both clocks 7 ps later at every sink. Each cell is named with the master
+# that the tree of run r20 gave it, so that a changed tree stops here
+# rather than taking a swap chosen for another.
+set phase_cells {
+  u_core_clk_mux.u_join      NAND2x1_ASAP7_75t_SL  NAND2x2_ASAP7_75t_L
+  clkbuf_leaf_201__018130_   BUFx12f_ASAP7_75t_SL  BUFx6f_ASAP7_75t_SL
+  u_cg_mac.u_icg             ICGx1_ASAP7_75t_SL    ICGx1_ASAP7_75t_L
+  u_cg_seq.u_icg             ICGx1_ASAP7_75t_SL    ICGx1_ASAP7_75t_L
+  clkbuf_leaf_5__018131_     BUFx12f_ASAP7_75t_SL  BUFx12f_ASAP7_75t_R
+  u_core_clk_mux.u_join_legs NOR2x1_ASAP7_75t_SL   NOR2x1_ASAP7_75t_L
+  u_core_clk_mux.u_leg_w.u_icg ICGx1_ASAP7_75t_SL  ICGx1_ASAP7_75t_L
+  u_core_clk_mux.u_leg_n.u_icg ICGx1_ASAP7_75t_SL  ICGx1_ASAP7_75t_L
+}
+set phase_swaps {}
+foreach {name old new} $phase_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: clock cell $name not found; the phase swaps belong to the tree of run r20"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master eq $new} {
+    continue
+  }
+  if {$master ne $old} {
+    error "eco: clock cell $name is a $master, not a $old; the phase swaps belong to the tree of run r20"
+  }
+  lappend phase_swaps $inst $new
+}
+
 # Nothing to mend
 # Sign-off extracts its own parasitics, which put some hold paths a few ps
 # lower than the flow's extraction does, so the ECO also runs while any
 # hold slack is under the margin. The database is otherwise written as
 # read, wires and fill included.
-if {$setup_before >= 0 && $hold_before >= $hold_margin} {
+if {$setup_before >= 0 && $hold_before >= $hold_margin && [llength $phase_swaps] == 0} {
   puts "eco: no violation, database unchanged"
   write_db $::env(ECO_ODB_FILE)
   exit
@@ -84,6 +132,30 @@ set pins_before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Clock cells for the phases
+# The join is kept from synthesis onwards, so its guard is lifted for the
+# swap alone. A swap of threshold voltage alone keeps the cell's outline and
+# pins, so the cell counts as unchanged below and keeps its wires.
+foreach {inst new} $phase_swaps {
+  set name [$inst getName]
+  set before [$inst getMaster]
+  set after [[ord::get_db] findMaster $new]
+  if {$after eq "NULL"} {
+    error "eco: no master $new for $name"
+  }
+  set same_cell [expr {[regsub {_ASAP7_75t_[A-Z]+$} [$before getName] {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $new {}]}]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $name $new
+  $inst setDoNotTouch $kept
+  if {$same_cell && [$before getWidth] == [$after getWidth] && [$before getHeight] == [$after getHeight]} {
+    dict set masters_before $name $new
+    puts "eco: clock cell $name now $new, wires kept"
+  } else {
+    puts "eco: clock cell $name now $new"
   }
 }
 
