@@ -54,38 +54,38 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 # mode file sets core_clock, apb_clock and the sample budgets in ps.
 
 # West transmit samples
-# min budget 0 ps, clk_n arrival 297.5 ps
-set_input_delay -clock clk_n -min 297.5 [get_ports {tx_i[*] tx_q[*] tx_valid}]
-# max budget 407 ps, clk_n arrival 297.5 ps
-set_input_delay -clock clk_n -max 704.5 [get_ports {tx_i[*] tx_q[*] tx_valid}]
+# min budget 0 ps, clk_n arrival 306.8 ps
+set_input_delay -clock clk_n -min 306.8 [get_ports {tx_i[*] tx_q[*] tx_valid}]
+# max budget 407 ps, clk_n arrival 306.8 ps
+set_input_delay -clock clk_n -max 713.8 [get_ports {tx_i[*] tx_q[*] tx_valid}]
 
 # East predistorted samples
-# min budget 0 ps, clk_n arrival 297.5 ps
-set_output_delay -clock clk_n -min -297.5 [get_ports {pd_i[*] pd_q[*] pd_valid}]
-# max budget 407 ps, clk_n arrival 297.5 ps
-set_output_delay -clock clk_n -max 109.5 [get_ports {pd_i[*] pd_q[*] pd_valid}]
+# min budget 0 ps, clk_n arrival 306.8 ps
+set_output_delay -clock clk_n -min -306.8 [get_ports {pd_i[*] pd_q[*] pd_valid}]
+# max budget 407 ps, clk_n arrival 306.8 ps
+set_output_delay -clock clk_n -max 100.2 [get_ports {pd_i[*] pd_q[*] pd_valid}]
 
 # South observation captures
-# min budget 0 ps, clk_n arrival 297.5 ps
-set_input_delay -clock clk_n -min 297.5 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
-# max budget 509 ps, clk_n arrival 297.5 ps
-set_input_delay -clock clk_n -max 806.5 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
+# min budget 0 ps, clk_n arrival 306.8 ps
+set_input_delay -clock clk_n -min 306.8 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
+# max budget 509 ps, clk_n arrival 306.8 ps
+set_input_delay -clock clk_n -max 815.8 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
 
 # North APB
-# min budget 0 ps, pclk arrival 184.3 ps
-set_input_delay -clock pclk -min 184.3 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-# max budget 5000 ps, pclk arrival 184.3 ps
-set_input_delay -clock pclk -max 5184.3 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-# min budget 0 ps, pclk arrival 184.3 ps
-set_output_delay -clock pclk -min -184.3 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-# max budget 5000 ps, pclk arrival 184.3 ps
-set_output_delay -clock pclk -max 4815.7 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# min budget 0 ps, pclk arrival 184.0 ps
+set_input_delay -clock pclk -min 184.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+# max budget 5000 ps, pclk arrival 184.0 ps
+set_input_delay -clock pclk -max 5184.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+# min budget 0 ps, pclk arrival 184.0 ps
+set_output_delay -clock pclk -min -184.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# max budget 5000 ps, pclk arrival 184.0 ps
+set_output_delay -clock pclk -max 4816.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # North scan enable
-# min budget 0 ps, scan_clk arrival 68.9 ps
-set_input_delay -clock scan_clk -min 68.9 [get_ports scan_en]
-# max budget 5000 ps, scan_clk arrival 68.9 ps
-set_input_delay -clock scan_clk -max 5068.9 [get_ports scan_en]
+# min budget 0 ps, scan_clk arrival 68.7 ps
+set_input_delay -clock scan_clk -min 68.7 [get_ports scan_en]
+# max budget 5000 ps, scan_clk arrival 68.7 ps
+set_input_delay -clock scan_clk -max 5068.7 [get_ports scan_en]
 
 # constraints/resets.sdc
 # Raw resets, bounded by one period of the clock that they reach. Both

@@ -55,48 +55,48 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 # mode file sets core_clock, apb_clock and the sample budgets in ps.
 
 # West transmit samples
-# min budget 0 ps, scan_clk arrival 300.8 ps
-set_input_delay -clock scan_clk -min 300.8 [get_ports {tx_i[*] tx_q[*] tx_valid}]
-# max budget 5000 ps, scan_clk arrival 300.8 ps
-set_input_delay -clock scan_clk -max 5300.8 [get_ports {tx_i[*] tx_q[*] tx_valid}]
+# min budget 0 ps, scan_clk arrival 303.1 ps
+set_input_delay -clock scan_clk -min 303.1 [get_ports {tx_i[*] tx_q[*] tx_valid}]
+# max budget 5000 ps, scan_clk arrival 303.1 ps
+set_input_delay -clock scan_clk -max 5303.1 [get_ports {tx_i[*] tx_q[*] tx_valid}]
 
 # East predistorted samples
-# min budget 0 ps, scan_clk arrival 300.8 ps
-set_output_delay -clock scan_clk -min -300.8 [get_ports {pd_i[*] pd_q[*] pd_valid}]
-# max budget 5000 ps, scan_clk arrival 300.8 ps
-set_output_delay -clock scan_clk -max 4699.2 [get_ports {pd_i[*] pd_q[*] pd_valid}]
+# min budget 0 ps, scan_clk arrival 303.1 ps
+set_output_delay -clock scan_clk -min -303.1 [get_ports {pd_i[*] pd_q[*] pd_valid}]
+# max budget 5000 ps, scan_clk arrival 303.1 ps
+set_output_delay -clock scan_clk -max 4696.9 [get_ports {pd_i[*] pd_q[*] pd_valid}]
 
 # South observation captures
-# min budget 0 ps, scan_clk arrival 300.8 ps
-set_input_delay -clock scan_clk -min 300.8 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
-# max budget 5000 ps, scan_clk arrival 300.8 ps
-set_input_delay -clock scan_clk -max 5300.8 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
+# min budget 0 ps, scan_clk arrival 303.1 ps
+set_input_delay -clock scan_clk -min 303.1 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
+# max budget 5000 ps, scan_clk arrival 303.1 ps
+set_input_delay -clock scan_clk -max 5303.1 [get_ports {obs_i[*] obs_q[*] obs_chain[*] obs_valid obs_frame}]
 
 # North APB
-# min budget 0 ps, scan_clk arrival 300.8 ps
-set_input_delay -clock scan_clk -min 300.8 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-# max budget 5000 ps, scan_clk arrival 300.8 ps
-set_input_delay -clock scan_clk -max 5300.8 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
-# min budget 0 ps, scan_clk arrival 300.8 ps
-set_output_delay -clock scan_clk -min -300.8 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-# max budget 5000 ps, scan_clk arrival 300.8 ps
-set_output_delay -clock scan_clk -max 4699.2 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# min budget 0 ps, scan_clk arrival 303.1 ps
+set_input_delay -clock scan_clk -min 303.1 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+# max budget 5000 ps, scan_clk arrival 303.1 ps
+set_input_delay -clock scan_clk -max 5303.1 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+# min budget 0 ps, scan_clk arrival 303.1 ps
+set_output_delay -clock scan_clk -min -303.1 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# max budget 5000 ps, scan_clk arrival 303.1 ps
+set_output_delay -clock scan_clk -max 4696.9 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # North scan enable
-# min budget 0 ps, scan_clk arrival 300.8 ps
-set_input_delay -clock scan_clk -min 300.8 [get_ports scan_en]
-# max budget 5000 ps, scan_clk arrival 300.8 ps
-set_input_delay -clock scan_clk -max 5300.8 [get_ports scan_en]
+# min budget 0 ps, scan_clk arrival 303.1 ps
+set_input_delay -clock scan_clk -min 303.1 [get_ports scan_en]
+# max budget 5000 ps, scan_clk arrival 303.1 ps
+set_input_delay -clock scan_clk -max 5303.1 [get_ports scan_en]
 
 # Scan chains
-# min budget 0 ps, scan_clk arrival 300.8 ps
-set_input_delay -clock scan_clk -min 300.8 [get_ports {scan_in[*]}]
-# max budget 5000 ps, scan_clk arrival 300.8 ps
-set_input_delay -clock scan_clk -max 5300.8 [get_ports {scan_in[*]}]
-# min budget 0 ps, scan_clk arrival 300.8 ps
-set_output_delay -clock scan_clk -min -300.8 [get_ports {scan_out[*]}]
-# max budget 5000 ps, scan_clk arrival 300.8 ps
-set_output_delay -clock scan_clk -max 4699.2 [get_ports {scan_out[*]}]
+# min budget 0 ps, scan_clk arrival 303.1 ps
+set_input_delay -clock scan_clk -min 303.1 [get_ports {scan_in[*]}]
+# max budget 5000 ps, scan_clk arrival 303.1 ps
+set_input_delay -clock scan_clk -max 5303.1 [get_ports {scan_in[*]}]
+# min budget 0 ps, scan_clk arrival 303.1 ps
+set_output_delay -clock scan_clk -min -303.1 [get_ports {scan_out[*]}]
+# max budget 5000 ps, scan_clk arrival 303.1 ps
+set_output_delay -clock scan_clk -max 4696.9 [get_ports {scan_out[*]}]
 
 # constraints/resets.sdc
 # Raw resets, bounded by one period of the clock that they reach. Both
