@@ -97,7 +97,7 @@ step power-intent make power-intent power-intent-mutants power-intent-bad power-
 # timed at a small top through the LEF and the models
 step handoff make handoff
 step views signoff run signoff/dpd_tile.toml --only rebuilt --out build/signoff/ci-views
-own_step context handoff_context make context-check
+step context make context-check
 step context-bad make context-check-bad handoff-lef-check-bad
 
 echo
