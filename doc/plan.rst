@@ -303,7 +303,11 @@ the core clock is a whole phase of one source clock, so no switch makes a
 phase shorter than the 357 ps half period of ``clk_w``. The cells' own
 difference between rise and fall delays still shortens one phase of each
 cycle by a few picoseconds, since the 357 ps of the specification is exactly
-half the ``clk_w`` period and leaves no room for it.
+half the ``clk_w`` period and leaves no room for it. The layout's ECO stage
+trims that difference once the tree is routed: it swaps the join's NAND2 for
+a NAND2x2 and the legs' NOR2 and gates for LVT cells, whose falls move
+differently at SS and FF, and takes the latest falls of a few branches
+back by threshold voltage alone (``flow/eco.tcl``).
 
 The enable flops of the mux have no reset. ``rst_n`` is synchronized into each
 leg and only forces that leg's select towards ``clk_w``. A reset taken while
@@ -460,7 +464,9 @@ the farthest sink is about 410 um away, which gives 470 to 525 ps. The tree
 root is therefore the mux output at the die centre, reached from the mid-south
 ports by the two clock legs, which run as matched, hand-placed SLVT buffers on
 M7 in a channel on the vertical centre line of the south row. The farthest sink
-is then about 273 um from the root. The mux cells and the tree are SLVT.
+is then about 273 um from the root. The mux cells and the tree are SLVT when
+the tree is built; the ECO stage later sets the join's cells, the leg gates
+and two coarse gates to LVT for the core clock phases.
 
 The tree builder spends skew on data paths unless it is bounded, so it gets a
 bound of 20 ps. The 36 memory clock pins are taken off the net before the tree
