@@ -306,8 +306,8 @@ source's own. ``STATUS.rate`` is a copy of the register, not of the clock,
 so it cannot show that the switch has finished. The netlist simulation of
 the mux measured at most 6.8 ``clk_n`` cycles over 300 switches each way at
 random phase, without cell delays. With the delays of the layout at SS
-(run r20), the worst switch took 7.15 ``clk_n`` cycles, and the rise and
-fall difference of the cells left a shortest phase of 351.7 ps (see Open
+(run r21), the worst switch took 7.15 ``clk_n`` cycles, and the rise and
+fall difference of the cells left a shortest phase of 353.3 ps (see Open
 items).
 
 Scan chains
@@ -391,11 +391,13 @@ port registers that the budget was measured against.
 
 The context check (``make context-check``) places the tile from its LEF in a
 small top, drives every port at its budget, and times it from the Liberty
-model in each mode and corner. In run r20 (release 1.2) its port slacks agree
-with the tile's own within 2.6 ps in the functional modes, against a
-tolerance of 5 ps. In the shift mode the model of ``apb_prdata[0]`` gives
-13.3 ps less setup slack than the tile at SS, out of 4.1 ns, which stands as
-an open item.
+model in each mode and corner. In run r21 (release 1.3) its port slacks agree
+with the tile's own within 2.6 ps on every port, against a tolerance of
+5 ps. Each model is written twice in its session: the input checks come
+from the first writing, and the output pins' clock-to-output arcs from a
+second one in which inputs of one gate that carry one signal are timed one
+by one, because the first took the read data's inputs to one AO221 as
+switching together and put 12.6 ps on ``apb_prdata[0]`` in the shift mode.
 ``make context-check-bad`` removes the setup arc of ``tx_i[0]`` from the
 wideband SS model, and the check must then fail on that port. The abstract
 is read back by ``make handoff-lef-check``, which fails if an M7 obstruction
@@ -404,18 +406,23 @@ covers a reserved band (``make handoff-lef-check-bad``).
 Open items
 ----------
 
-The whole sign-off of run r20, at commit cc1907a for release 1.2, passed.
-Two own targets that concern the top are missed and stand in
-``signoff/pending``. The core clock's shortest phase is 351.7 ps (a high
-phase at the mux output) and 354.1 ps at a leaf at SS, against 357 ps.
-Static timing of every clock pin of the tree gives 353.0 ps at the worst one
-at SS and 352.2 ps at FF (``make clock-phases``). 357 ps is exactly half the
+The whole sign-off of run r21, at commit a42145d for release 1.3, passed.
+One own target that concerns the top is missed and stands in
+``signoff/pending``. The core clock's shortest phase is 353.3 ps (a high
+phase at the mux output) and 356.4 ps at a leaf at SS, against 357 ps.
+Static timing of every clock pin of the tree gives 353.2 ps at the worst one
+at SS and 353.0 ps at FF (``make clock-phases``). 357 ps is exactly half the
 ``clk_w`` period, so any difference between the cells' rise and fall delays
 misses it, and the steady clock is as short as any phase around a switch.
 The top should allow for this duty cycle at its boundary. Inside the tile,
 every register and memory meets the minimum pulse width of its library
-view in sign-off's slack check. The second is the model of ``apb_prdata[0]``
-in the shift mode above, which errs by 13.3 ps on the pessimistic side.
+view in sign-off's slack check.
+
+Release 1.3 keeps the RTL, pins and LEF of 1.2. Its ECO stage swaps eight
+cells of the core clock, which moves the core clock insertion to 367.1 ps
+from ``clk_w`` at SS (from 350.9 ps), and with it the mean clock arrivals in
+the hand-off SDC files. Its timing models differ from those of 1.2 in the
+output arcs. A top must take the new SDC and timing views.
 
 Release 1.2 repairs four faults of the RTL and comes with a new layout, so
 the pin coordinates within each side's region, the core clock insertion
@@ -463,9 +470,9 @@ run on the final layout::
 rewrites ``doc/integration_tables.rst``. ``--signoff-commit`` names the
 commit of the sign-off run when it differs from the layout's, and every
 input has its own option. The current tables were written from the
-layout of run r20 with::
+layout of run r21 with::
 
-   python3 scripts/integration_tables.py --run r20 --commit 911fd58 --signoff-commit cc1907a
+   python3 scripts/integration_tables.py --run r21 --commit 96c8c59 --signoff-commit a42145d
 
 The generator stops with exit 2 and writes nothing when an input or a section
 of one is missing or cannot be read. ``make -C tests/cases/integration_tables``
