@@ -4,8 +4,8 @@ Releases of the beam predistortion tile
 ``dpd_tile`` is delivered to the radio top as one flat ASAP7 block at
 1.40 GHz with six MAC lanes and 36 memories, whose one layout serves the
 wideband, narrowband and scan shift modes. A release is one layout and the
-views built from it, judged by one whole sign-off run. Release 1.2 is the
-current one, 1.1 came before it, and release 1.0 was the first. How the
+views built from it, judged by one whole sign-off run. Release 1.3 is the
+current one, 1.2 and 1.1 came before it, and release 1.0 was the first. How the
 top places, connects and drives the tile is in `Integration notes of the beam
 predistortion tile`.
 
@@ -50,6 +50,81 @@ Contents
 
 No netlist, database, GDS, SPEF or log is committed. Every view is rebuilt
 from the release commit by ``make`` and ``make handoff``.
+
+Release 1.3
+-----------
+
+Judged commit
+~~~~~~~~~~~~~
+
+Release 1.3 is commit a42145d. Run r21 built its layout with ``make`` and
+judged it with ``make signoff``, the whole sign-off and the own checks, and
+``signoff run signoff/dpd_tile.toml --release`` then judged a clean
+checkout of the same commit on that layout. The layout is that of every
+commit from 96c8c59 on. The run record is "r21: the context check and the
+core clock phases of release 1.2, and release 1.3" in the run records. The
+run record, these notes and the README were committed after the release
+commit and change no design file.
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+The RTL, the constraints and the layout up to detailed routing are those of
+1.2. Two things changed, and neither changes what the ports do:
+
+* The flow's ECO stage swaps eight cells of the core clock: the join's
+  NAND2 becomes a NAND2x2 in LVT, leaf 201 of the tree a BUFx6f, and the
+  legs' NOR2, both leg gates, the MAC and sequencer gates (LVT) and the
+  sequencer's leaf 5 (RVT) change threshold voltage only, keeping their
+  wires. The shortest core clock phases are 353.3 ps at SS in the timed
+  switch (351.7 ps in 1.2, 352.2 ps in 1.1) and 353.0 ps at FF by static
+  timing (352.2 and 352.8 ps). The insertion from ``clk_w`` at SS is now
+  367.1 ps (350.9 ps) and the skew 46.7 ps (38.5 ps).
+* Each timing model is written twice in its session, and its output pins
+  take their clock-to-output arcs from the second writing, in which inputs
+  of one gate that carry one signal are timed one by one. The arc of
+  ``apb_prdata[0]`` in the shift mode is 12.6 ps shorter than in 1.2, and
+  every port agrees with the tile within 2.6 ps.
+
+Setup at SS in the wideband mode is +20.8 ps (+20.7 ps) and hold +7.4 ps
+(+7.9 ps). The pins and the LEF are those of 1.2. The SDC files of the
+hand-off carry the new mean clock arrivals, so the top must take the new
+SDC and timing views.
+
+Checks and verdicts
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off judges the tile in all three modes at SS, TT and FF, with its own
+extraction and 5% on-chip variation (10% on the memories). Its verdict and
+the verdict of each check are those of ``make signoff`` at commit a42145d.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin checks
+   :end-before: .. end checks
+
+.. include:: integration_tables.rst
+   :start-after: .. begin figures
+   :end-before: .. end figures
+
+``make signoff`` then runs the own checks on the same layout, with the
+targets listed for release 1.1 below and the raw reset path check. Their
+figures are in the README's table and in the run record of r21.
+
+Open items
+~~~~~~~~~~
+
+Both runs of release 1.3 ended SIGNOFF PASS. Two own items of
+``signoff/pending`` stay open, and the tile is therefore not signed off.
+
+* ``clock_duty``: the shortest core clock phase is 353.3 ps (a high phase
+  at the mux output at SS) against 357 ps, and 353.0 ps at the worst clock
+  pin at FF by static timing. No switch shortens a phase, both legs were
+  never open together, and every switch ended within 7.15 ``clk_n``
+  cycles.
+* ``mutant_proofs``: the equivalence checker gives no answer on surviving
+  mutants 12 and 107. Both are proved by k-induction on miters and killed
+  by the power intent check, and mutants 28 and 6 are proved by the
+  equivalence checker.
 
 Release 1.2
 -----------
@@ -98,17 +173,10 @@ take the new LEF and timing views.
 Checks and verdicts
 ~~~~~~~~~~~~~~~~~~~
 
-Sign-off judges the tile in all three modes at SS, TT and FF, with its own
-extraction and 5% on-chip variation (10% on the memories). Its verdict and
-the verdict of each check are those of ``make signoff`` at commit cc1907a.
-
-.. include:: integration_tables.rst
-   :start-after: .. begin checks
-   :end-before: .. end checks
-
-.. include:: integration_tables.rst
-   :start-after: .. begin figures
-   :end-before: .. end figures
+Sign-off judged the tile in all three modes at SS, TT and FF, and ``make
+signoff`` at commit cc1907a ended ``SIGNOFF PASS dpd_tile: 31 passed; not
+applicable: frozen, antenna, levels``. Its figures are in the run record of
+r20.
 
 ``make signoff`` then runs the own checks on the same layout, with the
 targets listed for release 1.1 below and the raw reset path check (``make

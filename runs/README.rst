@@ -164,6 +164,17 @@ the standard-cell area placed, taps aside.
      - 92,479
      - 13,264
      - `r20: the reset, capture and crossing repairs, and release 1.2 <repairs.rst>`_
+   * - r21
+     - a42145d, layout of 96c8c59, release 1.3: clock cell swaps in the ECO stage, output arcs of the models from a second writing (``make``, ``make signoff``, then ``--release``)
+     - sign-off
+     - +20.8
+     - 0
+     - +7.4
+     - 0 edges short
+     - 0
+     - 92,468
+     - 13,264
+     - `r21: the context check and the core clock phases of release 1.2, and release 1.3 <regressions.rst>`_
 
 Run r18 builds no layout either: `r18: other draws of sign-off's mutants
 and DRC windows <review.rst>`_ runs the mutant check with seeds 1 to 3 and
@@ -192,4 +203,7 @@ r16 replaced the core clock join, after two trial layouts of its own, and
 is the release run of 1.1. Run r17 checked the phases at every clock pin
 of the release layout and stopped a third trial, a tree of inverters, at
 the clock tree stage. Run r20 repairs four faults of the RTL of 1.1, lays out the
-repaired RTL and is the release run of 1.2.
+repaired RTL and is the release run of 1.2. Run r21 takes r20's routed
+database through an ECO stage with clock cell swaps, after two trial builds
+of its own, writes the models' output arcs a second time, and is the
+release run of 1.3.
