@@ -63,8 +63,8 @@ judged it with ``make signoff``, the whole sign-off and the own checks, and
 checkout of the same commit on that layout. The layout is that of every
 commit from 96c8c59 on. The run record is "r21: the context check and the
 core clock phases of release 1.2, and release 1.3" in the run records. The
-run record, these notes and the README were committed after the release
-commit and change no design file.
+run record, these notes, the integration notes and the README were
+committed after the release commit and change no design file.
 
 Changes from 1.2
 ~~~~~~~~~~~~~~~~
