@@ -261,6 +261,15 @@ shift modes, hold +7.4 ps (shift, FF) and +27.1 ps (SS), the static drop
 ``make signoff`` took 113 minutes, the last hour of it beside the release
 run, and ended with exit status 2 on the two listed items alone.
 
+CI
+--
+
+``make ci`` in a clean checkout of commit 4b2b355, from an empty build
+folder, passed its 26 steps in 5,551 s, with the timed clock switch, the
+static phase check and the mutant proofs as misses listed in
+``signoff/pending``. Its flow step built the final DEF of r21 again
+(``md5sum`` 22fd2abc...), and its context check passed.
+
 What was not run
 ----------------
 

@@ -194,10 +194,11 @@ findings with the tests that cover them in
 floorplan, placement, clock tree, routing, the ECO stage and the GDS, under
 `build/`. `make ci` is the test command. It is what continuous integration
 runs; the CI host last passed it in 100 minutes (6,023 s) at commit ec05e9b. On
-this host, from an empty build folder in a clean checkout of commit b4049de
-(run r20), its 26 steps passed in 101 minutes (6,052 s), with the timed
-clock switch, the static phase check, the mutant proofs and the context
-check as listed misses; the miters take 55 minutes of that. It holds the function
+this host, from an empty build folder in a clean checkout of commit 4b2b355
+(run r21), its 26 steps passed in 93 minutes (5,551 s), with the timed
+clock switch, the static phase check and the mutant proofs as listed
+misses, and its flow step built the final DEF of r21 bit for bit; the
+miters take 47 minutes of that. It holds the function
 checks of sign-off with mutants and coverage, the flow at full size through detailed routing and the ECO with
 its checks, the early sign-off, equivalence of the final netlist, the own
 checks, the mutant proofs with the probe of the equivalence checker's reading
